@@ -1,0 +1,259 @@
+Bowline-RSCH specification
+==========================
+
+Bowline-RSCH is the read scheduler for one HBM3 pseudo-channel of the packet
+buffer chip, which carries 64 copies. It takes bundle read requests from the
+queue manager, keeps them in sixteen per-bank request SRAMs, pairs queues with
+free banks in a two-iteration request-grant-accept matcher every four-cycle
+slot, sends each bundle's activate and reads to the memory controller, and
+releases finished bundles to the queue manager in request order. It runs on the
+900 MHz DFI clock ``clk`` and is configured through a request/acknowledge port
+on the asynchronous 100 MHz ``reg_clk``. The ports, registers and the outcome
+of every collision are in the interface note; this note says how the block
+works inside, cycle by cycle, so that the reference model can follow it
+exactly.
+
+We build one flat level, ``rsch``, in ASAP7 with all 18 SRAMs placed in it.
+There is no hardened partition, so flat timing is the level's own timing.
+
+Units
+-----
+
+===================  =====================================  =======================================
+unit                 modules                                job
+===================  =====================================  =======================================
+intake               ``rsch_intake``                        boundary registers, 4-entry FIFO,
+                                                            sequence numbers, window and occupancy
+                                                            checks, out-of-range drop
+bank slices          ``rsch_bank_slice`` (16)               per (bank, queue) match head, match
+                                                            count and occupancy; SRAM port
+                                                            arbitration and its registers
+weights              ``rsch_weight``                        credits, credit ages, turnaround mask,
+                                                            queue precedence matrix, preference bits
+matcher              ``rsch_matcher``, ``rsch_grant`` (16), two grant and accept iterations
+                     ``rsch_accept`` (``NUM_QUEUES``)
+bank timers          ``rsch_bank_timers``                   free flags from tRC, tRPRE, holds and
+                                                            reservations
+command builder      ``rsch_cmd_builder``                   reservations, activate selection with
+                                                            tRRD and tFAW, bundles in flight, column
+                                                            issue with tCCD_L
+scoreboard           ``rsch_scoreboard``                    completion writes, release scan, sweep
+register port        ``rsch_regport``, ``rsch_config``      reg_clk handshake and crossing,
+                                                            configuration and status
+wrappers             ``rsch_sram_req``, ``rsch_sram_sb``,   macros, ICG cell, synchronizers
+                     ``rsch_clock_gate``, ``rsch_sync``,
+                     ``rsch_reset_sync``
+===================  =====================================  =======================================
+
+Memories
+--------
+
+=====================  =====  ==================================================================
+macro                  count  organization
+=====================  =====  ==================================================================
+``fakeram7_256x34``    16     one per bank; address {queue, slot}; entry {7'b0, row 15,
+                              column 5, length 2, sequence 5}, sequence in bits 4:0
+``fakeregfile_128x64`` 2      macro = queue[0]; word = {queue[4:1], sequence[4:2]};
+                              lane = sequence[1:0] at bits 16*lane+15 to 16*lane;
+                              lane = {done, pointer 15}; ``wmask`` writes one lane
+=====================  =====  ==================================================================
+
+Every macro has registered inputs and outputs next to it: an input register
+loads at the end of cycle t, the macro samples it at the end of t+1, and the
+output register loads the read data at the end of t+2. The request SRAMs have
+one port; the scoreboard SRAMs have a read and a write port, both on ``clk``.
+``scan_mode`` holds every macro's enables low.
+
+The kit's SRAM views are typical only, so timing through them carries a 10%
+derate and every figure that rests on them is an estimate. The views give no
+internal clock latency: we assume 100 ps at the slow corner and 50 ps at the
+fast corner for both macro types, balance the clock tree so that pin arrival
+plus this latency falls in the skew window, and mark skew figures that use it
+as estimates. Power assumes 1.8 mW for each request SRAM and 2.5 mW for each
+scoreboard SRAM at full rate.
+
+Slot pipeline
+-------------
+
+A slot is four cycles, phases 0 to 3, counted from the first cycle after the
+scoreboard sweep (phase 0 of slot 0, in which ``rq_ready`` first rises). Slot s
+has a queue pointer ``s mod NUM_QUEUES`` and a bank pointer ``s mod 16``.
+
+=====  =================================================================================
+phase  stage
+=====  =================================================================================
+0      grant 1: each free bank picks the highest-ranked eligible queue
+1      accept 1: each queue picks one of the banks that granted it
+2      grant 2: each bank left unmatched picks among queues left unmatched
+3      accept 2; at the end of the cycle every matched pair is applied
+=====  =================================================================================
+
+Eligibility. In the cycle of a grant, (bank b, queue q) is eligible when
+bank b is free, the (b, q) match count is non-zero, the credit of q is
+non-zero and q is below ``NUM_QUEUES``. Each grant reads these registers as
+they stand in its own cycle.
+
+Ranking. All banks rank the queues alike. In slot s, queue q has the effective
+age A(q), which is 0 if q was matched in slot s-1 and otherwise its credit age
+as it stood during slot s-1. q ranks above r when A(q) > A(r), or when they are
+equal and q comes first from the queue pointer upward. The weight of (q, b) is
+A(q) less the penalty where ``ws_turn`` is set for the group of b, floored at
+zero. Because the floor keeps the order by age and ties go by age first, the
+penalty never changes the ranking at a bank. It acts only at the accept.
+
+Grant. The weight unit registers the precedence matrix of slot s at the end of
+phase 3 of slot s-1, from the ages of that cycle and the queue pointer of slot
+s. The matcher applies the override for queues matched in slot s-1 from its
+own flops, so the matrix is never recomputed inside the loop. A grant is a
+masked pick: queue q wins at bank b when it is eligible and ranks above every
+other eligible queue.
+
+Accept. Queue q receives a set G of granting banks. If its preference bit is
+set (A(q) and the penalty are both non-zero) and G holds a bank whose group is
+not turning, the accept picks among those banks; otherwise among all of G. The
+pick is the first bank from the bank pointer upward. The turning mask of slot s
+is the ``ws_`` boundary register as it stands in phase 3 of slot s-1, and the
+penalty is the register's value in that cycle too.
+
+Updates at the end of phase 3, for each matched (b, q):
+
+- bank b gets a reservation for queue q and the slot that was the (b, q)
+  match head at that moment; the match head advances and the match count
+  falls by one;
+- the credit of q falls by one and its age is cleared.
+
+Each queue q that was not matched gains one age step (saturating at 255) if its
+credit is non-zero and any bank holds a match count for it. Otherwise its age is
+kept. Credits from ``cr_`` are added in the cycle after the pin cycle and
+saturate at 255. A match and an addition in one cycle both apply.
+
+Disabling the scheduler (``CONTROL.enable`` low) clears every free flag, so no
+new pair is matched. Reservations already made are still served, so the block
+becomes idle.
+
+Intake
+------
+
+=====  ==============================================================================
+cycle  step
+=====  ==============================================================================
+t      ``rq_valid`` and ``rq_ready`` high: the request loads the input register
+t+1    the input register is pushed into the 4-entry FIFO
+h      the FIFO head is examined (h >= t+2)
+h+1    the bank slice's write buffer holds the entry
+w      no builder read on this bank: the SRAM input register loads the write (w >= h+1)
+w+1    the SRAM samples the write; at the end of w+1 the match count rises by one
+=====  ==============================================================================
+
+In cycle h a head whose queue is out of range is popped and dropped. A head for
+(b, q) is allocated when the occupancy of (b, q) is below 8, the window of q
+is below 32 and the write buffer of bank b is empty. It then takes the slot
+``(match head + match count) mod 8`` and the sequence number of q, and the
+occupancy and the window of q rise at the end of h. Otherwise the head waits.
+``rq_ready`` is a register, high in a cycle when the core is ready and the input
+register and FIFO together hold at most two requests.
+
+The two counts of R14 stand apart: the match count of (b, q) falls at the
+match, while the occupancy falls only when the builder reads the slot. A new
+request therefore never overwrites a reserved entry that is still unread.
+
+Command builder and bank timers
+-------------------------------
+
+A bank is free in cycle t when the scheduler is enabled, the bank holds no
+reservation and no bundle between selection and its last read, the bank's hold
+register is clear, t is at least its last activate plus ``T_RC``, and t is at
+least its last auto-precharge read plus ``T_RPRE`` (all at the ports).
+
+Selection in cycle t picks one reservation whose activate, leaving at t+4,
+keeps ``T_RRD_S``, ``T_RRD_L``, ``T_FAW`` and the four-cycle rule against the
+activates already sent or selected. The bank must not be held, ``cp_act_hold``'s
+register must be clear, and fewer than 8 bundles may be between selection and
+last read. Among the legal reservations it takes the oldest whose group differs
+from the last selected activate's, and else the oldest. Age is by match slot,
+then by bank number.
+
+=====  ==============================================================================
+cycle  step
+=====  ==============================================================================
+t      selection; the bank slice's SRAM input register loads the read of {queue, slot}
+       and the (b, q) occupancy falls at the end of t
+t+1    the SRAM samples the read
+t+2    the output register loads the entry
+t+3    the activate register loads, and the bundle enters the flight table
+t+4    ``cmd_act_`` at the port
+=====  ==============================================================================
+
+Column issue in cycle u loads the read register for the port in u+1. It takes
+the oldest bundle in the flight table (in activate order) whose activate is at
+least ``T_RCD`` before u+1 and whose group had no read within ``T_CCD_L`` before
+u+1. Read k of a bundle goes to ``column + k``; the last has
+``cmd_rd_autopre`` set and leaves the flight table.
+
+Successive four-read bundles in different groups interleave: with activates at
+0, 4, 8 and 12, reads go out at R, R+2, R+4, R+6 for the first bundle and
+R+5, R+7, R+9, R+11 for the second, and the column bus stays full.
+
+Latency from a bank going free (cycle F) to its activate, with no other
+reservation waiting: the next phase 0 is at F+3 at the latest, the matching is
+applied at the end of F+6, selection is in F+7, and the activate is at the port
+in F+11. That is 11 of the 12 cycles allowed, with no spare stage.
+
+Scoreboard
+----------
+
+=====  ==============================================================================
+cycle  step
+=====  ==============================================================================
+c      ``cp_valid`` high: the completion loads the boundary register
+c+1    window check; a valid completion loads the write register and marks the queue
+c+2    the macro writes {done, pointer} into one lane
+=====  ==============================================================================
+
+The done bit holds the parity of the lap: a completion writes the inverse of bit
+5 of its 6-bit position (release count plus the distance from the release head),
+so release never has to clear a done bit and the write port serves completions
+alone. The sweep writes zero to every word of both macros in the 128 cycles after
+a core reset.
+
+Release scan, one queue a cycle:
+
+=====  ==============================================================================
+cycle  step
+=====  ==============================================================================
+x      pick the first marked queue from a rotating pointer, skipping queues still in
+       the scan pipeline and the queue whose completion is in its write register; the
+       read register loads the head word and the mark is cleared
+x+1    the macro samples the read
+x+2    the output register loads the word
+x+3    if the head lane's done bit equals the lap's value, the release register loads
+       and the queue's release count rises; the queue is marked again
+x+4    ``rl_`` at the port
+=====  ==============================================================================
+
+A completion marks its queue at the end of c+1, so a completion that lands
+after the read is seen on a later scan. Releases of one queue come at most one
+in four cycles.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` enters at the south edge and ``reg_clk`` at the west edge. They are
+asynchronous. ``reg_req`` crosses into ``clk`` through ``rsch_sync``; address,
+direction and write data are held by the protocol and sampled once the
+synchronized request is seen. The acknowledge crosses back the same way, and
+the read data is sampled on the ``reg_clk`` side once the synchronized
+acknowledge is seen. Each crossing is bounded by ``set_max_delay
+-ignore_clock_latency`` at one period of the destination clock, with
+``set_false_path -hold``.
+
+Each domain has its own reset port and ``rsch_reset_sync``. Every other flop
+resets synchronously, so every other flop can be a scan flop. ``rsch_clock_gate``
+ORs its domain's synchronized reset into the enable, so gated flops see clock
+edges in reset. The core-side acknowledge and read data clear only once the
+synchronized request is low (R11), and the request synchronizer has no reset.
+
+Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``scan_mode`` are
+1, both clocks run at 100 MHz, and ``scan_mode`` holds every SRAM's enables low.
+Every flop but the synchronizer and reset-synchronizer stages is a scan flop. The
+``reg_clk`` flops form chain 16, and the ``clk`` flops sixteen balanced chains.
