@@ -148,8 +148,11 @@ w+1    the SRAM samples the write; at the end of w+1 the match count rises by on
 In cycle h a head whose queue is out of range is popped and dropped. A head for
 (b, q) is allocated when the occupancy of (b, q) is below 8, the window of q
 is below 32 and the write buffer of bank b is empty. It then takes the slot
-``(match head + match count) mod 8`` and the sequence number of q, and the
-occupancy and the window of q rise at the end of h. Otherwise the head waits.
+``(match head + match count) mod 8``, plus one when the SRAM samples a write of
+the same (b, q) in cycle h (that count rises only at the end of h), and the
+sequence number of q, and the occupancy and the window of q rise at the end of
+h. Otherwise the head waits. Occupancy counts the match count, the reservation
+of (b, q) while it is unread, and a write of (b, q) that is not yet counted.
 ``rq_ready`` is a register, high in a cycle when the core is ready and the input
 register and FIFO together hold at most two requests.
 
@@ -222,8 +225,9 @@ Release scan, one queue a cycle:
 cycle  step
 =====  ==============================================================================
 x      pick the first marked queue from a rotating pointer, skipping queues still in
-       the scan pipeline and the queue whose completion is in its write register; the
-       read register loads the head word and the mark is cleared
+       the scan pipeline and the queue of a completion that passes its window check in
+       cycle x (its write reaches the macro at the same edge as this read); the read
+       register loads the head word and the mark is cleared
 x+1    the macro samples the read
 x+2    the output register loads the word
 x+3    if the head lane's done bit equals the lap's value, the release register loads
@@ -232,7 +236,11 @@ x+4    ``rl_`` at the port
 =====  ==============================================================================
 
 A completion marks its queue at the end of c+1, so a completion that lands
-after the read is seen on a later scan. Releases of one queue come at most one
+after the read is seen on a later scan. The rotating pointer starts just above
+the last queue picked (queue 0 after reset) and moves only when a queue is
+picked. A queue is marked again after a release or by a new completion, not
+when its head is found not done. A lone completion for the head of a queue
+reaches ``rl_`` six cycles after its ``cp_`` cycle. Releases of one queue come at most one
 in four cycles.
 
 Clocks, resets and modes

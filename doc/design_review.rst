@@ -1,0 +1,61 @@
+Bowline-RSCH design review
+==========================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets. A second reading of the plan added cases S1 to S5.
+Each row gives the failing case, its severity, the fix now in the design and
+the test or run that covers it. Runs are named by their testbench plusargs
+(for example ``test=workload``); placed and routed runs by their record in
+``runs/``.
+
+First review
+------------
+
+=====  ===========================================================  ========  ================================================  ===========================================
+id     failing case                                                 severity  fix                                               covered by
+=====  ===========================================================  ========  ================================================  ===========================================
+R1     a 2-bit length could not ask for four reads, and length 0    high      ``length`` is reads less one; the throughput      ``test=workload``, ``test=lengths``
+       left a row open with no auto-precharge                                 figure counts read commands at 32 bytes
+R2     the builder read {queue, head} after the match had           high      the reservation records the slot read at match    ``test=collide``
+       advanced the head, so an entry was skipped                             time
+R3     tRRD and tFAW judged when a bank went free, not when the     high      the builder checks them for the cycle the         command checker in every run,
+       activate left                                                          activate leaves                                   ``test=timing``
+R4     ranks a slot old let a queue win twice after its age         medium    queues matched in the last round rank as age 0    ``test=collide`` against the model
+       was cleared                                                            by an override from flops
+R5     age less penalty wrapped below zero                          medium    weight floored at zero; ties by age, then         ``test=collide``, ``test=holds``
+                                                                              rotating priority
+R6     a comparator-tree grant needed about 1.0 to 1.3 ns           high      one precedence matrix per slot, grant as a        placed timing, ``runs/``
+                                                                              masked pick
+R7     a 16-way accept on 12-bit keys plus updates missed the       high      preference-bit accept, updates decoded ahead      placed timing, ``runs/``
+       cycle
+R8     10 um macro channels could not hold two bank slices          high      20 um channels; outline from the measured area    first placement, ``runs/``
+R9     the latency count left out the SRAM's own sampling edge      medium    11 of 12 cycles stated, no spare stage            ``test=latency``
+R10    point feeds gave about 5.4% IR drop over the SRAM rows       medium    bump pads stated, feeds along the straps under    sign-off ir (first full pass)
+                                                                              each pad, grid densest over the rows
+R11    a core reset cut a register acknowledge to 1.1 ns            medium    core-side acknowledge and data clear only on      ``test=reg_phase``
+                                                                              the synchronized request
+R12    gated flops kept power-up values through reset               medium    the clock gate ORs reset into its enable          four-state reset run, gate-level runs
+R13    open rows after a core reset in mid-traffic                  medium    the controller precharges at reset exit; the      ``test=core_reset``
+                                                                              sweep exceeds tRP
+R14    the intake could overwrite a reserved, unread slot           high      two counts per (bank, queue)                      ``test=full``
+=====  ===========================================================  ========  ================================================  ===========================================
+
+Second reading
+--------------
+
+=====  ===========================================================  ========  ================================================  ===========================================
+id     failing case                                                 severity  fix                                               covered by
+=====  ===========================================================  ========  ================================================  ===========================================
+S1     credits taken out of request order could strand the head     high      a request is sent only when a credit already      queue-manager driver in every run;
+       of a queue behind a release that never comes                           granted covers it (interface rule)                ``test=workload``
+S2     four reads to one bank one cycle apart break tCCD_L          high      ``T_CCD_L`` register; column issue per bundle     command checker in every run,
+                                                                              with interleave of two bundles, group             ``test=workload``, ``test=timing``
+                                                                              preference at selection
+S3     one completion per read would release a bundle before all    high      exactly one completion per bundle, after its      controller model in every run,
+       its data is in, and corrupt a reused sequence                          last burst is in the buffer; strays dropped       ``test=range``
+S4     the controller could not keep reads off a bank it uses for   high      ``cp_bank_hold`` and ``cp_act_hold`` inputs, with ``test=holds``
+       writes or refresh                                                      a stated limit of 4 cycles for activates
+S5     credits sent just after a core reset vanished without        medium    a core reset voids credits; ``cr_`` is ignored    ``test=core_reset``
+       notice                                                                 until ``rq_ready`` first rises
+=====  ===========================================================  ========  ================================================  ===========================================

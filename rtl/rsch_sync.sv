@@ -1,0 +1,18 @@
+// Two-flop synchronizer for signals that cross from another clock.
+module rsch_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // No reset and no scan on these stages
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    q <= first_stage;
+  end
+
+endmodule
