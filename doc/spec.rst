@@ -31,7 +31,7 @@ bank slices          ``rsch_bank_slice`` (16)               per (bank, queue) ma
 weights              ``rsch_weight``                        credits, credit ages, turnaround mask,
                                                             queue precedence matrix, preference bits
 matcher              ``rsch_matcher``, ``rsch_grant`` (16), two grant and accept iterations
-                     ``rsch_accept`` (``NUM_QUEUES``)
+                     ``rsch_accept`` (16)
 bank timers          ``rsch_bank_timers``                   free flags from tRC, tRPRE, holds and
                                                             reservations
 command builder      ``rsch_cmd_builder``                   reservations, activate selection with
@@ -108,7 +108,12 @@ own flops, so the matrix is never recomputed inside the loop. A grant is a
 masked pick: queue q wins at bank b when it is eligible and ranks above every
 other eligible queue.
 
-Accept. Queue q receives a set G of granting banks. If its preference bit is
+Accept. Queue q receives a set G of granting banks. The accept is built once
+per bank rather than once per queue: each bank's grant register also holds its
+queue number and that queue's preference bit, so bank b sees the other banks
+that granted the same queue and decides alone whether it is the one taken. The
+rule below is unchanged, and this form costs about 500 cells against about
+10,000 for one accept per queue. If its preference bit is
 set (A(q) and the penalty are both non-zero) and G holds a bank whose group is
 not turning, the accept picks among those banks; otherwise among all of G. The
 pick is the first bank from the bank pointer upward. The turning mask of slot s
