@@ -15,7 +15,7 @@ Parameters
 ==================  =====  =====================================================
 name                value  meaning
 ==================  =====  =====================================================
-``NUM_QUEUES``      32     queues served; queue identifiers are 5 bits wide
+``NUM_QUEUES``      24     queues served; queue identifiers are 5 bits wide
 ``NUM_BANKS``       16     banks of the pseudo-channel; group = bank[3:2]
 ``BANK_DEPTH``      8      pending bundles per (bank, queue)
 ``WINDOW``          32     outstanding bundles per queue, request to release

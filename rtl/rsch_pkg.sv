@@ -2,7 +2,7 @@
 package rsch_pkg;
 
   // SIZES
-  localparam int NUM_QUEUES = 32;        // 24 to 32; identifiers stay 5 bits
+  localparam int NUM_QUEUES = 24;        // 24 to 32; identifiers stay 5 bits
   localparam int NUM_BANKS = 16;
   localparam int NUM_GROUPS = 4;
   localparam int BANK_DEPTH = 8;         // pending bundles per (bank, queue)
