@@ -40,7 +40,7 @@
   "model": "model/rsch_model.sv",
   "macros": ["fakeram7_256x34", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/rsch_func.sdc", "constraints/rsch_shift.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/rsch_func.sdc", "constraints/rsch_shift.sdc"]},
   "goal": {"figure": "bench_read_gbps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

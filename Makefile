@@ -1,0 +1,228 @@
+DESIGN := rsch
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+# FOLDERS
+BUILD := build/$(DESIGN)
+SYNTH_DIR := $(BUILD)/synth
+RESULTS_DIR := $(BUILD)/pnr
+REPORTS_DIR := $(BUILD)/reports
+SYNTH_REPORTS := $(REPORTS_DIR)/synth
+LOG_DIR := $(BUILD)/logs
+STAMP_DIR := $(BUILD)/stamps
+
+# SOURCES
+design_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"]))')
+RTL_FILES := $(call design_list,files)
+RTL_INCLUDES := $(call design_list,inc)
+MACROS := $(call design_list,macros)
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+# LIBERTY
+# Slow corner in three flavours. LVT leads because the first file sets the units (ps, fF), and the
+# macros, whose views are in ns, come last.
+LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+             $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+           $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# STAMPS
+# A stamp holds the checksums of a stage's inputs and settings, and is rewritten only when they
+# change. A stage therefore runs again when the content of its inputs changes, never for a date.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; sha256sum $(2); } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+FORCE:
+
+# SYNTHESIS
+$(STAMP_DIR)/synth.sum: FORCE
+	$(call stamp,$(SYNTH_VERSION) $(notdir $(LIBERTY)),design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT))
+
+$(NETLIST): $(STAMP_DIR)/synth.sum
+	$(run_synthesis)
+
+synth: $(NETLIST)
+
+# PLACEMENT
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+PNR_SETTINGS = $(PNR_VERSION) threads $(THREADS)
+
+$(STAMP_DIR)/1_floorplan.sum: $(NETLIST) FORCE
+	$(call stamp,$(PNR_SETTINGS),$(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl)
+
+$(RESULTS_DIR)/1_floorplan.odb $(RESULTS_DIR)/1_floorplan.def &: $(STAMP_DIR)/1_floorplan.sum
+	$(call run_stage,floorplan,1_floorplan)
+
+floorplan: $(RESULTS_DIR)/1_floorplan.def
+
+# $(1) is the stage, $(2) its script in flow/ and its target, $(3) the stage it starts from, and
+# $(4) the other scripts that it sources
+define layout_stage
+$(STAMP_DIR)/$(1).sum: $(RESULTS_DIR)/$(3).odb FORCE
+	$$(call stamp,$$(PNR_SETTINGS),$(RESULTS_DIR)/$(3).odb $$(FUNC_SDC) $$(FLOW_COMMON) flow/$(2).tcl $(4))
+
+$(RESULTS_DIR)/$(1).odb $(RESULTS_DIR)/$(1).def &: $(STAMP_DIR)/$(1).sum
+	$$(call run_stage,$(2),$(1))
+
+$(2): $(RESULTS_DIR)/$(1).def
+endef
+
+$(eval $(call layout_stage,2_scan_swap,scan_swap,1_floorplan))
+$(eval $(call layout_stage,3_global_place,global_place,2_scan_swap))
+$(eval $(call layout_stage,4_scan_stitch,scan_stitch,3_global_place))
+$(eval $(call layout_stage,5_detail_place,detail_place,4_scan_stitch))
+
+place: detail_place
+
+# CLOCK TREE AND ROUTING
+STAGE_TIMING := flow/stage_timing.tcl
+FINAL_VIEWS := flow/final_views.tcl
+
+$(eval $(call layout_stage,6_cts,cts,5_detail_place,flow/clock_arrivals.tcl $(STAGE_TIMING)))
+$(eval $(call layout_stage,7_global_route,global_route,6_cts,$(STAGE_TIMING)))
+$(eval $(call layout_stage,8_detail_route,detail_route,7_global_route,$(STAGE_TIMING)))
+$(eval $(call layout_stage,9_fill,fill,8_detail_route))
+
+route: detail_route
+
+# FINAL VIEWS AND GDS
+# The final stage and the ECO write the same views to build/rsch/final, so the GDS follows the
+# content of the DEF there, whichever stage wrote it last.
+FINAL_DIR := $(BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+SIGNOFF_SPEF := $(wildcard build/signoff/$(DESIGN)/parasitics/*.spef)
+
+$(eval $(call layout_stage,final,final,9_fill,$(STAGE_TIMING) $(FINAL_VIEWS)))
+$(eval $(call layout_stage,10_eco,eco,9_fill,$(STAGE_TIMING) $(FINAL_VIEWS) $(SIGNOFF_SPEF)))
+
+$(STAMP_DIR)/gds.sum: FORCE
+	$(call stamp,merge,$(FINAL_DEF) flow/merge_gds.py)
+
+$(FINAL_GDS): $(STAMP_DIR)/gds.sum
+	@echo "gds: merging $(FINAL_DEF), log $(LOG_DIR)/merge_gds.log"
+	@$(PYTHON) flow/merge_gds.py --def $(FINAL_DEF) --gds $@ --platform $(PLATFORM_DIR) \
+	    > $(LOG_DIR)/merge_gds.log 2>&1 || { tail -20 $(LOG_DIR)/merge_gds.log; exit 1; }
+
+gds: $(FINAL_GDS)
+
+final: $(RESULTS_DIR)/final.def
+	@$(MAKE) --no-print-directory gds
+
+eco: $(RESULTS_DIR)/10_eco.def
+	@$(MAKE) --no-print-directory gds
+
+# EQUIVALENCE
+# The last netlist of the flow by default; after an ECO, EQ_STAGE=10_eco.
+EQ_STAGE ?= final
+EQ_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence
+EQ_NETLIST_DB = $(RESULTS_DIR)/$(EQ_STAGE).odb
+
+equivalence: $(RESULTS_DIR)/$(EQ_STAGE).odb $(NETLIST)
+	$(run_equivalence)
+
+# CHECKS ON A PLACED STAGE
+CHECK_STAGE ?= 5_detail_place
+DAMAGED_DEF = $(REPORTS_DIR)/macro_turned_r0.def
+
+early: $(RESULTS_DIR)/$(CHECK_STAGE).def
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< -j $(THREADS)
+
+# The check must pass on the placed design and fail on a copy with one mirrored macro turned R0.
+check: $(RESULTS_DIR)/$(CHECK_STAGE).def
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	env DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
+	    $(OPENROAD) -no_init -no_splash -exit tests/check_floorplan.tcl
+	env DEF=$< DAMAGED_DEF=$(DAMAGED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OPENROAD) -no_init -no_splash -exit tests/cases/macro_turned_r0.tcl > $(LOG_DIR)/check_damage.log 2>&1
+	! env DEF=$(DAMAGED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
+	    $(OPENROAD) -no_init -no_splash -exit tests/check_floorplan.tcl > $(REPORTS_DIR)/check_damaged.txt 2>&1
+	@grep -q '^FAIL request_rows' $(REPORTS_DIR)/check_damaged.txt
+	@echo "check: the copy with a mirrored macro turned R0 fails request_rows, as it must"
+
+picture: $(RESULTS_DIR)/$(CHECK_STAGE).def
+	@mkdir -p $(REPORTS_DIR)
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(REPORTS_DIR)/$(CHECK_STAGE).png \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+
+# CHECKS ON THE FINAL VIEWS
+clock_report:
+	env DEF=$(FINAL_DEF) SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(REPORTS_DIR) \
+	    $(OPENROAD) -no_init -no_splash -exit tests/clock_report.tcl
+
+cell_mix:
+	env DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -no_splash -exit tests/cell_mix.tcl
+
+# SIGN-OFF
+signoff: final
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS)
+	$(MAKE) --no-print-directory clock_report cell_mix
+
+# CI
+# The flow runs through detailed placement, which legalizes the global placement in seconds, and
+# the checks look at that stage. A step that needs a flow that failed counts as failed.
+CI_TARGET := place
+CI_STAGE := 5_detail_place
+CI_SIGNOFF_CHECKS := lock,design,bench
+
+ci:
+	@passed=0; failed=0; \
+	step() { \
+	    local name=$$1 start=$$SECONDS; shift; \
+	    echo "=== $$name"; \
+	    if "$$@"; then passed=$$((passed + 1)); echo "PASS $$name, $$((SECONDS - start)) s"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$name, $$((SECONDS - start)) s"; return 1; fi; \
+	}; \
+	step signoff $(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) || true; \
+	if step flow $(MAKE) --no-print-directory $(CI_TARGET); then \
+	    step equivalence $(MAKE) --no-print-directory equivalence EQ_STAGE=$(CI_STAGE) || true; \
+	    step early $(MAKE) --no-print-directory early CHECK_STAGE=$(CI_STAGE) || true; \
+	    step check $(MAKE) --no-print-directory check CHECK_STAGE=$(CI_STAGE) || true; \
+	else \
+	    failed=$$((failed + 3)); echo "FAIL equivalence, early, check: there is no placed design to check"; \
+	fi; \
+	echo "CI took $$((SECONDS / 60)) min $$((SECONDS % 60)) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# MODELS, TESTBENCH AND TESTS
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model/model.mk is missing"; exit 1
+endif
+
+ifneq ($(wildcard tb/tb.mk),)
+include tb/tb.mk
+else
+sim:
+	@echo "tb/tb.mk is missing"; exit 1
+endif
+
+ifneq ($(wildcard tests/tests.mk),)
+include tests/tests.mk
+endif
+
+clean:
+	rm -rf $(BUILD)
+
+.PHONY: synth floorplan scan_swap global_place scan_stitch detail_place place cts global_route detail_route \
+        fill route final eco gds equivalence early check picture clock_report cell_mix signoff ci \
+        model sim clean FORCE
