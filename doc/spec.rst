@@ -270,3 +270,88 @@ Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``scan_mode`` ar
 1, both clocks run at 100 MHz, and ``scan_mode`` holds every SRAM's enables low.
 Every flop but the synchronizer and reset-synchronizer stages is a scan flop. The
 ``reg_clk`` flops form chain 16, and the ``clk`` flops sixteen balanced chains.
+
+Port budgets
+------------
+
+Every functional port has one register next to its pins, so each budget below
+is one wire and one flop stage. The figures are what is left of the 1,111 ps
+period after the external delay, before the 35 ps setup uncertainty.
+
+=================  ============  =========  =====================================
+group              external      inside     what sits inside
+=================  ============  =========  =====================================
+``rq_ cr_``        in 610 ps     501 ps     pin to boundary register
+``rl_ rq_ready``   out 555 ps    556 ps     clock to output of the port register
+``cmd_``           out 390 ps    721 ps     clock to output of the command register
+``cp_``            in 445 ps     666 ps     pin to boundary register
+``ws_``            in 500 ps     611 ps     pin to boundary register
+``reg_``           4.0 ns        6.0 ns     on ``reg_clk``, 10 ns period
+=================  ============  =========  =====================================
+
+Port budgets count from the mean clock arrival at the registers, so they stay
+right once the tree is built and the constraints are read again after it.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 with the long edges north and south. The
+first synthesis at 24 queues gave 6,656 um2 of standard cells and 6,398 um2 of
+macros (Liberty areas; 6,563 um2 by their LEF outlines). Scan flops add about
+0.07 um2 each over 7,061 flops, and taps about 150 um2, so cells, taps and
+macros come to about 13,850 um2. At 48% that asks for a core of 28,860 um2,
+which we round to whole sites and rows:
+
+===============  ========================  ===========================
+item             size                      reason
+===============  ========================  ===========================
+die              217.73 x 136.08 um        1.600:1
+core             215.57 x 133.92 um        3,992 sites, 496 rows
+core margin      1.08 um                   20 sites, 4 rows
+request rows     42 um each                the macros' height
+middle band      about 50 um               matcher, weights, builder
+request channel  22 um                     two bank slices
+west zone        14 um                     register port and scan
+===============  ========================  ===========================
+
+Banks 0 to 7 lie along the north edge and banks 8 to 15 along the south edge,
+so each row holds two whole bank groups. A row is four facing pairs, the west
+macro mirrored (MY) and the east one in R0, so both pin edges face the channel
+between them. A bank slice came out at about 570 um2 of cells, well above the
+plan's estimate, so a channel holds only part of its two slices and the rest
+sit in the middle band next to it. The scoreboard pair faces across its own
+20 um channel at the east end of the middle band. The intake settles at the
+east end near the scoreboard, so the ``rq_`` pins lie over the east half of
+the north edge, next to the ``rl_`` pins. Macro pins lie on the M4 tracks, so
+a macro's y is a multiple of 0.048 um.
+
+Signal and clock routing uses M2 to M7, with every third M7 track kept free
+over the whole block for the top level's buses. M8 and M9 carry power only.
+
+Power grid and bumps
+--------------------
+
+The grid has M1 and M2 rails, strap pairs on M5 (over the SRAMs at a closer
+pitch, on the macros' M4 supply pins) and M6, and M8 and M9 straps of 1.6 um,
+each M8 strap over an M6 strap. Each M6 to M8 stack needs only a small M7
+landing pad, placed on a free M7 track.
+
+The block is fed on M9 from the chip's bump pads over it. VDD and VSS bumps
+form two square arrays of 50 um pitch, offset from each other by 25 um in x and
+in y, so bumps of one net are 50 um apart. Each pad is a 16 um square. The
+block's south-west die corner lies on a VSS bump site: VDD bumps are at
+(25 + 50i, 25 + 50j) um and VSS bumps at (50i, 50j) um in block coordinates.
+M9 straps alternate VSS and VDD every 4 um, so two straps of each net run under
+every pad, and a pad feeds its net at points every 2 um along those straps.
+The static drop must stay within 3% of the supply on each rail. As the block is
+the only level, the whole 3% is its own.
+
+Clocking
+--------
+
+``clk`` enters at the south edge and feeds one tree. The SRAM clock pins are
+taken off the macro tree and hung on the register tree so that, with the
+assumed internal latency, they arrive with the flops. Targets are a skew of
+80 ps across all flops and SRAM clock pins, counting the internal latency, and
+an insertion delay of 350 ps. Skew figures that use the assumed latency are
+estimates. ``reg_clk`` enters at the west edge and feeds its own small tree.
