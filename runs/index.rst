@@ -11,9 +11,12 @@ run    stage        NUM_QUEUES  WNS ps           TNS ps      hold ps    overflow
 =====  ===========  ==========  ===============  ==========  =========  ========  =========  ==========  ==============================
 S1     synthesis    32          +1 (estimate)    n/a         n/a        n/a       n/a        15,518      ``synth_counts.rst``
 S2     synthesis    24          +1 (estimate)    n/a         n/a        n/a       n/a        13,054      ``synth_counts.rst``
-P1     placement    32          -79.1            -3,513.5    not run    not run   not run    16,100      ``place_first.rst``
+P1     placement    32          -79.1            -3,513.5    not run    not run   not run    16,740 (1)  ``place_first.rst``
 P2     placement    24          -61.6            -165.9      not run    not run   not run    14,190      ``place_first.rst``
 P3     placement    24          +65.4            0.0         not run    not run   not run    14,254      ``place_first.rst``
 P4     placement    24          +68.8            0.0         not run    not run   0 (router  14,200      ``place_first.rst``
                                                                                   check)
 =====  ===========  ==========  ===============  ==========  =========  ========  =========  ==========  ==============================
+
+(1) 49.5% of the first outline's 33,823 um2 core, taps included; the other
+placement rows are the placer's design area.
