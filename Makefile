@@ -110,7 +110,7 @@ FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 SIGNOFF_SPEF := $(wildcard build/signoff/$(DESIGN)/parasitics/*.spef)
 
 $(eval $(call layout_stage,final,final,9_fill,$(STAGE_TIMING) $(FINAL_VIEWS)))
-$(eval $(call layout_stage,10_eco,eco,9_fill,$(STAGE_TIMING) $(FINAL_VIEWS) $(SIGNOFF_SPEF)))
+$(eval $(call layout_stage,10_eco,eco,final,$(STAGE_TIMING) $(FINAL_VIEWS) $(SIGNOFF_SPEF)))
 
 $(STAMP_DIR)/gds.sum: FORCE
 	$(call stamp,merge,$(FINAL_DEF) flow/merge_gds.py)
@@ -226,3 +226,9 @@ clean:
 .PHONY: synth floorplan scan_swap global_place scan_stitch detail_place place cts global_route detail_route \
         fill route final eco gds equivalence early check picture clock_report cell_mix signoff ci \
         model sim clean FORCE
+
+# SIGN-OFF FEED POINTS
+# The sign-off configuration includes a committed copy of the floorplan's feed points.
+sources: $(RESULTS_DIR)/1_floorplan.def
+	cp $(REPORTS_DIR)/power_sources.toml signoff/power_sources.toml
+.PHONY: sources

@@ -2,12 +2,14 @@ set stage_input 4_scan_stitch.odb
 source [file join [file dirname [info script]] common.tcl]
 
 # REPAIR
-# The functional mode holds scan_en at 0, and a constant net is never buffered. Its case is lifted
-# for the repair, so that scan_en gets a buffer tree to every SE pin, and set again after.
+# The functional mode holds scan_en and scan_mode at 0, and a constant net is never buffered. Their
+# cases are lifted for the repair, so that every input port gets its own buffer and scan_en a
+# buffer tree to every SE pin, and set again after.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports -inputs
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Setup at the slow corner, by sizing and buffering the paths that wires made long.
 repair_timing -setup -setup_margin 5 -skip_pin_swap

@@ -259,6 +259,9 @@ foreach net_name {VDD VSS} {
 # bump_feed_step. The points serve the drop analysis here and the sign-off configuration.
 set feed_half [expr {$bump_pad / 2}]
 set sources [open $reports_dir/power_sources.toml w]
+puts $sources "# Feed points at the bump pads, written by flow/floorplan.tcl from the power grid."
+puts $sources "# signoff/power_sources.toml is a copy of this file, renewed by make sources."
+puts $sources "\[power\]"
 foreach {net_name origin voltage} [list VDD $bump_vdd_origin $ir_voltage VSS $bump_vss_origin 0.0] {
     set straps {}
     foreach swire [[[block] findNet $net_name] getSWires] {
