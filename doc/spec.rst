@@ -203,9 +203,14 @@ Successive four-read bundles in different groups interleave: with activates at
 R+5, R+7, R+9, R+11 for the second, and the column bus stays full.
 
 Latency from a bank going free (cycle F) to its activate, with no other
-reservation waiting: the next phase 0 is at F+3 at the latest, the matching is
-applied at the end of F+6, selection is in F+7, and the activate is at the port
-in F+11. That is 11 of the 12 cycles allowed, with no spare stage.
+reservation waiting: the plan counted phase 0 at F+3 at the latest, the
+matching applied at the end of F+6, selection in F+7 and the activate at the
+port in F+11, which is 11 of the 12 cycles allowed, with no spare stage.
+Because each grant reads the free flags in its own cycle, a bank that goes
+free in phase 1 or 2 is taken by the second grant of the same slot, so the
+worst case is a bank going free in phase 3: matching applied at the end of
+F+4, selection in F+5 and the activate at the port in F+9. The latency run
+measures 9.
 
 Scoreboard
 ----------
