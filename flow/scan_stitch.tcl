@@ -158,11 +158,21 @@ foreach chain [lsort -integer [dict keys $chains]] {
         puts $report "$chain\t$position\t$name\t$clock\t$scan_in\t$scan_out"
         incr position
     }
+    # Each chain leaves through a buffer of its own, placed on its last flop, so that no port meets
+    # a flop's output directly.
     release_output $scan_out
-    [[block] findBTerm $scan_out] connect $previous
+    set last [lindex $flops end 0]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $scan_out_buffer] scan_out_buffer_$chain]
+    $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create [block] scan_out_net_$chain]
+    [$buffer findITerm Y] connect $port_net
+    [[block] findBTerm $scan_out] connect $port_net
     lappend lengths $position
 }
 close $report
+global_connect
 puts "scan chains: [llength $lengths], lengths $lengths"
 
 # CONSTRAINTS

@@ -93,4 +93,5 @@ set scoreboard_sram_mw 2.5
 # PLACEMENT
 set place_density 0.58
 set scan_chains 16                   ;# on clk; the reg_clk flops form one more chain
+set scan_out_buffer BUFx2_ASAP7_75t_R
 set sync_stage_name first_stage      ;# register of rsch_sync and rsch_reset_sync
