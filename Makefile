@@ -179,7 +179,7 @@ signoff: final
 # the checks look at that stage. A step that needs a flow that failed counts as failed.
 CI_TARGET := place
 CI_STAGE := 5_detail_place
-CI_SIGNOFF_CHECKS := lock,design,bench
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 ci:
 	@passed=0; failed=0; \
@@ -194,8 +194,10 @@ ci:
 	    step equivalence $(MAKE) --no-print-directory equivalence EQ_STAGE=$(CI_STAGE) || true; \
 	    step early $(MAKE) --no-print-directory early CHECK_STAGE=$(CI_STAGE) || true; \
 	    step check $(MAKE) --no-print-directory check CHECK_STAGE=$(CI_STAGE) || true; \
+	    step scan-shift $(MAKE) --no-print-directory scan-shift scan-shift-bad TEST_STAGE=$(CI_STAGE) || true; \
+	    step reset-x $(MAKE) --no-print-directory reset-x reset-x-bad TEST_STAGE=$(CI_STAGE) || true; \
 	else \
-	    failed=$$((failed + 3)); echo "FAIL equivalence, early, check: there is no placed design to check"; \
+	    failed=$$((failed + 5)); echo "FAIL equivalence, early, check, scan-shift, reset-x: there is no placed design to check"; \
 	fi; \
 	echo "CI took $$((SECONDS / 60)) min $$((SECONDS % 60)) s"; \
 	echo "$$passed passed, $$failed failed"; \

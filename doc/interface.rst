@@ -297,3 +297,22 @@ group              budget at the pins              clock
 
 In mode ``shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
 100 MHz. A core reset is needed after shift before functional traffic.
+
+Figures for verification
+------------------------
+
+These follow from the rules above and were settled with the reference model:
+
+- ``rq_ready`` first rises 130 cycles after the first ``clk`` edge with
+  ``rst_n`` high: two cycles of reset synchronizer and 128 of sweep.
+- A hold seen at the pins in cycle h stops every activate from cycle h+5 on.
+- ``T_RRD_L`` applies between two activates of the same bank too.
+- With ``T_RPRE`` at 0, a bank is free in the cycle its auto-precharge read is
+  at the port.
+- Payload fields of ``cmd_act_``, ``cmd_rd_`` and ``rl_`` are 0 while their
+  valid is low.
+- Every register transfer, read or write, returns the register's value from
+  before the access on ``reg_rdata``.
+- A lone completion for the head of a queue is released on ``rl_`` six cycles
+  after its ``cp_`` cycle; releases of one queue come at most one in four
+  cycles.
