@@ -60,6 +60,8 @@ package rsch_model_pkg;
     int preference;
     int override;
     int age_ties;
+    int rotation_ties;                           // tie of two queues matched in the last slot
+    int split_second;                            // a queue granted by several banks in grant 2
     int write_waits;
     int backlog;
     int occupancy_stalls;
@@ -311,6 +313,7 @@ package rsch_model_pkg;
         for (int q = 0; q < NUM_QUEUES; q++) begin
           if (q == best || !eligible(b, q)) continue;
           if (eff_age[q] == eff_age[best]) events.age_ties++;
+          if (matched_last[q] && matched_last[best]) events.rotation_ties++;
           if (matched_last[q] && stale_age[q] > eff_age[best]) events.override++;
         end
       end
@@ -331,6 +334,7 @@ package rsch_model_pkg;
         end
         if (granted == 0) continue;
         if (granted > 1) events.multi_grant++;
+        if (granted > 1 && second) events.split_second++;
         prefer = eff_age[q] != 0 && slot_penalty != 0 && any_straight;
         if (prefer && any_turning) events.preference++;
         for (int i = 0; i < 16; i++) begin

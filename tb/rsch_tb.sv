@@ -1190,6 +1190,14 @@ module rsch_tb;
     set_timing(43, 13, 17, 2, 4, 16, 2);
     enable();
 
+    // two queues matched in one slot meet at a third bank in the next
+    for (int phase = 0; phase < 4; phase++) tie_after_match(9, 22, phase);
+    expect_event(model.events.rotation_ties, "a tie between two queues matched in the last slot");
+
+    // one queue granted by two banks in grant 2, the later bank refused
+    for (int phase = 0; phase < 4; phase++) split_second_grant(0, 4, 7, phase);
+    expect_event(model.events.split_second, "a queue granted by several banks in grant 2");
+
     // intake writes against builder reads: a burst of writes to a bank as its
     // reservation is let through
     for (int b = 0; b < 4; b++) begin
@@ -1223,6 +1231,39 @@ module rsch_tb;
     wait_idle(3000);
     expect_event(model.events.scan_skips, "a release scan that skipped a queue being written");
     expect_event(model.events.late_completions, "a completion that landed after the scan read");
+  endtask
+
+  // Queues low and high are matched on banks 1 and 2, then meet at bank 3 one
+  // slot later with the queue pointer between them, so the rotation decides.
+  task automatic tie_after_match(int low, int high, int phase);
+    bank_hold_knob = 16'hffff;
+    send(low, 1);
+    send(high, 2);
+    send(low, 3);
+    send(high, 3);
+    cycles(40);
+    while (model.cycle % 4 != phase || (model.cycle / 4 + 1) % NUM_QUEUES != (low + high + 1) / 2) cycles(1);
+    bank_hold_knob[2:1] = 0;
+    cycles(3);
+    bank_hold_knob[3] = 0;
+    cycles(20);
+    bank_hold_knob = 0;
+    wait_idle(2000);
+  endtask
+
+  // Banks first and second go free between grant 1 and grant 2 of a slot whose
+  // bank pointer lies at or below first, so grant 2 offers the queue both banks.
+  task automatic split_second_grant(int queue, int first, int second, int phase);
+    bank_hold_knob = 16'hffff;
+    send(queue, first);
+    send(queue, second);
+    cycles(40);
+    while (model.cycle % 4 != phase || (model.cycle / 4 + 1) % 16 != (first + 14) % 16) cycles(1);
+    bank_hold_knob[first] = 0;
+    bank_hold_knob[second] = 0;
+    cycles(20);
+    bank_hold_knob = 0;
+    wait_idle(2000);
   endtask
 
   // EVERY BUNDLE LENGTH (R1)
