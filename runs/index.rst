@@ -16,7 +16,16 @@ P2     placement    24          -61.6            -165.9      not run    not run 
 P3     placement    24          +65.4            0.0         not run    not run   not run    14,254      ``place_first.rst``
 P4     placement    24          +68.8            0.0         not run    not run   0 (router  14,200      ``place_first.rst``
                                                                                   check)
+F1     sign-off     24          +57.5            0.0         +8.6 FF    0         FAIL (3)   7,765 (2)   ``signoff_first.rst``
+F2     sign-off     24          +57.5            0.0         +8.6 FF    0         0          7,765 (2)   ``signoff_first.rst``
 =====  ===========  ==========  ===============  ==========  =========  ========  =========  ==========  ==============================
 
 (1) 49.5% of the first outline's 33,823 um2 core, taps included; the other
 placement rows are the placer's design area.
+
+(2) Standard-cell area that the sign-off command reports for the routed layout
+(``cell_area_um2``); the SRAMs are not in it.
+
+(3) Whole sign-off run F1 failed the crossings, electrical (port buffers) and
+record checks, not DRC; the routed layout itself was clean. F2 is the run
+recorded in ``signoff.csv``.
