@@ -51,7 +51,7 @@ The run was made on the layout that `make final` builds from the commit that
 buffers the scan outputs; later commits change only tests, models and records,
 and a rebuild of the flow on a new machine gave the same figures in the flow's
 own report (setup +48.3 ps, hold +9.5 ps). This is a single flat level, so
-flat timing is the level's own timing. `signoff/pending` is empty.
+flat timing is the level's own timing. The list of open items, `tb/pending`, is empty.
 
 Open items:
 
@@ -61,8 +61,8 @@ Open items:
   figures are estimates.
 - Six mutants survived the first whole run; two are answered by new tests and
   four are listed in [tb/README.rst](tb/README.rst).
-- The Murphi models run outside CI (`make model`); the pipeline model is not
-  yet seen to fail on a bad input. See [doc/models.rst](doc/models.rst).
+- The Murphi models run outside CI (`make model`, `make model-bad`); see
+  [doc/models.rst](doc/models.rst).
 
 ## RTL freeze
 
