@@ -104,3 +104,9 @@ min = 28.8
 [[goal]]
 figure = "bench_free_to_act_cycles"   # bank free to its activate leaving the block, no contention
 max = 12
+
+# OUTLINE, fixed at RTL freeze: die 217.728 x 136.080 um, 1.6:1, 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 29628.0
+max = 29629.0
