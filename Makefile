@@ -107,10 +107,9 @@ route: detail_route
 FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
-SIGNOFF_SPEF := $(wildcard build/signoff/$(DESIGN)/parasitics/*.spef)
 
 $(eval $(call layout_stage,final,final,9_fill,$(STAGE_TIMING) $(FINAL_VIEWS)))
-$(eval $(call layout_stage,10_eco,eco,final,$(STAGE_TIMING) $(FINAL_VIEWS) $(SIGNOFF_SPEF)))
+$(eval $(call layout_stage,10_eco,eco,final,$(STAGE_TIMING) $(FINAL_VIEWS)))
 
 $(STAMP_DIR)/gds.sum: FORCE
 	$(call stamp,merge,$(FINAL_DEF) flow/merge_gds.py)

@@ -360,3 +360,14 @@ assumed internal latency, they arrive with the flops. Targets are a skew of
 80 ps across all flops and SRAM clock pins, counting the internal latency, and
 an insertion delay of 350 ps. Skew figures that use the assumed latency are
 estimates. ``reg_clk`` enters at the west edge and feeds its own small tree.
+
+Engineering changes
+-------------------
+
+Late timing or electrical fixes are made by the ECO stage (``make eco``) on the
+routed database, never by rerunning the flow with other settings. Its inputs
+are the flow's final database and the committed scripts and constraints only.
+It extracts that database itself at the start of every round and never reads
+the parasitics of a sign-off run, so one commit always gives one ECO database.
+The ECO writes its own database (``10_eco``) and the same hand-off views as the
+final stage, which the sign-off and the hand-off then read.

@@ -4,34 +4,11 @@ source [file join [file dirname [info script]] stage_timing.tcl]
 source [file join [file dirname [info script]] final_views.tcl]
 
 # PARASITICS
-# A round starts from the database of the last hand-off views, with the sign-off run's extraction of
-# them where one is left (a file for each corner), and else with the flow's own.
-if {[info exists ::env(ECO_SPEF_DIR)]} {
-    set spef_dir $::env(ECO_SPEF_DIR)
-} else {
-    set spef_dir build/signoff/$design/parasitics
-}
-set spef_files [dict create]
-foreach {corner tags} {slow {slow ss SS} fast {fast ff FF}} {
-    foreach tag $tags {
-        set found [glob -nocomplain -directory $spef_dir *$tag*.spef]
-        if {[llength $found] == 1} {
-            dict set spef_files $corner [lindex $found 0]
-            break
-        }
-    }
-}
-if {[dict size $spef_files] == 2} {
-    dict for {corner path} $spef_files {
-        read_spef -corner $corner $path
-    }
-    puts "eco parasitics: $spef_files"
-} else {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $results_dir/10_eco_before.spef
-    read_spef $results_dir/10_eco_before.spef
-    puts "eco parasitics: own extraction"
-}
+# A round always extracts the database it starts from, so that its inputs are the final database and
+# the committed scripts alone. The sign-off run's own extraction is never read here.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/10_eco_before.spef
+read_spef $results_dir/10_eco_before.spef
 read_constraints_on_tree
 report_stage_timing 10_eco_before
 

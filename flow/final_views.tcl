@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
-# The views of the routed, filled design go where the sign-off configuration reads them. The
-# database behind them is always saved as final too, and an ECO round starts from it.
+# The views of the routed, filled design go where the sign-off configuration reads them. An ECO
+# writes its own database (10_eco) beside them and leaves final.odb, its input, as the flow wrote it.
 proc write_final_views {stage} {
     global results_dir reports_dir platform_dir design
 
@@ -15,9 +15,6 @@ proc write_final_views {stage} {
     puts "router check: $violations violations"
 
     write_stage $stage
-    if {$stage ne "final"} {
-        write_stage final
-    }
     write_def $final_dir/$design.def
 
     # Taps and fillers have no logic and stay out of the netlist.
