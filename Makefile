@@ -155,6 +155,16 @@ check: $(RESULTS_DIR)/$(CHECK_STAGE).def
 	@grep -q '^FAIL request_rows' $(REPORTS_DIR)/check_damaged.txt
 	@echo "check: the copy with a mirrored macro turned R0 fails request_rows, as it must"
 
+# On a routed stage, a copy with one M7 signal segment moved onto a reserved track must fail m7_reserved.
+check-routed-bad: $(RESULTS_DIR)/$(CHECK_STAGE).def
+	@mkdir -p $(REPORTS_DIR)
+	$(PYTHON) tests/cases/m7_wire_on_reserved.py --def $< -o $(REPORTS_DIR)/m7_wire_on_reserved.def
+	! env DEF=$(REPORTS_DIR)/m7_wire_on_reserved.def PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) \
+	    REPORTS_DIR=$(REPORTS_DIR) $(OPENROAD) -no_init -no_splash -exit tests/check_floorplan.tcl \
+	    > $(REPORTS_DIR)/check_m7_damaged.txt 2>&1
+	@grep -q '^FAIL m7_reserved' $(REPORTS_DIR)/check_m7_damaged.txt
+	@echo "check-routed-bad: the copy with a signal wire on a reserved M7 track fails m7_reserved, as it must"
+
 picture: $(RESULTS_DIR)/$(CHECK_STAGE).def
 	@mkdir -p $(REPORTS_DIR)
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(REPORTS_DIR)/$(CHECK_STAGE).png \
@@ -169,9 +179,27 @@ cell_mix:
 	env DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -no_splash -exit tests/cell_mix.tcl
 
 # SIGN-OFF
-signoff: final
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS)
-	$(MAKE) --no-print-directory clock_report cell_mix
+# The sign-off command judges the final views, and the own checks then run on the same views: the
+# scan shift and reset simulations on the final netlist and the floorplan and scan check on the
+# routed DEF, each beside its damaged copy, then the clock report and the cell mix. Every step runs
+# even after a failure, and the target fails if any step failed or the verdict is not SIGNOFF PASS.
+# After an ECO, SIGNOFF_STAGE=10_eco.
+SIGNOFF_STAGE ?= final
+SIGNOFF_ARGS ?=
+SIGNOFF_LOG := $(LOG_DIR)/signoff.log
+OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad reset-x-netlist-bad check check-routed-bad clock_report cell_mix
+
+signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco)
+	@mkdir -p $(LOG_DIR)
+	@failed=""; \
+	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
+	if [ $$status -ne 0 ] || ! tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS'; then failed=" signoff"; fi; \
+	for target in $(OWN_CHECKS); do \
+	    echo "=== $$target on $(SIGNOFF_STAGE)"; \
+	    $(MAKE) --no-print-directory $$target TEST_STAGE=final CHECK_STAGE=$(SIGNOFF_STAGE) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: SIGNOFF PASS, and every own check passed on $(SIGNOFF_STAGE)"
 
 # CI
 # The flow runs through detailed placement, which legalizes the global placement in seconds, and
@@ -194,7 +222,7 @@ ci:
 	    step early $(MAKE) --no-print-directory early CHECK_STAGE=$(CI_STAGE) || true; \
 	    step check $(MAKE) --no-print-directory check CHECK_STAGE=$(CI_STAGE) || true; \
 	    step scan-shift $(MAKE) --no-print-directory scan-shift scan-shift-bad TEST_STAGE=$(CI_STAGE) || true; \
-	    step reset-x $(MAKE) --no-print-directory reset-x reset-x-bad TEST_STAGE=$(CI_STAGE) || true; \
+	    step reset-x $(MAKE) --no-print-directory reset-x reset-x-bad reset-x-netlist-bad TEST_STAGE=$(CI_STAGE) || true; \
 	else \
 	    failed=$$((failed + 5)); echo "FAIL equivalence, early, check, scan-shift, reset-x: there is no placed design to check"; \
 	fi; \
@@ -225,7 +253,7 @@ clean:
 	rm -rf $(BUILD)
 
 .PHONY: synth floorplan scan_swap global_place scan_stitch detail_place place cts global_route detail_route \
-        fill route final eco gds equivalence early check picture clock_report cell_mix signoff ci \
+        fill route final eco gds equivalence early check check-routed-bad picture clock_report cell_mix signoff ci \
         model sim clean FORCE
 
 # SIGN-OFF FEED POINTS

@@ -243,18 +243,68 @@ check pin_edges [expr {[llength $misplaced] == 0}] \
     [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] ", "] : "$signal_pins signal pins on the edges of the interface table"}]
 
 # ROUTING LAYERS
-set high_wires {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_number} {
-                lappend high_wires [$net getName]
-            }
+# Routed wires are read from the DEF text, since the database's wire shapes are not reachable from
+# Tcl. Each segment or patch gives its layer and its span in x, for the M7 check below.
+proc routed_shapes {def_path} {
+    set tech [ord::get_db_tech]
+    set shapes {}
+    set in_nets 0
+    set net ""
+    set def [open $def_path]
+    while {[gets $def line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [regexp {^NETS } $line]
+            continue
         }
+        if {[regexp {^END NETS} $line]} {
+            break
+        }
+        if {[regexp {^\s*- (\S+)} $line -> name]} {
+            set net $name
+        }
+        if {![regexp {(?:ROUTED|NEW) (\S+) (.*)$} $line -> layer_name rest]} {
+            continue
+        }
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "unknown layer $layer_name in the routing of $net"
+        }
+        set half [expr {[$layer getWidth] / 2}]
+        set xs {}
+        set x ""
+        foreach {- px py} [regexp -all -inline {\( (\S+) (\S+)(?: \S+)? \)} [regsub {RECT \([^)]*\)} $rest ""]] {
+            if {$px ne "*"} {
+                set x $px
+            }
+            if {![string is integer -strict $x]} {
+                error "unreadable point in the routing of $net: $line"
+            }
+            lappend xs $x
+        }
+        if {![llength $xs]} {
+            error "no point in the routing of $net: $line"
+        }
+        if {[regexp {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $rest -> left - right -]} {
+            set low [expr {[lindex $xs 0] + $left}]
+            set high [expr {[lindex $xs 0] + $right}]
+        } else {
+            set low [expr {[tcl::mathfunc::min {*}$xs] - $half}]
+            set high [expr {[tcl::mathfunc::max {*}$xs] + $half}]
+        }
+        lappend shapes [list $net $layer_name [$layer getRoutingLevel] $low $high]
+    }
+    close $def
+    if {!$in_nets} {
+        error "no NETS section in $def_path"
+    }
+    return $shapes
+}
+
+set wire_shapes [routed_shapes $::env(DEF)]
+set high_wires {}
+foreach shape $wire_shapes {
+    if {[lindex $shape 2] > $top_number} {
+        lappend high_wires [lindex $shape 0]
     }
 }
 set grid_found {}
@@ -315,8 +365,25 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-check m7_reserved [expr {$missing == 0 && $extra == 0 && $supply_on_reserved == 0 && [dict size $reserved_x] > 0}] \
-    "[dict size $reserved_x] of [llength $tracks] tracks kept free over the die height, $missing unblocked, $extra blocked besides, $supply_on_reserved grid shapes on them"
+set reserved_sorted [lsort -integer [dict keys $reserved_x]]
+set wires_on_reserved 0
+set m7_segments 0
+foreach shape $wire_shapes {
+    lassign $shape net layer_name level low high
+    if {$layer_name ne $reserved_layer} {
+        continue
+    }
+    incr m7_segments
+    foreach x $reserved_sorted {
+        if {$low < $x + $half && $high > $x - $half} {
+            incr wires_on_reserved
+            break
+        }
+    }
+}
+check m7_reserved [expr {$missing == 0 && $extra == 0 && $supply_on_reserved == 0 && $wires_on_reserved == 0 \
+        && [dict size $reserved_x] > 0}] \
+    "[dict size $reserved_x] of [llength $tracks] tracks kept free over the die height, $missing unblocked, $extra blocked besides, $supply_on_reserved grid shapes and $wires_on_reserved of $m7_segments signal segments on them"
 
 # SCAN CHAINS
 proc is_flop {inst} {

@@ -105,4 +105,16 @@ reset-x-bad: $(REQUEST_SRAM_MODEL)
 	@grep -q '^reset_x: FAIL' $(RESET_DIR)/release_unreset.log
 	@echo "reset-x-bad: the unreset release register is found unknown, as it must"
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
+# The netlist copy feeds the release register's flops from their own outputs, so they keep their
+# unknown start through reset, and its queue and pointer must be reported unknown.
+reset-x-netlist-bad: $(TEST_NETLIST) $(CELL_MODELS) $(REQUEST_SRAM_MODEL)
+	@mkdir -p $(RESET_DIR)
+	$(PYTHON) tests/cases/release_hold_netlist.py --netlist $(TEST_NETLIST) -o $(RESET_DIR)/release_hold.v
+	$(call run_reset_x,$(CELL_MODELS) $(RESET_MODELS) $(RESET_DIR)/release_hold.v,release_hold)
+	@test "$$(cat $(RESET_DIR)/release_hold.status)" != 0
+	@grep -q '^rl_queue .*unknown in' $(RESET_DIR)/release_hold.log
+	@grep -q '^rl_pointer .*unknown in' $(RESET_DIR)/release_hold.log
+	@grep -q '^reset_x: FAIL' $(RESET_DIR)/release_hold.log
+	@echo "reset-x-netlist-bad: the held release flops of the $(TEST_STAGE) netlist are found unknown, as they must"
+
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad reset-x-netlist-bad
