@@ -1,0 +1,42 @@
+# LAYOUT PICTURE
+# Cells by unit, macros and pins of the final layout, and the cell density beside it.
+layout-picture: $(FINAL_DEF)
+	@mkdir -p $(REPORTS_DIR)
+	$(PYTHON) flow/layout_picture.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) \
+	    --png $(REPORTS_DIR)/layout.png --density $(REPORTS_DIR)/congestion.png
+
+# TIMING REPORTS ON THE FINAL VIEWS
+# Both read the final DEF and SPEF with one corner in each session. They only time the layout, so
+# they take four threads whatever the flow's count.
+REPORT_SPEF := $(FINAL_DIR)/$(DESIGN).spef
+REPORT_INPUTS := $(FINAL_DEF) $(REPORT_SPEF)
+TCLSH ?= tclsh
+
+hold-margin sram-paths: THREADS = 4
+
+# $(1) is the script in flow/reports, $(2) the mode, $(3) the corner, $(4) the name of the log
+define run_report
+	@mkdir -p $(REPORTS_DIR)
+	@env DEF=$(FINAL_DEF) SPEF=$(REPORT_SPEF) SDC=constraints/$(DESIGN)_$(2).sdc MODE=$(2) CORNER=$(3) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(REPORTS_DIR) \
+	    $(PNR) $(PNR_FLAGS) flow/reports/$(1).tcl > $(REPORTS_DIR)/$(4).log 2>&1 \
+	    || { tail -20 $(REPORTS_DIR)/$(4).log; echo "$(4): failed, log $(REPORTS_DIR)/$(4).log"; exit 1; }
+	@if grep -E '$(SDC_LOG_FAULTS)' $(REPORTS_DIR)/$(4).log; then \
+	    echo "$(4): the constraints name objects that are missing"; exit 1; fi
+endef
+
+# Hold at the fast corner, in each mode
+hold-margin: $(REPORT_INPUTS)
+	@rm -f $(REPORTS_DIR)/hold_margin_func.txt $(REPORTS_DIR)/hold_margin_shift.txt
+	$(call run_report,hold_margin,func,fast,hold_margin_func)
+	$(call run_report,hold_margin,shift,fast,hold_margin_shift)
+	@grep -h '^hold margin' $(REPORTS_DIR)/hold_margin_func.log $(REPORTS_DIR)/hold_margin_shift.log
+
+# SRAM paths in mode func at each corner, then one table of both
+sram-paths: $(REPORT_INPUTS)
+	@rm -f $(REPORTS_DIR)/sram_paths.txt $(foreach corner,slow fast,$(REPORTS_DIR)/sram_paths_$(corner).txt \
+	    $(REPORTS_DIR)/sram_paths_$(corner).rows)
+	$(call run_report,sram_paths,func,slow,sram_paths_slow)
+	$(call run_report,sram_paths,func,fast,sram_paths_fast)
+	@env REPORTS_DIR=$(REPORTS_DIR) $(TCLSH) flow/reports/sram_table.tcl
+	@sed -n '3,10p' $(REPORTS_DIR)/sram_paths.txt
