@@ -181,13 +181,15 @@ cell_mix:
 # SIGN-OFF
 # The sign-off command judges the final views, and the own checks then run on the same views: the
 # scan shift and reset simulations on the final netlist and the floorplan and scan check on the
-# routed DEF, each beside its damaged copy, then the clock report and the cell mix. Every step runs
+# routed DEF, each beside its damaged copy, then the clock report, the cell mix, the SRAM paths with
+# the assumed latency and the hold margin. Every step runs
 # even after a failure, and the target fails if any step failed or the verdict is not SIGNOFF PASS.
 # After an ECO, SIGNOFF_STAGE=10_eco.
 SIGNOFF_STAGE ?= final
 SIGNOFF_ARGS ?=
 SIGNOFF_LOG := $(LOG_DIR)/signoff.log
-OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad reset-x-netlist-bad check check-routed-bad clock_report cell_mix
+OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad reset-x-netlist-bad check check-routed-bad clock_report \
+              cell_mix sram-paths-bad hold-margin
 
 signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco)
 	@mkdir -p $(LOG_DIR)
@@ -256,7 +258,7 @@ clean:
 
 .PHONY: synth floorplan scan_swap global_place scan_stitch detail_place place cts global_route detail_route \
         fill route final eco gds equivalence early check check-routed-bad picture clock_report cell_mix signoff ci \
-        model sim clean layout-picture hold-margin sram-paths FORCE
+        model sim clean layout-picture hold-margin sram-paths sram-paths-bad FORCE
 
 # SIGN-OFF FEED POINTS
 # The sign-off configuration includes a committed copy of the floorplan's feed points.

@@ -359,7 +359,16 @@ taken off the macro tree and hung on the register tree so that, with the
 assumed internal latency, they arrive with the flops. Targets are a skew of
 80 ps across all flops and SRAM clock pins, counting the internal latency, and
 an insertion delay of 350 ps. Skew figures that use the assumed latency are
-estimates. ``reg_clk`` enters at the west edge and feeds its own small tree.
+estimates.
+
+The SRAM views state no internal latency, so timing takes their setup and
+hold at the clock pin, which the tree places ahead of the flops. A macro that
+really samples its inputs the assumed latency after its pin would see less
+hold than that. The constraints therefore add 50 ps of hold uncertainty at
+every SRAM clock pin, the fast corner's latency, and the flow repairs hold into
+the macros against it. At the slow corner the remaining 50 ps is checked by
+the SRAM path report (``make sram-paths``), which fails when the late
+allowance of either SRAM type does not cover the assumed latency. ``reg_clk`` enters at the west edge and feeds its own small tree.
 
 Engineering changes
 -------------------

@@ -40,3 +40,15 @@ sram-paths: $(REPORT_INPUTS)
 	$(call run_report,sram_paths,func,fast,sram_paths_fast)
 	@env REPORTS_DIR=$(REPORTS_DIR) $(TCLSH) flow/reports/sram_table.tcl
 	@sed -n '3,10p' $(REPORTS_DIR)/sram_paths.txt
+
+# The damaged copy of the rows takes 200 ps from the late allowance of the request SRAMs at the fast
+# corner, and the table must then fail.
+SRAM_BAD_DIR := $(REPORTS_DIR)/sram_paths_bad
+sram-paths-bad: sram-paths
+	@rm -rf $(SRAM_BAD_DIR) && mkdir -p $(SRAM_BAD_DIR)
+	cp $(REPORTS_DIR)/sram_paths_slow.rows $(SRAM_BAD_DIR)/
+	awk '$$1 == "request" { $$6 -= 200; $$8 -= 200 } { print }' $(REPORTS_DIR)/sram_paths_fast.rows \
+	    > $(SRAM_BAD_DIR)/sram_paths_fast.rows
+	! env REPORTS_DIR=$(SRAM_BAD_DIR) $(TCLSH) flow/reports/sram_table.tcl > $(SRAM_BAD_DIR)/table.log 2>&1
+	@grep -q 'FAIL.*request at fast' $(SRAM_BAD_DIR)/table.log
+	@echo "sram-paths-bad: the copy with 200 ps less late allowance fails, as it must"

@@ -20,6 +20,11 @@ proc worst_path {delay args} {
     return [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
+# The constraints already take part of the latency as hold uncertainty at the SRAM clock pins.
+if {![info exists ::sram_hold_latency]} {
+    error "the constraints set no sram_hold_latency"
+}
+
 # CLOCK ARRIVALS
 # Midway between early and late, as the clock report takes them, to show where the SRAM branch
 # stands against the flops.
@@ -52,7 +57,7 @@ dict for {group cells} $sram_cells {
         $group $sram_mean $flop_mean [dict get $sram_latency $corner]]
     puts $report ""
     puts $rows [list $group $corner {*}[dict values $slacks] $early $late $sram_mean $flop_mean \
-        [dict get $sram_latency $corner]]
+        [dict get $sram_latency $corner] $::sram_hold_latency]
 }
 close $rows
 close $report

@@ -15,7 +15,7 @@ foreach corner {slow fast} {
         error "$path: expected 2 rows, found [llength $lines]"
     }
     foreach line $lines {
-        if {[llength $line] != 11 || [lindex $line 1] ne $corner} {
+        if {[llength $line] != 12 || [lindex $line 1] ne $corner} {
             error "$path: cannot read '$line'"
         }
         foreach value [lrange $line 2 end] {
@@ -57,19 +57,31 @@ puts $table ""
 # BRANCH POSITION
 puts $table "Clock arrival in ps, midway between early and late"
 puts $table ""
-puts $table [format "%-11s %-7s %9s %9s %9s %9s %9s" group corner "SRAM pins" flops ahead latency "late left"]
+puts $table [format "%-11s %-7s %9s %9s %9s %9s %9s %9s" group corner "SRAM pins" flops ahead latency \
+    "in SDC" "late left"]
+set short {}
 foreach row $rows {
-    lassign $row name corner - - - - - late pins flops latency
-    puts $table [format "%-11s %-7s %9.1f %9.1f %9.1f %9.0f %9.1f" $name $corner $pins $flops \
-        [expr {$flops - $pins}] $latency [expr {$late - $latency}]]
+    lassign $row name corner - - - - - late pins flops latency constrained
+    set left [expr {$late - ($latency - $constrained)}]
+    puts $table [format "%-11s %-7s %9.1f %9.1f %9.1f %9.0f %9.0f %9.1f" $name $corner $pins $flops \
+        [expr {$flops - $pins}] $latency $constrained $left]
+    if {$left < 0} {
+        lappend short "$name at $corner [format %.1f $left] ps"
+    }
 }
 puts $table ""
 puts $table "ESTIMATE. Every figure here rests on the SRAMs' typical-only views (one view for both corners, 10%"
 puts $table "derate) and on the assumed internal clock latency of 100 ps at the slow and 50 ps at the fast corner."
-puts $table "The clock tree set the SRAM pins ahead of the flops by about that latency (column ahead). The views"
-puts $table "give the macros no latency, so the slacks are taken at the pins. Should a macro sample and launch the"
-puts $table "assumed latency after its pin, that latency counts as a late shift, and late left is what remains of"
-puts $table "the late allowance."
+puts $table "The clock tree sets the SRAM pins ahead of the flops by about that latency (column ahead). The views"
+puts $table "give the macros no latency, so the slacks are taken at the pins, with the part of the latency that the"
+puts $table "constraints carry as hold uncertainty at the SRAM clock pins (column in SDC) already in the hold"
+puts $table "slacks. The rest of the latency counts as a late shift, and late left is what remains of the late"
+puts $table "allowance once a macro samples and launches the whole assumed latency after its pin."
 close $table
 
 puts "sram paths: $table_path"
+if {[llength $short]} {
+    puts "sram paths: FAIL, the late allowance does not cover the assumed latency: [join $short {, }]"
+    exit 1
+}
+puts "sram paths: the late allowance covers the assumed latency at both corners"
