@@ -275,8 +275,10 @@ over.
 
 A register port reset alone clears only the ``reg_clk`` side of the port. The
 configuration and all scheduling state are kept. A transfer in progress is
-abandoned: the core sees its request fall and drops its acknowledge. The port
-takes a new request in the first ``reg_clk`` cycle after its reset ends.
+abandoned: the core sees its request fall and drops its acknowledge. The
+port's reset ends when its synchronizer releases it, at the second rising edge
+of ``reg_clk`` with ``reg_rst_n`` high, and the port takes a new request in the
+first ``reg_clk`` cycle after that.
 
 No port accepts a transfer while the logic behind it is in reset.
 

@@ -19,6 +19,7 @@ package rsch_model_pkg;
     bit [15:0] cp_bank_hold;
     bit cp_act_hold;
     bit [3:0] ws_turn;
+    bit scan_mode;                               // holds every SRAM's enables low (not a functional port)
   } inputs_t;
 
   typedef struct {
@@ -75,6 +76,9 @@ package rsch_model_pkg;
     int releases;
     int reads;
     int activates;
+    int handovers;                               // last bundle in flight leaves as the next reservation is made
+    int scan_lost_writes;                        // completion writes that scan_mode kept from the macro
+    int scan_conflicts;                          // other SRAM accesses under scan_mode, which the model cannot follow
   } events_t;
 
   localparam longint NEVER = -(64'sd1 << 40);
@@ -164,6 +168,8 @@ package rsch_model_pkg;
     bit pipe_done[2:3];
     int pipe_pointer[2:3];
 
+    longint last_handover;                      // cycle of the last handover, NEVER before the first
+
     function new();
       events = '{default: 0};
       core_reset();
@@ -184,6 +190,7 @@ package rsch_model_pkg;
 
     function void clear_state();
       cycle = 0;
+      last_handover = NEVER;
       out = '{default: 0};
       cr_reg_valid = 0;
       cp_reg_valid = 0;
@@ -421,6 +428,9 @@ package rsch_model_pkg;
       bit matched_now[32];
       int matched_bank_of[32];
       int credit_add[32];
+      bit res_before;
+      int flight_before;
+      int pairs_before;
 
       if (!started) begin
         bank_hold_reg = in.cp_bank_hold;
@@ -432,6 +442,20 @@ package rsch_model_pkg;
       next = '{default: 0};
       phase = int'(cycle % 4);
       slot = cycle / 4;
+      res_before = 0;
+      for (int b = 0; b < 16; b++) if (res_valid[b]) res_before = 1;
+      flight_before = flight_count;
+      pairs_before = events.pairs;
+
+      // SRAM ACCESSES UNDER SCAN_MODE
+      // scan_mode holds every macro's enables low, so a macro samples nothing at the end of a
+      // cycle with scan_mode high. Only a completion write is followed (it is lost and the word
+      // keeps its value); any other access under scan_mode is counted for the bench to refuse.
+      if (in.scan_mode) begin
+        if (pipe_valid[1]) events.scan_conflicts++;
+        if (pend_valid && pend_select + 1 == cycle) events.scan_conflicts++;
+        for (int b = 0; b < 16; b++) if (sram_write_valid[b]) events.scan_conflicts++;
+      end
       for (int q = 0; q < 32; q++) begin
         matched_now[q] = 0;
         matched_bank_of[q] = -1;
@@ -534,7 +558,8 @@ package rsch_model_pkg;
       end
 
       // scoreboard write, then the new write register
-      if (wr_valid) begin
+      if (wr_valid && in.scan_mode) events.scan_lost_writes++;
+      else if (wr_valid) begin
         sb_done[wr_queue][wr_seq] = wr_done;
         sb_pointer[wr_queue][wr_seq] = wr_pointer;
       end
@@ -714,6 +739,14 @@ package rsch_model_pkg;
       bank_hold_reg = in.cp_bank_hold;
       act_hold_reg = in.cp_act_hold;
       turn_reg = in.ws_turn;
+
+      // The only bundle in flight issued its last read in this phase 3, in which the slot's match
+      // made the first reservation: STATUS.idle stays 0 across the change.
+      if (phase == 3 && !res_before && flight_before == 1 && flight_count == 0 && !pend_valid &&
+          events.pairs != pairs_before) begin
+        events.handovers++;
+        last_handover = cycle;
+      end
 
       out = next;
       cycle++;

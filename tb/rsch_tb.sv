@@ -244,6 +244,13 @@ module rsch_tb;
   int duplicate_percent = 0;
   int cp_counter = 0;
 
+  // SCAN_MODE ACROSS ONE COMPLETION WRITE
+  // When the completion of scan_tag leaves the bench from cp_todo in cycle c, scan_mode is high
+  // for the whole of cycle c+2, in which the scoreboard macro takes the write (specification, Scoreboard).
+  bit scan_armed = 0;
+  bit [9:0] scan_tag = 0;
+  longint scan_edge = -1;                        // edge after which scan_mode rises
+
   // HOLDS AND TURNAROUND
   bit [15:0] bank_hold_knob = 0;
   bit act_hold_knob = 0;
@@ -281,6 +288,17 @@ module rsch_tb;
   bit early_credit = 0;                          // one credit while the core is not ready
   int probe_queue = -1;                          // one credit to land with a match at 255
   realtime request_time = 0;
+
+  // STATUS READ WINDOW
+  // The interface fixes no clk cycle for a register access, only that it lies between the rise of
+  // reg_req and that of reg_ack. While a probed transfer is open, the clk process notes whether
+  // the model was idle, or busy, in any cycle of that window.
+  bit probe_next = 0;                            // the next transfer is probed
+  bit probe_on = 0;
+  bit probe_any_idle = 0;
+  bit probe_any_busy = 0;
+  longint probe_raise_cycle = 0;
+  int probe_handovers = 0;
 
   // MODEL COMPARISON
   function automatic void mismatch(string name, string expected, string seen);
@@ -334,6 +352,7 @@ module rsch_tb;
     in.cp_bank_hold = cp_bank_hold;
     in.cp_act_hold = cp_act_hold;
     in.ws_turn = ws_turn;
+    in.scan_mode = scan_mode;
     return in;
   endfunction
 
@@ -706,6 +725,12 @@ module rsch_tb;
     end else if (core_state == SWEEP) model.step(in);
 
     if (core_state == RUNNING) check_idle();
+    if (model.events.scan_conflicts != 0)
+      fail("scan_mode was high while an SRAM access other than a completion write was due");
+    if (probe_on) begin
+      if (model.idle()) probe_any_idle = 1;
+      else probe_any_busy = 1;
+    end
 
     // inputs for the next cycle
     if (core_state == RUNNING) begin
@@ -722,6 +747,7 @@ module rsch_tb;
       end
       if (credit.count != 0) granted[credit.queue] += credit.count;
       kind = choose_completion(t, tag);
+      if (kind == 2 && scan_armed && scan_edge < 0 && tag == scan_tag) scan_edge = t + 2;
     end else begin
       credit = '{0, 0};
       if (early_credit) credit = '{5'd2, 4'd3};
@@ -739,6 +765,12 @@ module rsch_tb;
     cr_valid <= #(drive_ns) credit.count != 0;
     cr_queue <= #(drive_ns) credit.count != 0 ? credit.queue : 5'(rnd());
     cr_count <= #(drive_ns) credit.count != 0 ? credit.count : 4'(rnd());
+    if (scan_edge >= 0 && t == scan_edge) scan_mode <= #(drive_ns) 1'b1;
+    if (scan_edge >= 0 && t == scan_edge + 1) begin
+      scan_mode <= #(drive_ns) 1'b0;
+      scan_edge = -1;
+      scan_armed = 0;
+    end
     cp_valid <= #(drive_ns) kind != 0;
     cp_tag <= #(drive_ns) kind != 0 ? tag : 10'(rnd());
     cp_pointer <= #(drive_ns) kind != 0 ? pointer_of(tag) : 15'(rnd());
@@ -836,6 +868,14 @@ module rsch_tb;
     end
     ack_expected = 1;
     request_time = $realtime;
+    if (probe_next) begin
+      probe_next = 0;
+      probe_on = 1;
+      probe_any_idle = model.idle();
+      probe_any_busy = !model.idle();
+      probe_raise_cycle = model.cycle;
+      probe_handovers = model.events.handovers;
+    end
     waited = 0;
     job_ack = -1;
     job_rdata = 0;
@@ -847,6 +887,10 @@ module rsch_tb;
     if (!reg_abandon) begin
       job_rdata = reg_rdata;
       job_ack = $realtime;
+      if (probe_on) begin
+        probe_on = 0;
+        probe_handovers = model.events.handovers - probe_handovers;
+      end
       // hold the request a while to catch a short acknowledge or moving data
       repeat (2) begin
         @(posedge reg_clk);
@@ -1412,6 +1456,142 @@ module rsch_tb;
     expect_event(model.events.replaced_pointers, "a second completion for an outstanding tag");
     check_status("after repeated completions");
     reg_expect(ADDR_RELEASES, model.releases_register, "release count");
+
+    // scan_mode high in the cycle a completion is written, for each scoreboard macro
+    completion_under_scan_mode(5);
+    completion_under_scan_mode(10);
+
+    // STATUS.idle across handovers from the last bundle in flight to a new reservation
+    idle_across_handovers(13);
+  endtask
+
+  // COMPLETION WRITE UNDER SCAN_MODE
+  // scan_mode holds every macro's enables low (specification, Memories and Modes; interface document, scan_mode). A
+  // completion of cycle c is written into the scoreboard macro at the end of c+2 (specification,
+  // Scoreboard); with scan_mode high in c+2 the word keeps its value, the head is not found done
+  // and the bundle is not released. A second completion for the tag, still outstanding, is then
+  // written and released once, with its own pointer (interface document, Where requests meet). Queue q
+  // picks the macro (queue[0]). Nothing else may use an SRAM in that cycle, which the model checks.
+  task automatic completion_under_scan_mode(int q);
+    bit [9:0] tag;
+    int lost = model.events.scan_lost_writes;
+    int released = released_total;
+    wait_idle(3000);
+    cp_withhold[q] = 1;
+    send(q, urange(0, 15));
+    begin
+      int waited = 0;
+      while (withheld_count(q) < 1) begin
+        cycles(1);
+        if (++waited > 2000) fail($sformatf("the bundle of queue %0d was not read", q));
+      end
+    end
+    cycles(40);
+    foreach (due_list[i])
+      if (due_list[i].tag[9:5] == q && due_list[i].due < 0) begin
+        tag = due_list[i].tag;
+        due_list.delete(i);
+        break;
+      end
+    scan_tag = tag;
+    scan_armed = 1;
+    cp_todo.push_back('{tag, 0});
+    while (scan_armed) cycles(1);
+    cycles(40);
+    if (model.events.scan_lost_writes != lost + 1)
+      fail($sformatf("the completion of q%0d/s%0d was not written under scan_mode", tag[9:5], tag[4:0]));
+    if (released_total != released || outstanding_q[q] != 1)
+      fail($sformatf("q%0d/s%0d was released although its completion met scan_mode", tag[9:5], tag[4:0]));
+    cp_withhold[q] = 0;
+    cp_todo.push_back('{tag, 0});
+    wait_idle(2000);
+    if (released_total != released + 1) fail($sformatf("q%0d/s%0d was not released once", tag[9:5], tag[4:0]));
+    note($sformatf("queue %0d: a completion written under scan_mode was lost and the second one released", q));
+  endtask
+
+  // STATUS.IDLE ACROSS HANDOVERS
+  // STATUS.idle is 1 only with no reservation and no bundle in flight (interface document, STATUS). A chain
+  // of one-read bundles is matched so that each is applied at the end of the phase 3 in which the
+  // bundle before it, the only one in flight, issues its read: T_RCD 4, the match applied in
+  // cycle m (phase 3), selection in m+1, the activate at m+5, the read issued in m+8 and at the
+  // port in m+9 (specification, Slot pipeline and Command builder). The block is never idle while the chain
+  // runs. The interface gives no clk cycle for a register access, so each STATUS read is judged
+  // over its whole window from reg_req rising to reg_ack rising: if the model was busy in every
+  // cycle of it, idle must read 0. The reads start at every offset modulo 8 from the handovers,
+  // three rounds, so that whatever the access delay, some read falls on the first cycle of a new
+  // reservation.
+  longint chain_next = 0;
+  bit chain_stop = 0;
+
+  task automatic wait_model_cycle(longint c);
+    while (model.cycle < c) cycles(1);
+    if (model.cycle != c) fail($sformatf("the handover chain fell behind at cycle %0d", c));
+  endtask
+
+  task automatic idle_across_handovers(int q);
+    longint first;
+    int handover_reads = 0;
+    bit covered[3][8];
+    set_timing(43, 4, 17, 4, 4, 16, 2);
+    enable();
+    bank_hold_knob = 16'hffff;
+    for (int b = 0; b < 16; b++) send(q, b, 0);
+    cycles(100);
+    first = model.cycle + 12;
+    first = first - first % 4 + 3;
+    chain_next = first;
+    chain_stop = 0;
+    fork
+      begin
+        // bank k % 16 is free from phase 0 of the slot whose phase 3 is chain_next, and held
+        // again from the cycle after; its next request follows at once
+        for (int k = 0; !chain_stop; k++) begin
+          int b = k % 16;
+          wait_model_cycle(chain_next - 5);
+          bank_hold_knob[b] = 0;
+          wait_model_cycle(chain_next);
+          bank_hold_knob[b] = 1;
+          send(q, b, 0);
+          chain_next += 8;
+        end
+      end
+      begin
+        while (model.events.handovers < 2) cycles(1);
+        for (int round = 0; round < 3; round++)
+          for (int offset = 0; offset < 8; offset++) begin
+            bit [15:0] data;
+            realtime when;
+            longint grid;
+            do begin
+              @(posedge reg_clk);
+              #(reg_drive_ns);
+              grid = model.last_handover + 1;
+            end while ((model.cycle - grid) % 8 != offset);
+            probe_next = 1;
+            reg_access(0, ADDR_STATUS, 0, data, when, 1);
+            if (!probe_any_idle && data[STATUS_IDLE] !== 1'b0)
+              fail($sformatf("STATUS reads idle while the model held a reservation or a bundle in flight in every cycle from the request (cycle %0d) to the acknowledge",
+                             probe_raise_cycle));
+            if (!probe_any_busy && data[STATUS_IDLE] !== 1'b1)
+              fail($sformatf("STATUS reads busy although the model was idle from the request (cycle %0d) to the acknowledge",
+                             probe_raise_cycle));
+            if (!probe_any_idle && probe_handovers > 0) begin
+              covered[round][offset] = 1;
+              handover_reads++;
+            end
+          end
+        chain_stop = 1;
+      end
+    join
+    bank_hold_knob = 0;
+    wait_idle(3000);
+    for (int round = 0; round < 3; round++)
+      for (int offset = 0; offset < 8; offset++)
+        if (!covered[round][offset])
+          fail($sformatf("no STATUS read of round %0d at offset %0d spanned a handover with the block busy",
+                         round, offset));
+    note($sformatf("%0d handovers, %0d STATUS reads spanning one with the block busy throughout",
+                   model.events.handovers, handover_reads));
   endtask
 
   // TIMING REGISTERS (R3)
@@ -1588,7 +1768,78 @@ module rsch_tb;
       if (ack_time < release_time) fail("a register request was acknowledged during the port's reset");
       if (data != cfg_value[ADDR_T_RC]) fail($sformatf("T_RC reads %0d after a register port reset", data));
     end
+
+    // A request held through the reset is taken in the first reg_clk cycle after the reset ends,
+    // the same cycle as a request first raised just after the second reg_clk edge with reg_rst_n
+    // high, so both are acknowledged at the same edge. A reference transfer on each side of the
+    // held one shows that the crossing's delay did not move in between.
+    begin
+      int held, first_ref, second_ref;
+      int tries = 0;
+      do begin
+        port_reset_transfer(0, first_ref);
+        port_reset_transfer(1, held);
+        port_reset_transfer(0, second_ref);
+        if (++tries > 4) fail("the reference transfers after a port reset never agreed");
+        if (first_ref != second_ref) cycles(300);
+      end while (first_ref != second_ref);
+      if (held != first_ref)
+        fail($sformatf("a request held through a register port reset was acknowledged at the %0d%s reg_clk edge after reg_rst_n rose, a request raised after the second edge at the %0d%s",
+                       held, ordinal(held), first_ref, ordinal(first_ref)));
+      note($sformatf("a request held through a register port reset and one raised after the second edge are both acknowledged at the %0d%s reg_clk edge after reg_rst_n rose",
+                     held, ordinal(held)));
+    end
     traffic = 0;
+  endtask
+
+  function automatic string ordinal(int n);
+    if (n % 100 >= 11 && n % 100 <= 13) return "th";
+    case (n % 10)
+      1: return "st";
+      2: return "nd";
+      3: return "rd";
+      default: return "th";
+    endcase
+  endfunction
+
+  // One register port reset, three reg_clk edges long, with a read of T_RC either raised during the
+  // reset and held through it, or raised just after the second reg_clk edge with reg_rst_n high
+  // (the reset synchronizer has two stages: interface, Resets). Returns the reg_clk edge, counted
+  // from the release, at which the acknowledge was seen.
+  function automatic int edges_after(realtime release_time, realtime edge_time);
+    // release_time lies 1.3 ns after an edge; reg_clk has a 10 ns period here
+    return int'((edge_time - release_time + 1.3) / 10.0 + 0.5);
+  endfunction
+
+  task automatic port_reset_transfer(input bit held, output int edge_count);
+    bit [15:0] data;
+    realtime ack_time, release_time;
+    cycles(50);
+    @(posedge reg_clk);
+    #2.1;
+    reg_rst_n = 1'b0;
+    fork
+      begin
+        repeat (3) @(posedge reg_clk);
+        #1.3;
+        reg_rst_n = 1'b1;
+        release_time = $realtime;
+      end
+      begin
+        if (held) begin
+          @(posedge reg_clk);
+          #(reg_drive_ns);
+        end else begin
+          wait (reg_rst_n === 1'b1);
+          repeat (2) @(posedge reg_clk);
+          #(reg_drive_ns);
+        end
+        reg_access(0, ADDR_T_RC, 0, data, ack_time, 1);
+      end
+    join
+    if (ack_time < release_time) fail("a register request was acknowledged during the port's reset");
+    if (data != cfg_value[ADDR_T_RC]) fail($sformatf("T_RC reads %0d after a register port reset", data));
+    edge_count = edges_after(release_time, ack_time);
   endtask
 
   // CORE RESET DURING REGISTER TRANSFERS (R11)
