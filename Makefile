@@ -252,13 +252,15 @@ include tests/tests.mk
 endif
 
 include flow/reports.mk
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)
 
 .PHONY: synth floorplan scan_swap global_place scan_stitch detail_place place cts global_route detail_route \
         fill route final eco gds equivalence early check check-routed-bad picture clock_report cell_mix signoff ci \
-        model sim clean layout-picture hold-margin sram-paths sram-paths-bad FORCE
+        model sim clean layout-picture hold-margin sram-paths sram-paths-bad \
+        handoff handoff-views handoff-check handoff-check-bad FORCE
 
 # SIGN-OFF FEED POINTS
 # The sign-off configuration includes a committed copy of the floorplan's feed points.

@@ -1,0 +1,219 @@
+Bowline-RSCH integration notes
+==============================
+
+The read scheduler is one flat hard block of 217.728 x 136.080 um, with its
+origin at the south-west corner of the die. The chip places 64 copies of it,
+one per pseudo-channel of two HBM3 stacks. These notes give what the chip team
+needs to place, feed, clock, test and time those copies. The interface itself
+(ports, protocols, registers) is in the interface document, and the reasons
+behind the floorplan are in the specification, sections Floorplan, Power grid
+and bumps, and Clocking.
+
+Placement on the chip's grids
+-----------------------------
+
+A copy is placed by its origin (X, Y) in chip coordinates. We assume the chip
+uses the kit's track definitions from its own origin, and the bump arrays of
+the specification (VSS bumps at (50i, 50j) um and VDD bumps at
+(25 + 50i, 25 + 50j) um, both on a 50 um pitch). Four grids then bind:
+
+==================  =================================  ==========================
+grid                in block coordinates               condition in R0
+==================  =================================  ==========================
+M5 pins (N and S)   x = 0.012 + 0.048k um              X multiple of 0.048 um
+M4 pins (W and E)   y = 0.012 + 0.048k um              Y multiple of 0.048 um
+free M7 tracks      x = 0.016 + 0.192m um              X multiple of 0.192 um
+bump sites          VSS at (0, 0), pitch 50 um         X and Y multiples of 50 um
+==================  =================================  ==========================
+
+In R0 all four hold together when X is a multiple of 600 um and Y a multiple
+of 150 um (the least common multiples of the conditions). The free M7 tracks
+then also keep the same phase on the chip's M7 grid in every copy, so one
+chip-wide pattern of every third track serves all of them.
+
+No other orientation keeps all four. With a mirror about the y axis (MY), the
+north and south pins need X = 0.024 um modulo 0.048 and the free M7 tracks
+need X = 0.032 um modulo 0.064, which no X meets, so either the pins or the M7
+tracks leave their grid. A mirror about the x axis (MX) needs Y = 0.024 um
+modulo 0.048 for the pins and Y = 13.920 um modulo 50 for the bumps, which no
+Y meets either. MY also swaps the east and west pin edges, MX the north and
+south ones, and R180 both. The block is therefore placed in R0 only.
+
+Pins
+----
+
+Each interface sits on the edge that faces its neighbour, with one register
+next to its pins:
+
+- North: the queue manager (``rq_``, ``cr_``, ``rl_``), on M5.
+- South: the memory controller (``cmd_``, ``cp_``) and ``clk`` and ``rst_n``,
+  on M5.
+- East: the write scheduler (``ws_``), on M4.
+- West: the register port (``reg_``), ``scan_en``, ``scan_mode`` and the 17
+  scan chains, on M4.
+
+Budgets count from the mean clock arrival at the block's registers. The
+external delay is what the chip may spend outside the block, from its own
+register to the pin or from the pin to its own register.
+
+.. include:: integration_pins.rst
+
+Routing over the block
+----------------------
+
+Signal and clock wires inside the block use M2 to M7. Every third M7 track,
+starting with the first track at x = 0.016 um, is kept free over the whole
+height of the block: 1,134 of its 3,402 vertical M7 tracks. The chip may route
+north-south buses of minimum width on those tracks across the block. Nothing
+else may be drawn on M1 to M7 over the block, and the LEF abstract covers all
+of it but those tracks. M8 and M9 carry only the supply straps.
+
+Supply straps and bump feeds
+----------------------------
+
+The grid ends in M8 straps of 1.6 um, east-west, and M9 straps of 1.6 um,
+north-south, which alternate between VSS and VDD every 4 um (centres at
+x = 3.080 + 4k um). In the abstract the M8 and M9 straps are the block's
+supply pins. The chip's
+bump pads (16 um squares) lie directly over them, and each pad feeds its own
+net on the two straps of that net that run under it, so the block needs no
+chip-level grid of its own. The south-west corner of the block must lie on a
+VSS bump site, which the placement rule above keeps.
+
+The static drop inside the block is held to 3% of the supply on each rail.
+The block takes the whole 3% from bump to cell, so the chip's budget for the
+path from its supply to the bumps must come on top of it.
+
+Clocks, resets and modes
+------------------------
+
+==============  ================  ==============================================
+port            period            notes
+==============  ================  ==============================================
+``clk``         1.111 ns          south edge, one tree, SRAM clock pins on it
+``reg_clk``     10 ns             west edge, own tree, asynchronous to ``clk``
+``rst_n``       asynchronous      active low, released through a synchronizer
+``reg_rst_n``   asynchronous      active low, resets the register port side
+==============  ================  ==============================================
+
+Each reset is asserted asynchronously and released inside the block through
+its own two-stage synchronizer. The synchronized reset stays asserted for two
+edges of its clock after the pin rises, and every other flop resets
+synchronously on those edges, so the clock must run through the release. After
+a core reset the scoreboard is swept for 128 cycles, and ``rq_ready`` first
+rises when the sweep ends. No request may be sent before.
+
+The block has two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In
+``shift``, both are 1, both clocks run at 100 MHz, and ``scan_mode`` holds
+every SRAM disabled, so a shift never writes a macro. After a shift the chip
+must assert ``rst_n`` and wait for ``rq_ready`` before traffic, because the
+shift leaves every register with scan data.
+
+Scan chains
+-----------
+
+==========  =========  ===========  =================================
+chain       clock      length       scan_out
+==========  =========  ===========  =================================
+0 to 15     ``clk``    438 or 439   7 and 15 inverting, others not
+16          ``reg_clk``  43         inverting
+==========  =========  ===========  =================================
+
+Chains 7 and 15 have 439 flops and the others on ``clk`` 438. Every flop but
+the stages of the four synchronizers is on a chain. Chains 7, 15 and 16 invert,
+so the tester must expect the complement of the shifted data at their
+``scan_out``. Each chain input and output has a budget of 40% of the shift
+period against its own clock. The lengths and senses are those of the scan
+shift simulation on the final netlist (``make scan-shift TEST_STAGE=final``).
+
+The SRAMs
+---------
+
+The kit's SRAM views are stand-ins, and three figures of this block rest on
+assumptions about them:
+
+- Timing: the views are typical only and serve both corners, with a 10%
+  derate. They state no internal clock latency. We assume 100 ps at the slow
+  corner and 50 ps at the fast one, and the tree places each SRAM clock pin
+  about that much ahead of the flops. Hold into the macros carries 50 ps more
+  uncertainty in the constraints, and the SRAM path report checks the slow
+  corner's latency.
+- Power: 1.8 mW for each request SRAM and 2.5 mW for each scoreboard SRAM at
+  full rate, added by the sign-off to what the views state.
+- Drop: the drop analysis takes the same power.
+
+When real views arrive, the SRAM clock branch must be placed again from their
+stated latency (the tree's target, in the clock-tree stage), and the SRAM path
+report and the whole sign-off run again. The SRAM paths table below shows how
+far the branch may move before it does.
+
+SRAM paths
+----------
+
+The table gives the worst slack of the paths out of and into each SRAM type in
+mode ``func``, from the routed layout with its extraction (``make sram-paths``
+on the layout of the release run). Hold into the macros already carries the
+50 ps of uncertainty at their clock pins. Early and late are how far the SRAM
+clock branch may move from where it stands before a group fails. The branch
+moves at both corners at once, so the allowance of a type is the smaller of
+its two corners. All figures are estimates, because they rest on the
+typical-only views and the assumed latency.
+
+==========  ======  =========  ========  ========  =======  =====  =====
+SRAM        corner  setup out  hold out  setup in  hold in  early  late
+==========  ======  =========  ========  ========  =======  =====  =====
+request     SS      764.1      68.6      535.9     151.2    68.6   151.2
+request     FF      777.3      131.4     796.9     16.9     131.4  16.9
+scoreboard  SS      761.9      107.8     470.2     173.9    107.8  173.9
+scoreboard  FF      790.8      146.2     765.7     19.2     146.2  19.2
+==========  ======  =========  ========  ========  =======  =====  =====
+
+The request SRAM pins arrive 97.8 ps ahead of the mean flop arrival at SS and
+43.0 ps ahead at FF (scoreboard 93.0 and 38.4 ps). A macro that samples and
+launches the whole assumed latency after its pin leaves 101.2 ps (request) and
+123.9 ps (scoreboard) of the late allowance at SS, and 16.9 and 19.2 ps at FF.
+Real views with a longer latency than assumed at FF, or a branch that arrives
+later, would cut first into hold into the macros at FF. A branch that arrives
+earlier cuts into hold out of them at SS, which has 68.6 ps.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final database into
+``build/rsch/handoff/`` and checks each one with a short script, which is also
+run on a damaged copy of the view and must fail there
+(``make handoff-check-bad``). The views are not committed.
+
+=====================  ==============================================  ==================================================
+view                   contents                                        check
+=====================  ==============================================  ==================================================
+``rsch.gds``           the merged, filled layout that the sign-off     checked by the sign-off's DRC and LVS
+                       checks
+``rsch.v``             final scan-inserted netlist, no taps or fill    every port connected, scan ports on the chains
+``rsch_slow.spef``,    extraction of the routed layout with the kit's  every net of the netlist with a load is annotated
+``rsch_fast.spef``     rules
+``rsch.lef``           size, pins as placed, M1 to M7 covered but the  reads with the technology LEF, pins equal the
+                       free M7 tracks, M8 and M9 straps as pins        DEF's, free M7 tracks open, pins reachable
+``rsch_slow.lib``,     timing model of mode ``func`` at SS and at FF   reads in the timer, ports equal the netlist's
+``rsch_fast.lib``
+``rsch_func.sdc``,     the constraints as read, in plain numbers       read on the netlist at both corners with no
+``rsch_shift.sdc``                                                     missing object, no ``source`` or variable
+``rsch_pins.csv``      every port bit with its edge, layer, location,  every port once
+                       clock and budget
+``clock_report.txt``   arrival at every SRAM clock pin and at the      the report's own skew and insertion checks
+                       flops that drive and capture it, SS and FF
+=====================  ==============================================  ==================================================
+
+Some limits of these views:
+
+- The kit has one extraction model, so the slow and the fast SPEF carry the
+  same wires. Nothing is scaled.
+- Each Liberty model is written in a session of its own with one corner
+  loaded, from the func constraints without ``set_driving_cell``, so the
+  clock-to-output of the fast model is the fast corner's. The writer leaves
+  out the exceptions between the two clocks, which bound only the register
+  port's internal crossings.
+- Drivers with no load (the unused SRAM read bits, for example) have no wire
+  and no entry in the SPEF. The SPEF check counts them apart.
+- The LEF has no SYMMETRY line, because the block is placed in R0 only, and
+  no antenna data, because the kit's LEFs carry none.

@@ -1,0 +1,126 @@
+# HAND-OFF VIEWS
+# Chip integration takes every view of the final database from one folder. make handoff brings the
+# final views up to date first (after an ECO, SIGNOFF_STAGE=10_eco takes the ECO's database), writes
+# the folder and checks every view, each beside its damaged copy. handoff-views writes the folder
+# from the views as they stand, so it never starts the flow.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_DB := $(RESULTS_DIR)/$(SIGNOFF_STAGE).odb
+HANDOFF_NETLIST := $(FINAL_DIR)/$(DESIGN).v
+MODEL_SDC := $(HANDOFF_WORK)/$(DESIGN)_func_model.sdc
+PIN_DOC := doc/integration_pins.rst
+VIEW_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) HANDOFF_DB=$(HANDOFF_DB)
+
+# The views are only read and timed, so they take four threads whatever the flow's count.
+handoff-views handoff-check handoff-check-bad: THREADS = 4
+
+handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco)
+	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory handoff-check
+	@$(MAKE) --no-print-directory handoff-check-bad
+
+# $(1) is the view, $(2) the name of its log, $(3) the command
+define handoff_step
+	@start=$$SECONDS; status=0; $(3) > $(HANDOFF_WORK)/$(2).log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ]; then tail -20 $(HANDOFF_WORK)/$(2).log; echo "handoff: $(1) failed, log $(HANDOFF_WORK)/$(2).log"; exit 1; fi; \
+	echo "handoff: $(1), $$((SECONDS - start)) s" | tee -a $(HANDOFF_WORK)/times.txt
+endef
+
+handoff-views:
+	@for input in $(HANDOFF_DB) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_NETLIST); do \
+	    test -s $$input || { echo "handoff: $$input is missing, run make handoff"; exit 1; }; done
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
+	$(call handoff_step,GDS,gds,cp $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN).gds)
+	$(call handoff_step,netlist,netlist,cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(DESIGN).v)
+	$(call handoff_step,SPEF,spef,env $(VIEW_ENV) SPEF_SLOW=$(HANDOFF_DIR)/$(DESIGN)_slow.spef \
+	    SPEF_FAST=$(HANDOFF_DIR)/$(DESIGN)_fast.spef $(PNR) $(PNR_FLAGS) flow/views/parasitics.tcl)
+	$(call handoff_step,LEF,lef,env $(VIEW_ENV) LEF_OUT=$(HANDOFF_DIR)/$(DESIGN).lef \
+	    $(PNR) $(PNR_FLAGS) flow/views/abstract_lef.tcl)
+	@grep -h '^abstract:' $(HANDOFF_WORK)/lef.log
+	@sed '/^ *set_driving_cell/d' $(FUNC_SDC) > $(MODEL_SDC)
+	$(call handoff_step,Liberty slow,liberty_slow,env $(VIEW_ENV) CORNER=slow SDC=$(MODEL_SDC) \
+	    SPEF=$(HANDOFF_DIR)/$(DESIGN)_slow.spef LIBERTY_OUT=$(HANDOFF_DIR)/$(DESIGN)_slow.lib \
+	    $(PNR) $(PNR_FLAGS) flow/views/timing_model.tcl)
+	$(call handoff_step,Liberty fast,liberty_fast,env $(VIEW_ENV) CORNER=fast SDC=$(MODEL_SDC) \
+	    SPEF=$(HANDOFF_DIR)/$(DESIGN)_fast.spef LIBERTY_OUT=$(HANDOFF_DIR)/$(DESIGN)_fast.lib \
+	    $(PNR) $(PNR_FLAGS) flow/views/timing_model.tcl)
+	$(call handoff_step,SDC func,sdc_func,env $(VIEW_ENV) SDC=$(FUNC_SDC) SPEF=$(HANDOFF_DIR)/$(DESIGN)_slow.spef \
+	    SDC_OUT=$(HANDOFF_DIR)/$(DESIGN)_func.sdc $(PNR) $(PNR_FLAGS) flow/views/constraints.tcl)
+	$(call handoff_step,SDC shift,sdc_shift,env $(VIEW_ENV) SDC=constraints/$(DESIGN)_shift.sdc \
+	    SPEF=$(HANDOFF_DIR)/$(DESIGN)_slow.spef SDC_OUT=$(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
+	    $(PNR) $(PNR_FLAGS) flow/views/constraints.tcl)
+	@if grep -E '$(SDC_LOG_FAULTS)' $(foreach log,liberty_slow liberty_fast sdc_func sdc_shift,$(HANDOFF_WORK)/$(log).log); then \
+	    echo "handoff: the constraints name objects that are missing"; exit 1; fi
+	$(call handoff_step,pin list,pins,$(PYTHON) flow/views/pin_list.py --def $(FINAL_DEF) \
+	    --sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc --csv $(HANDOFF_DIR)/$(DESIGN)_pins.csv --rst $(PIN_DOC))
+	$(call handoff_step,clock report,clock_report,env DEF=$(FINAL_DEF) SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    REPORTS_DIR=$(HANDOFF_DIR) SPEF_SLOW=$(HANDOFF_DIR)/$(DESIGN)_slow.spef SPEF_FAST=$(HANDOFF_DIR)/$(DESIGN)_fast.spef \
+	    $(OPENROAD) -no_init -no_splash -exit tests/clock_report.tcl)
+	@ls $(HANDOFF_DIR)
+
+# CHECKS ON THE VIEWS
+# Each check runs to its end, and the target fails if any check failed or could not run. The checks
+# read the views in OpenROAD and OpenSTA, apart from the tools that wrote them.
+STA ?= sta
+STA_RUN = $(STA) -no_init -no_splash -exit
+CHECK_DIR := $(HANDOFF_WORK)/checks
+BAD_DIR := $(HANDOFF_WORK)/damaged
+
+# $(1) is the netlist, $(2) the LEF, $(3) the Liberty models, $(4) the SPEF files, $(5) the SDC
+# files, $(6) the pin list, $(7) the folder of the logs
+define view_checks
+	env PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(1) $(STA_RUN) tests/views/check_netlist.tcl > $(7)/netlist.log 2>&1 \
+	    || echo netlist >> $(7)/failed; \
+	env PLATFORM_DIR=$(PLATFORM_DIR) LEF=$(2) DEF=$(FINAL_DEF) $(OPENROAD) -no_init -no_splash -exit \
+	    tests/views/check_lef.tcl > $(7)/lef.log 2>&1 || echo lef >> $(7)/failed; \
+	env PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(HANDOFF_DIR)/$(DESIGN).v LIBERTY="$(3)" $(STA_RUN) \
+	    tests/views/check_liberty.tcl > $(7)/liberty.log 2>&1 || echo liberty >> $(7)/failed; \
+	for spef in $(4); do \
+	    corner=$$(basename $$spef .spef); corner=$${corner##*_}; \
+	    env PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SPEF=$$spef CORNER=$$corner $(STA_RUN) \
+	        tests/views/check_spef.tcl > $(7)/spef_$$corner.log 2>&1 || echo spef_$$corner >> $(7)/failed; \
+	done; \
+	for sdc in $(5); do \
+	    mode=$$(basename $$sdc .sdc); mode=$${mode##*_}; \
+	    for corner in slow fast; do \
+	        env PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SDC=$$sdc CORNER=$$corner $(STA_RUN) \
+	            tests/views/check_sdc.tcl > $(7)/sdc_$${mode}_$$corner.log 2>&1 || echo sdc_$${mode}_$$corner >> $(7)/failed; \
+	    done; \
+	done; \
+	$(PYTHON) tests/views/check_pins.py --csv $(6) --netlist $(HANDOFF_DIR)/$(DESIGN).v > $(7)/pins.log 2>&1 \
+	    || echo pins >> $(7)/failed
+endef
+
+HANDOFF_SPEF = $(foreach corner,slow fast,$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
+HANDOFF_LIBERTY = $(foreach corner,slow fast,$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_SDC = $(foreach mode,func shift,$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+
+handoff-check:
+	@rm -rf $(CHECK_DIR) && mkdir -p $(CHECK_DIR) && touch $(CHECK_DIR)/failed
+	@start=$$SECONDS; \
+	$(call view_checks,$(HANDOFF_DIR)/$(DESIGN).v,$(HANDOFF_DIR)/$(DESIGN).lef,$(HANDOFF_LIBERTY),$(HANDOFF_SPEF),$(HANDOFF_SDC),$(HANDOFF_DIR)/$(DESIGN)_pins.csv,$(CHECK_DIR)); \
+	cd $(CHECK_DIR) && grep -H -E '^(PASS|FAIL) |Error' *.log | sed 's/\.log:/: /'; \
+	echo "handoff-check: $$((SECONDS - start)) s, logs in $(CHECK_DIR)"; \
+	if [ -s failed ]; then echo "handoff-check: failed: $$(tr '\n' ' ' < failed)"; exit 1; fi
+
+# Each view has a damaged copy, and each check must fail on its own copy with the fault named.
+handoff-check-bad:
+	@rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)/logs && touch $(BAD_DIR)/logs/failed
+	$(PYTHON) tests/views/damage.py netlist $(HANDOFF_DIR)/$(DESIGN).v -o $(BAD_DIR)/$(DESIGN).v
+	$(PYTHON) tests/views/damage.py lef $(HANDOFF_DIR)/$(DESIGN).lef -o $(BAD_DIR)/$(DESIGN).lef
+	$(PYTHON) tests/views/damage.py liberty $(HANDOFF_DIR)/$(DESIGN)_slow.lib -o $(BAD_DIR)/$(DESIGN)_slow.lib
+	$(PYTHON) tests/views/damage.py spef $(HANDOFF_DIR)/$(DESIGN)_fast.spef -o $(BAD_DIR)/$(DESIGN)_fast.spef
+	$(PYTHON) tests/views/damage.py sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc -o $(BAD_DIR)/$(DESIGN)_func.sdc
+	$(PYTHON) tests/views/damage.py pins $(HANDOFF_DIR)/$(DESIGN)_pins.csv -o $(BAD_DIR)/$(DESIGN)_pins.csv
+	@$(call view_checks,$(BAD_DIR)/$(DESIGN).v,$(BAD_DIR)/$(DESIGN).lef,$(BAD_DIR)/$(DESIGN)_slow.lib,$(BAD_DIR)/$(DESIGN)_fast.spef,$(BAD_DIR)/$(DESIGN)_func.sdc,$(BAD_DIR)/$(DESIGN)_pins.csv,$(BAD_DIR)/logs)
+	@cd $(BAD_DIR)/logs && grep -H '^FAIL ' *.log | sed 's/\.log:/: /'
+	@missed=""; \
+	for expected in netlist:ports_connected netlist:scan_ports lef:lef_pins lef:pins_reachable lef:m7_open liberty:ports_rsch_slow.lib \
+	        spef_fast:annotated_rsch_fast.spef sdc_func_slow:plain_rsch_func.sdc sdc_func_slow:reads_rsch_func.sdc \
+	        sdc_func_fast:reads_rsch_func.sdc pins:ports_once; do \
+	    log=$${expected%%:*}; check=$${expected#*:}; \
+	    grep -qx "$$log" $(BAD_DIR)/logs/failed && grep -q "^FAIL $$check " $(BAD_DIR)/logs/$$log.log \
+	        || missed="$$missed $$expected"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "handoff-check-bad: these checks passed a damaged copy or did not run:$$missed"; exit 1; fi; \
+	echo "handoff-check-bad: every check fails on its damaged copy, as it must"

@@ -1,0 +1,76 @@
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser(description="Write a damaged copy of one hand-off view, for its check to fail on.")
+parser.add_argument("view", choices=["lef", "liberty", "spef", "sdc", "pins", "netlist"])
+parser.add_argument("input")
+parser.add_argument("-o", "--output", required=True)
+args = parser.parse_args()
+
+with open(args.input) as source:
+    text = source.read()
+
+
+def replace_once(text, old, new, what):
+    if old not in text:
+        sys.exit(f"damage: no {what} in {args.input}")
+    return text.replace(old, new, 1)
+
+
+# LEF
+# The first M5 pin moves by one track, an M4 obstruction covers the west edge's pins, and an M7
+# obstruction closes the first reserved tracks.
+if args.view == "lef":
+    pin = re.search(r"(  PIN \S+\n(?:(?!  END).*\n)*?      LAYER M5 ;\n        RECT )(\S+) (\S+) (\S+) (\S+) ;", text)
+    if not pin:
+        sys.exit(f"damage: no M5 pin in {args.input}")
+    x0, y0, x1, y1 = (float(value) for value in pin.group(2, 3, 4, 5))
+    moved = f"{pin.group(1)}{x0 + 0.048:.3f} {y0:.3f} {x1 + 0.048:.3f} {y1:.3f} ;"
+    text = text[:pin.start()] + moved + text[pin.end():]
+    height = re.search(r"SIZE \S+ BY (\S+) ;", text).group(1)
+    for layer, width in (("M4", "0.108"), ("M7", "0.500")):
+        layer_start = text.find(f"\n    LAYER {layer} ;\n", text.index("  OBS"))
+        if layer_start < 0:
+            sys.exit(f"damage: no {layer} obstruction in {args.input}")
+        at = layer_start + len(f"\n    LAYER {layer} ;\n")
+        text = text[:at] + f"      RECT 0.000 0.000 {width} {height} ;\n" + text[at:]
+
+# LIBERTY
+# One input pin takes a name that the netlist does not have.
+elif args.view == "liberty":
+    text = replace_once(text, 'pin("rq_valid")', 'pin("rq_valid_spare")', "pin rq_valid")
+
+# SPEF
+# The first net with a load loses its parasitics.
+elif args.view == "spef":
+    for net in re.finditer(r"\*D_NET .*?\*END\n", text, re.S):
+        connections = re.search(r"\*CONN\n(.*?)\n\*(?:CAP|RES|END)", net.group(0), re.S)
+        if connections and len(connections.group(1).split("\n")) >= 2:
+            text = text[:net.start()] + text[net.end():]
+            break
+    else:
+        sys.exit(f"damage: no net with a load in {args.input}")
+
+# SDC
+# A port that the block lacks, and a variable in place of a number.
+elif args.view == "sdc":
+    text = replace_once(text, "[get_ports {ws_turn[3]}]", "[get_ports {ws_turn[7]}]", "ws_turn[3]")
+    text = replace_once(text, "create_clock -name clk -period 1111.0000",
+                        "set clk_period 1111\ncreate_clock -name clk -period $clk_period", "clk at 1111 ps")
+
+# PIN LIST
+# One port is left out and another listed twice.
+elif args.view == "pins":
+    lines = text.splitlines(keepends=True)
+    if len(lines) < 4:
+        sys.exit(f"damage: too few rows in {args.input}")
+    text = "".join(lines[:1] + lines[2:] + lines[2:3])
+
+# NETLIST
+# The last stage of chain 5 no longer reaches its port.
+elif args.view == "netlist":
+    text = replace_once(text, "assign scan_out[5] = scan_out_net_5;\n", "", "scan_out[5] assignment")
+
+with open(args.output, "w") as copy:
+    copy.write(text)
