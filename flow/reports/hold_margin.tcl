@@ -63,7 +63,7 @@ proc sram_clock {path class} {
     } elseif {$class eq "flop to SRAM input"} {
         set clock_pin [get_property $path endpoint_clock_pin]
         set arrival [lindex [clock_edge_arrival $clock_pin] 1]
-        set inside [expr {[get_property $path slack] - $latency}]
+        set inside [expr {[get_property $path slack] - ($latency - $::sram_hold_latency)}]
     } else {
         return
     }
@@ -73,6 +73,10 @@ proc sram_clock {path class} {
 }
 
 # REPORT
+# The constraints already take part of the latency as hold uncertainty at the SRAM clock pins.
+if {![info exists ::sram_hold_latency]} {
+    error "the constraints set no sram_hold_latency"
+}
 set latency [dict get $sram_latency $corner]
 set report [open $report_path w]
 puts $report "Hold margin in mode $mode at the $corner corner ([dict get $corner_tags $corner] cells),\
@@ -121,9 +125,10 @@ dict for {group cells} $sram_cells {
     }
 }
 puts $report ""
-puts $report "SRAM timing rests on the typical-only views. The views give no internal clock latency, so the slacks"
-puts $report "above take none, and the second figure shows the slack should the macro sample its inputs and launch"
-puts $report "its outputs the assumed latency after its clock pin."
+puts $report "SRAM timing rests on the typical-only views. The views give no internal clock latency. The slacks"
+puts $report "above carry the $::sram_hold_latency ps of hold uncertainty that the constraints add at the SRAM clock pins, and"
+puts $report "the second figure shows the slack should the macro sample its inputs and launch its outputs the whole"
+puts $report "assumed latency after its clock pin."
 close $report
 
 set counts [dict create]
