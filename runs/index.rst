@@ -18,6 +18,7 @@ P4     placement    24          +68.8            0.0         not run    not run 
                                                                                   check)
 F1     sign-off     24          +57.5            0.0         +8.6 FF    0         FAIL (3)   7,765 (2)   ``signoff_first.rst``
 F2     sign-off     24          +57.5            0.0         +8.6 FF    0         0          7,765 (2)   ``signoff_first.rst``
+F3     sign-off     24          +93.8            0.0         +8.8 FF    0         0          7,999 (2)   ``signoff_release.rst``
 =====  ===========  ==========  ===============  ==========  =========  ========  =========  ==========  ==============================
 
 (1) 49.5% of the first outline's 33,823 um2 core, taps included; the other
@@ -27,5 +28,6 @@ placement rows are the placer's design area.
 (``cell_area_um2``); the SRAMs are not in it.
 
 (3) Whole sign-off run F1 failed the crossings, electrical (port buffers) and
-record checks, not DRC; the routed layout itself was clean. F2 is the run
-recorded in ``signoff.csv``.
+record checks, not DRC; the routed layout itself was clean. F2 was the first
+run recorded in ``signoff.csv``, and F3 (with the SRAM hold uncertainty) the
+one recorded there now.

@@ -1,16 +1,16 @@
 name,figure,value
 rsch,bench_free_to_act_cycles,9
 rsch,bench_read_gbps,28.803
-rsch,cell_area_um2,7765.15
+rsch,cell_area_um2,7998.95
 rsch,core_area_um2,28868.9
 rsch,die_area_um2,29628.4
 rsch,excepted_endpoints,188
 rsch,exceptions,20
-rsch,hold_slack_ns,0.008596
+rsch,hold_slack_ns,0.008785
 rsch,max_delays_ns,11.111
 rsch,period_ns,1.111
-rsch,power_mw,91.9395
-rsch,setup_slack_ns,0.057455
+rsch,power_mw,92.1627
+rsch,setup_slack_ns,0.093767
 rsch,synth_cells,53033
 rsch,timed_endpoints,30654
-rsch,wire_length_um,527263
+rsch,wire_length_um,534165

@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
 check utilization [expr {$utilization >= [lindex $utilization_band 0] && $utilization <= [lindex $utilization_band 1]}] \
-    [format "%.1f%% of the core (cells, taps and macros)" $utilization]
+    [format "%.2f%% of the core (cells, taps and macros)" $utilization]
 
 # MACROS
 set outside {}
