@@ -54,8 +54,8 @@ S2     four reads to one bank one cycle apart break tCCD_L          high      ``
                                                                               preference at selection
 S3     one completion per read would release a bundle before all    high      exactly one completion per bundle, after its      controller model in every run,
        its data is in, and corrupt a reused sequence                          last burst is in the buffer; strays dropped       ``test=range``
-S4     the controller could not keep reads off a bank it uses for   high      ``cp_bank_hold`` and ``cp_act_hold`` inputs, with ``test=holds``
-       writes or refresh                                                      a stated limit of 4 cycles for activates
+S4     the controller could not keep reads off a bank it uses for   high      ``cp_bank_hold`` and ``cp_act_hold`` inputs,      ``test=holds``
+       writes or refresh                                                      with a stated limit of 4 cycles for activates
 S5     credits sent just after a core reset vanished without        medium    a core reset voids credits; ``cr_`` is ignored    ``test=core_reset``
        notice                                                                 until ``rq_ready`` first rises
 =====  ===========================================================  ========  ================================================  ===========================================

@@ -112,12 +112,12 @@ shift leaves every register with scan data.
 Scan chains
 -----------
 
-==========  =========  ===========  =================================
-chain       clock      length       scan_out
-==========  =========  ===========  =================================
-0 to 15     ``clk``    438 or 439   7 and 15 inverting, others not
-16          ``reg_clk``  43         inverting
-==========  =========  ===========  =================================
+==========  ===========  ===========  =================================
+chain       clock        length       scan_out
+==========  ===========  ===========  =================================
+0 to 15     ``clk``      438 or 439   7 and 15 inverting, others not
+16          ``reg_clk``  43           inverting
+==========  ===========  ===========  =================================
 
 Chains 7 and 15 have 439 flops and the others on ``clk`` 438. Every flop but
 the stages of the four synchronizers is on a chain. Chains 7, 15 and 16 invert,

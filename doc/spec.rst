@@ -30,8 +30,8 @@ bank slices          ``rsch_bank_slice`` (16)               per (bank, queue) ma
                                                             arbitration and its registers
 weights              ``rsch_weight``                        credits, credit ages, turnaround mask,
                                                             queue precedence matrix, preference bits
-matcher              ``rsch_matcher``, ``rsch_grant`` (16), two grant and accept iterations
-                     ``rsch_accept`` (16)
+matcher              ``rsch_matcher``, ``rsch_grant``       two grant and accept iterations
+                     (16), ``rsch_accept`` (16)
 bank timers          ``rsch_bank_timers``                   free flags from tRC, tRPRE, holds and
                                                             reservations
 command builder      ``rsch_cmd_builder``                   reservations, activate selection with
@@ -48,15 +48,15 @@ wrappers             ``rsch_sram_req``, ``rsch_sram_sb``,   macros, ICG cell, sy
 Memories
 --------
 
-=====================  =====  ==================================================================
-macro                  count  organization
-=====================  =====  ==================================================================
-``fakeram7_256x34``    16     one per bank; address {queue, slot}; entry {7'b0, row 15,
-                              column 5, length 2, sequence 5}, sequence in bits 4:0
-``fakeregfile_128x64`` 2      macro = queue[0]; word = {queue[4:1], sequence[4:2]};
-                              lane = sequence[1:0] at bits 16*lane+15 to 16*lane;
-                              lane = {done, pointer 15}; ``wmask`` writes one lane
-=====================  =====  ==================================================================
+=======================  =====  ==================================================================
+macro                    count  organization
+=======================  =====  ==================================================================
+``fakeram7_256x34``      16     one per bank; address {queue, slot}; entry {7'b0, row 15,
+                                column 5, length 2, sequence 5}, sequence in bits 4:0
+``fakeregfile_128x64``   2      macro = queue[0]; word = {queue[4:1], sequence[4:2]};
+                                lane = sequence[1:0] at bits 16*lane+15 to 16*lane;
+                                lane = {done, pointer 15}; ``wmask`` writes one lane
+=======================  =====  ==================================================================
 
 Every macro has registered inputs and outputs next to it: an input register
 loads at the end of cycle t, the macro samples it at the end of t+1, and the
