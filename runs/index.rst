@@ -19,6 +19,7 @@ P4     placement    24          +68.8            0.0         not run    not run 
 F1     sign-off     24          +57.5            0.0         +8.6 FF    0         FAIL (3)   7,765 (2)   ``signoff_first.rst``
 F2     sign-off     24          +57.5            0.0         +8.6 FF    0         0          7,765 (2)   ``signoff_first.rst``
 F3     sign-off     24          +93.8            0.0         +8.8 FF    0         0          7,999 (2)   ``signoff_release.rst``
+R1     release      24          +93.8            0.0         +8.8 FF    0         0          7,999 (2)   ``signoff_release.rst``
 =====  ===========  ==========  ===============  ==========  =========  ========  =========  ==========  ==============================
 
 (1) 49.5% of the first outline's 33,823 um2 core, taps included; the other

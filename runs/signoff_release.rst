@@ -233,3 +233,27 @@ What was not run
 - The DRC deck ran on 62 of the die's 308 windows, as the command chooses.
 - Power and IR drop rest on the assumed SRAM figures; no real SRAM view exists
   in the kit.
+
+Release run R1: SIGNOFF PASS with the release bars
+--------------------------------------------------
+
+Release 1.0 is commit 6dae4d7, which adds the record of F3. From a clean
+checkout of it with an empty build folder, ``make signoff
+SIGNOFF_ARGS=--release`` rebuilt the flow, ran ``signoff run
+signoff/rsch.toml -j 8 --release`` and then every own check, and ``make
+handoff`` built and checked every view::
+
+    SIGNOFF PASS rsch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed
+    signoff: SIGNOFF PASS, and every own check passed on final
+    abstract: 217.728 x 136.080 um, 235 signal pins, 1134 M7 tracks open, 1379 obstruction rectangles
+    handoff-check-bad: every check fails on its damaged copy, as it must
+
+``make signoff`` took 42 minutes and ``make handoff`` 8, and ``handoff-check``
+passed every check of every view before its damaged copies were tried. The
+generated pin table came out equal to the committed one. The release bars
+leave nothing open (``tb/pending`` is empty), and the record
+check compares R1 with the figures that F3 wrote: every one of the 17 recorded
+figures came out equal, since the flow repeats exactly at eight threads (setup
++93.8 ps, hold +8.8 ps, 92.16 mW, 534 mm of wire). The other 28 checks gave the
+same lines as in F3.

@@ -25,8 +25,14 @@ empty build folder (`make signoff`, run F3 in
 [runs/signoff_release.rst](runs/signoff_release.rst)): **SIGNOFF PASS** in both
 modes (`func`, `shift`) at every corner, and every own check on the final views
 passed. Its figures are recorded in `runs/signoff.csv`, which the sign-off
-command's `--record` generated. The release run on the commit that adds this record is
-described at the end of the run record.
+command's `--record` generated.
+
+**Release 1.0 is commit 6dae4d7**, which adds that record. From a clean
+checkout of it with an empty build folder, `make signoff
+SIGNOFF_ARGS=--release` gave SIGNOFF PASS under the release bars with every own
+check passing, and `make handoff` built and checked every hand-off view (run R1,
+at the end of the same run record). Later commits change only documents and
+records.
 
 ## Targets and results
 
@@ -72,6 +78,14 @@ or resting on assumptions:
 - Power and the sign-off's IR drop count the SRAMs twice over, once from their
   views and once from the stated figures, so both are pessimistic for the
   SRAMs (see the run record).
+- Margins are thin in three places: the insertion delay is 339.5 ps against
+  350 ps, the routed utilization 50.98% against the own check's 51%, and hold
+  +8.8 ps at FF (scan and register-port paths). A change that adds cells or
+  tree depth must be judged against them.
+- The Liberty models of `make handoff` leave out the max-delay exceptions
+  between `clk` and `reg_clk`, which bound only the register port's internal
+  crossings. The GDS view has no check of its own beyond the sign-off's DRC
+  and LVS.
 - One mutant (the head pointer's reset value) survives and is argued
   equivalent in [tb/README.rst](tb/README.rst).
 - The Murphi models of the release protocol run outside CI (`make model`,
