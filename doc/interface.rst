@@ -172,22 +172,28 @@ high. The master then lowers ``reg_req``, and must not raise it again before
 ``reg_ack`` has fallen. Every access is acknowledged, to any address.
 Reads of unmapped addresses return 0 and writes to them are ignored.
 
-=======  ================  ======  =========  ===============================================
-addr     name              access  reset      fields
-=======  ================  ======  =========  ===============================================
-0x00     ``ID``            RO      0x5253     block identifier
-0x01     ``CONTROL``       RW      0x0000     bit 0 ``enable``
-0x02     ``STATUS``        RW1C    0x0000     sticky flags below; bits 8 and 9 read only
-0x03     ``PENALTY``       RW      0x0010     bits 7:0 turnaround penalty
-0x10     ``T_RC``          RW      43         bits 6:0
-0x11     ``T_RCD``         RW      13         bits 5:0
-0x12     ``T_RPRE``        RW      17         bits 6:0
-0x13     ``T_RRD_S``       RW      2          bits 3:0
-0x14     ``T_RRD_L``       RW      4          bits 3:0
-0x15     ``T_FAW``         RW      15         bits 5:0
-0x16     ``T_CCD_L``       RW      2          bits 2:0
-0x20     ``RELEASES``      RO      0          bits 15:0 bundles released, wrapping
-=======  ================  ======  =========  ===============================================
+=======  ====================  ======  =========  ====================================================
+addr     name                  access  reset      fields
+=======  ====================  ======  =========  ====================================================
+0x00     ``ID``                RO      0x5253     block identifier
+0x01     ``CONTROL``           RW      0x0000     bit 0 ``enable``
+0x02     ``STATUS``            RW1C    0x0000     sticky flags below; bits 8 and 9 read only
+0x03     ``PENALTY``           RW      0x0010     bits 7:0 turnaround penalty
+0x04     ``QUEUE_PAUSE_LO``    RW      0x0000     bit q pauses queue q, q = 0 to 15 (ECO build)
+0x05     ``QUEUE_PAUSE_HI``    RW      0x0000     bit q-16 pauses queue q, q = 16 to 31 (ECO build)
+0x10     ``T_RC``              RW      43         bits 6:0
+0x11     ``T_RCD``             RW      13         bits 5:0
+0x12     ``T_RPRE``            RW      17         bits 6:0
+0x13     ``T_RRD_S``           RW      2          bits 3:0
+0x14     ``T_RRD_L``           RW      4          bits 3:0
+0x15     ``T_FAW``             RW      15         bits 5:0
+0x16     ``T_CCD_L``           RW      2          bits 2:0
+0x20     ``RELEASES``          RO      0          bits 15:0 bundles released, wrapping
+=======  ====================  ======  =========  ====================================================
+
+Rows marked (ECO build) exist only in the build with the queue pause change,
+release 1.1, which is described under Pausing a queue. In release 1.0 both
+addresses are unmapped.
 
 Bits of ``STATUS``:
 
@@ -211,6 +217,38 @@ The timing registers (0x10 to 0x16) can be written only while
 acknowledged, leaves the register unchanged and sets ``timing_refused``.
 ``CONTROL`` and ``PENALTY`` can be written at any time. A new penalty is used
 from the second slot after the write.
+
+Pausing a queue
+---------------
+
+This section holds for the ECO build only. Firmware stops the scheduling of a
+queue, for example to drain an egress port or to flush a queue, by setting its
+bit in ``QUEUE_PAUSE_LO`` or ``QUEUE_PAUSE_HI``, and lets it compete again by
+clearing the bit. No reset is needed and the other queues are not disturbed.
+Both registers can be written at any time. Bits of queues at or above
+``NUM_QUEUES`` read 0 and ignore writes.
+
+While a queue is paused:
+
+- it takes part in no match, so no new bundle of it is reserved;
+- its requests are still taken into the request SRAMs within the (bank, queue)
+  and window limits, and the queue manager's rules are unchanged;
+- its credits still count, and a credit update for it is added as usual;
+- its credit age is held: it neither grows nor is cleared, and it grows again
+  from the first slot in which the queue is no longer paused;
+- bundles of it that were already matched still activate, read, complete and
+  release in order, and its completions are still taken.
+
+The age is held because a pause is not time spent waiting for the scheduler. A
+released queue therefore neither overtakes the queues that waited meanwhile nor
+loses the place that it had before the pause.
+
+The scheduler copies both registers into the pause bits of the slot at the end
+of every slot. A write that the core takes in phase 0, 1 or 2 of slot s applies
+from slot s+1, and one taken in phase 3 from slot s+2. A pause or a release of
+a queue therefore applies from the second slot after the write at the latest,
+as a new ``PENALTY`` does. With one queue or several paused and the others with
+enough work, the others keep one four-read bundle a slot (28.8 GB/s).
 
 Where requests meet
 -------------------
@@ -251,6 +289,26 @@ several reservations legal for one activate        the oldest whose group differ
                                                    then by bank number
 several bundles with a read legal in one cycle     the one activated first
 held bank                                          not matched, and its reservation waits
+pause written in the cycle its queue is matched    (ECO build) the match stands; a write taken in
+                                                   phase 3 of slot s applies from slot s+2, so the
+                                                   queue can still be matched in slot s+1
+pause of a queue with a reservation that is not    (ECO build) the reservation stands, and its bundle
+yet activated                                      is activated, read, completed and released as usual
+every queue paused                                 (ECO build) no new match; reservations and bundles
+                                                   in flight finish, ``STATUS.idle`` rises once no
+                                                   reservation is left and the last bundle in flight
+                                                   has sent its last read; releases follow as
+                                                   completions arrive
+pause bit of a queue at or above ``NUM_QUEUES``    (ECO build) the write is ignored and the bit reads 0
+core reset with pause bits set                     (ECO build) both registers return to 0 with the
+                                                   rest of the configuration, so after the sweep no
+                                                   queue is paused
+register port reset alone with pause bits set      (ECO build) the bits are kept and scheduling goes
+                                                   on unchanged
+access to 0x04 or 0x05 in the first cycle after a  (ECO build) after a core reset the access is served
+reset ends                                         once the sweep is over and reads 0; after a
+                                                   register port reset alone it returns the bits as
+                                                   they stood before the reset
 =================================================  =================================================
 
 Resets
@@ -271,7 +329,9 @@ acknowledged completes: the core keeps its acknowledge and read data until it
 sees the request fall, so the port never gives a short acknowledge or data that
 no register held. A write acknowledged before a core reset is lost to the
 defaults. A read of ``STATUS.ready`` after reset returns 1 once the sweep is
-over.
+over. In the ECO build the two pause registers belong to the configuration,
+so a core reset clears them, as it does ``CONTROL``, and a register port reset
+alone keeps them.
 
 A register port reset alone clears only the ``reg_clk`` side of the port. The
 configuration and all scheduling state are kept. A transfer in progress is
@@ -315,6 +375,11 @@ These follow from the rules above and were settled with the reference model:
   valid is low.
 - Every register transfer, read or write, returns the register's value from
   before the access on ``reg_rdata``.
+- The core takes a register access in the ``clk`` cycle that ends with the
+  fourth ``clk`` edge after the ``reg_clk`` edge at which ``reg_req`` is first
+  sampled high (counting the first ``clk`` edge after that ``reg_clk`` edge as
+  the first), provided the core is ready. A write takes effect at the end of
+  that cycle.
 - A lone completion for the head of a queue is released on ``rl_`` six cycles
   after its ``cp_`` cycle; releases of one queue come at most one in four
   cycles.
