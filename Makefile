@@ -253,6 +253,7 @@ endif
 
 include flow/reports.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)
