@@ -48,3 +48,60 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth.sum
 eco-synth: $(ECO_NETLIST)
 
 .PHONY: eco-src eco-synth
+
+# CHANGE OF THE NETLIST
+# The cones are found against 1.0's synthesized netlist and its routed design.
+BASE_FINAL_DB := $(RESULTS_DIR)/final.odb
+BASE_FINAL_DEF := $(FINAL_DEF)
+ECO_CHANGE := $(ECO_RESULTS)/eco_change.tcl
+
+$(ECO_STAMPS)/cones.sum: $(ECO_NETLIST) $(NETLIST) $(BASE_FINAL_DEF) FORCE
+	$(call stamp,cones,$(ECO_NETLIST) $(NETLIST) $(BASE_FINAL_DEF) flow/eco_cones.py)
+
+$(ECO_CHANGE): $(ECO_STAMPS)/cones.sum
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(PYTHON) flow/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) --routed-def $(BASE_FINAL_DEF) \
+	    --platform $(PLATFORM_DIR) -o $@ --report $(ECO_REPORTS)/eco_cones.txt
+
+eco-cones: $(ECO_CHANGE)
+
+# LAYOUT STAGES
+# $(1) is the stage, $(2) its script in flow/, $(3) the inputs that the stamp covers
+define eco_stage
+$(ECO_STAMPS)/$(1).sum: $(3) FORCE
+	$$(call stamp,$$(PNR_SETTINGS),$(3) $$(FUNC_SDC) $$(FLOW_COMMON) flow/$(2).tcl)
+
+$(ECO_RESULTS)/$(1).odb $(ECO_RESULTS)/$(1).def &: private RESULTS_DIR := $(ECO_RESULTS)
+$(ECO_RESULTS)/$(1).odb $(ECO_RESULTS)/$(1).def &: private REPORTS_DIR := $(ECO_REPORTS)
+$(ECO_RESULTS)/$(1).odb $(ECO_RESULTS)/$(1).def &: private LOG_DIR := $(ECO_LOGS)
+$(ECO_RESULTS)/$(1).odb $(ECO_RESULTS)/$(1).def &: private NETLIST := $(ECO_NETLIST)
+$(ECO_RESULTS)/$(1).odb $(ECO_RESULTS)/$(1).def &: $(ECO_STAMPS)/$(1).sum
+	$$(call run_stage,$(2),$(1))
+
+$(2): $(ECO_RESULTS)/$(1).def
+endef
+
+$(eval $(call eco_stage,11_eco_netlist,eco_netlist,$(BASE_FINAL_DB) $(ECO_CHANGE) $(REPORTS_DIR)/scan_chains.tsv))
+
+.PHONY: eco-cones eco_netlist
+$(eval $(call eco_stage,12_eco_repair,eco_repair,$(ECO_RESULTS)/11_eco_netlist.odb $(STAGE_TIMING) flow/eco_common.tcl tools/eco_repair.tcl))
+.PHONY: eco_repair
+$(eval $(call eco_stage,13_eco_route,eco_route,$(ECO_RESULTS)/12_eco_repair.odb $(STAGE_TIMING) flow/eco_common.tcl tools/eco_repair.tcl))
+$(eval $(call eco_stage,14_eco_fix,eco_fix,$(ECO_RESULTS)/13_eco_route.odb $(STAGE_TIMING) $(FINAL_VIEWS) flow/eco_common.tcl tools/eco_repair.tcl))
+
+# GDS
+ECO_FINAL_DEF := $(ECO_BUILD)/final/$(DESIGN).def
+ECO_GDS := $(ECO_BUILD)/final/$(DESIGN).gds
+
+$(ECO_STAMPS)/gds.sum: FORCE
+	$(call stamp,merge,$(ECO_FINAL_DEF) flow/merge_gds.py)
+
+$(ECO_GDS): $(ECO_STAMPS)/gds.sum
+	@echo "gds: merging $(ECO_FINAL_DEF), log $(ECO_LOGS)/merge_gds.log"
+	@$(PYTHON) flow/merge_gds.py --def $(ECO_FINAL_DEF) --gds $@ --platform $(PLATFORM_DIR) \
+	    > $(ECO_LOGS)/merge_gds.log 2>&1 || { tail -20 $(ECO_LOGS)/merge_gds.log; exit 1; }
+
+eco-final: $(ECO_RESULTS)/14_eco_fix.def
+	@$(MAKE) --no-print-directory $(ECO_GDS)
+
+.PHONY: eco_route eco_fix eco-final
