@@ -11,12 +11,13 @@ ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_RESULTS := $(ECO_BUILD)/pnr
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_JSON := eco/$(ECO).json
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+BASE_BUILD := build/$(DESIGN)
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(call design_list,files))
 ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
 
 # PATCHED SOURCES
 $(ECO_STAMPS)/src.sum: FORCE
-	$(call stamp,patch,$(ECO_PATCHES) $(RTL_FILES) $(wildcard model/* tb/*))
+	$(call stamp,patch,$(ECO_PATCHES) $(call design_list,files) $(wildcard model/* tb/*))
 
 $(ECO_SRC)/patched: $(ECO_STAMPS)/src.sum
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
@@ -51,16 +52,22 @@ eco-synth: $(ECO_NETLIST)
 
 # CHANGE OF THE NETLIST
 # The cones are found against 1.0's synthesized netlist and its routed design.
-BASE_FINAL_DB := $(RESULTS_DIR)/final.odb
-BASE_FINAL_DEF := $(FINAL_DEF)
+BASE_FINAL_DB := $(BASE_BUILD)/pnr/final.odb
+BASE_FINAL_DEF := $(BASE_BUILD)/final/$(DESIGN).def
+BASE_NETLIST := $(BASE_BUILD)/final/$(DESIGN).v
+BASE_CHAINS := $(BASE_BUILD)/reports/scan_chains.tsv
+
+# The final stage of 1.0 writes its routed DEF, and the scan stitch its chain table, beside its
+# database.
+$(BASE_FINAL_DEF) $(BASE_NETLIST) $(BASE_CHAINS): $(BASE_FINAL_DB) ;
 ECO_CHANGE := $(ECO_RESULTS)/eco_change.tcl
 
-$(ECO_STAMPS)/cones.sum: $(ECO_NETLIST) $(NETLIST) $(BASE_FINAL_DEF) FORCE
-	$(call stamp,cones,$(ECO_NETLIST) $(NETLIST) $(BASE_FINAL_DEF) flow/eco_cones.py)
+$(ECO_STAMPS)/cones.sum: $(ECO_NETLIST) $(BASE_NETLIST) $(BASE_FINAL_DEF) FORCE
+	$(call stamp,cones,$(ECO_NETLIST) $(BASE_NETLIST) $(BASE_FINAL_DEF) flow/eco_cones.py)
 
 $(ECO_CHANGE): $(ECO_STAMPS)/cones.sum
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	$(PYTHON) flow/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) --routed-def $(BASE_FINAL_DEF) \
+	$(PYTHON) flow/eco_cones.py --old $(BASE_NETLIST) --new $(ECO_NETLIST) --routed-def $(BASE_FINAL_DEF) \
 	    --platform $(PLATFORM_DIR) -o $@ --report $(ECO_REPORTS)/eco_cones.txt
 
 eco-cones: $(ECO_CHANGE)
@@ -81,7 +88,7 @@ $(ECO_RESULTS)/$(1).odb $(ECO_RESULTS)/$(1).def &: $(ECO_STAMPS)/$(1).sum
 $(2): $(ECO_RESULTS)/$(1).def
 endef
 
-$(eval $(call eco_stage,11_eco_netlist,eco_netlist,$(BASE_FINAL_DB) $(ECO_CHANGE) $(REPORTS_DIR)/scan_chains.tsv))
+$(eval $(call eco_stage,11_eco_netlist,eco_netlist,$(BASE_FINAL_DB) $(ECO_CHANGE) $(BASE_CHAINS)))
 
 .PHONY: eco-cones eco_netlist
 $(eval $(call eco_stage,12_eco_repair,eco_repair,$(ECO_RESULTS)/11_eco_netlist.odb $(STAGE_TIMING) flow/eco_common.tcl tools/eco_repair.tcl))
@@ -105,3 +112,22 @@ eco-final: $(ECO_RESULTS)/14_eco_fix.def
 	@$(MAKE) --no-print-directory $(ECO_GDS)
 
 .PHONY: eco_route eco_fix eco-final
+
+# OWN CHECKS AND VIEWS OF THE ECO BUILD
+# The own checks and the hand-off targets run on the ECO's build folder and patched sources.
+ECO_STAGE := 14_eco_fix
+ECO_VARS := BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_STAGE=$(ECO_STAGE)
+
+# CELLS REMOVED BY THE SWEEP
+# The sign-off's frozen placement lists each removed cell of 1.0 under except. The list is written
+# from the netlist stage's report into a file of its own that the ECO configuration includes.
+eco-except: $(ECO_RESULTS)/11_eco_netlist.def
+	@{ echo "# Written by make eco-except from the ECO netlist stage's report: the gates of 1.0 that the"; \
+	   echo "# sweep removed once the change left them without a load."; \
+	   echo "[frozen]"; \
+	   echo "except = ["; \
+	   awk '/^  removed / { printf "    '"'"'%s'"'"',\n", $$2 }' $(ECO_REPORTS)/11_eco_netlist.txt; \
+	   echo "]"; } > signoff/$(ECO)_removed.toml
+	@echo "eco-except: $$(grep -c "^    '" signoff/$(ECO)_removed.toml) removed cells listed in signoff/$(ECO)_removed.toml"
+
+.PHONY: eco-except

@@ -15,6 +15,7 @@ difference could hide there. The equivalence checks of the sign-off prove the re
 
 import argparse
 import collections
+import fnmatch
 import glob
 import gzip
 import hashlib
@@ -30,6 +31,11 @@ SOURCE_TYPES = ("DFF", "SDF", "ICG", "TIEHI", "TIELO", "fakeram", "fakeregfile")
 PATTERNS = 8192
 RARE = 64
 SUPPORT_BITS = 1024
+
+# PROOF
+# A net of the routed design is reused only where an exhaustive simulation over its sources proves
+# it equal to the net of the new netlist, so a rare difference cannot slip through.
+PROOF_INPUTS = 14
 
 
 def read_directions(lef_files):
@@ -84,9 +90,15 @@ def read_netlist(path, directions):
                     f"{name}[{bit}]" for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1)]
                 (inputs if direction == "input" else outputs).extend(bits)
             continue
-        if words[0] in ("wire", "assign"):
-            if words[0] == "assign":
-                sys.exit(f"eco_cones: {path} has an assign, which this script does not follow")
+        if words[0] == "wire":
+            continue
+        if words[0] == "assign":
+            # a plain alias, as the layout's netlist writes for the scan outputs, is read as a buffer
+            match = re.match(r"assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*$", statement)
+            if not match:
+                sys.exit(f"eco_cones: cannot read '{statement[:80]}' of {path}")
+            left, right = identifier(match.group(1)), identifier(match.group(2))
+            instances[f"assign:{left}"] = ("BUFx2_ASAP7_75t_R", {"A": right, "Y": left})
             continue
         match = re.match(r"(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)\s*$", statement, re.S)
         if not match:
@@ -155,6 +167,7 @@ class Netlist:
         named in forced, as INSTANCE/PIN, takes the value given there."""
         forced = forced or {}
         mask = (1 << patterns) - 1
+        self.functions = functions
         self.value = {}
         self.support = {}
 
@@ -210,6 +223,82 @@ class Netlist:
                         support |= self.support[input_net]
                     self.support[current] = support
                 stack.pop()
+
+    def source_key(self, net):
+        """Name of the source that drives a net, as the simulation keys it, or None for a gate."""
+        if net in self.inputs:
+            return "port:" + net
+        name, out_pin = self.driver[net]
+        master = self.instances[name][0]
+        if master.startswith("TIEHI"):
+            return "const:1"
+        if master.startswith("TIELO"):
+            return "const:0"
+        if is_source(master):
+            return f"source:{name}/{out_pin}"
+        return None
+
+    def gate_inputs(self, net):
+        name, _ = self.driver[net]
+        master, pins = self.instances[name]
+        return [input_net for pin, input_net in sorted(pins.items()) if self.directions[master].get(pin) == "INPUT"]
+
+    def support_set(self, net, limit):
+        """The sources in the fan-in of a net, or None where they are more than limit."""
+        if not hasattr(self, "supports"):
+            self.supports = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            key = self.source_key(current)
+            if key is not None:
+                self.supports[current] = frozenset() if key.startswith("const:") else frozenset([key])
+                stack.pop()
+                continue
+            inputs = self.gate_inputs(current)
+            missing = [input_net for input_net in inputs if input_net not in self.supports]
+            if missing:
+                stack.extend(missing)
+                continue
+            support = frozenset()
+            for input_net in inputs:
+                if self.supports[input_net] is None:
+                    support = None
+                    break
+                support = support | self.supports[input_net]
+            self.supports[current] = support if support is not None and len(support) <= limit else None
+            stack.pop()
+        return self.supports[net]
+
+    def evaluate(self, net, values, mask):
+        """Value of a net for source values given by key; the cone is evaluated afresh."""
+        memo = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            key = self.source_key(current)
+            if key is not None:
+                memo[current] = mask if key == "const:1" else 0 if key == "const:0" else values[key]
+                stack.pop()
+                continue
+            inputs = self.gate_inputs(current)
+            missing = [input_net for input_net in inputs if input_net not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            name, out_pin = self.driver[current]
+            master, pins = self.instances[name]
+            pin_values = {pin: memo[input_net] for pin, input_net in pins.items()
+                          if self.directions[master].get(pin) == "INPUT"}
+            memo[current] = eval(self.functions[master][out_pin], {}, {"v": pin_values}) & mask
+            stack.pop()
+        return memo[net]
 
     def sinks(self):
         """Input pins of sources (registers, clock gates, macros), with their nets."""
@@ -286,6 +375,30 @@ def reaches_stand_in(netlist, net, memo):
     return memo[net]
 
 
+def proved_equal(new, new_net, old, old_net, held=None, inverted=False):
+    """Exhaustive proof that two nets compute one function of the same sources. Sources named in
+    held take the value given there in the new netlist. Nets with more than PROOF_INPUTS sources
+    are not proved."""
+    held = held or {}
+    new_support = new.support_set(new_net, PROOF_INPUTS + len(held))
+    old_support = old.support_set(old_net, PROOF_INPUTS)
+    if new_support is None or old_support is None:
+        return False
+    free = sorted(new_support - set(held))
+    if set(free) != set(old_support):
+        return False
+    size = 1 << len(free)
+    mask = (1 << size) - 1
+    values = {}
+    for index, key in enumerate(free):
+        values[key] = sum(1 << row for row in range(size) if (row >> index) & 1)
+    new_values = dict(values)
+    for key, value in held.items():
+        new_values[key] = mask if value else 0
+    new_value = new.evaluate(new_net, new_values, mask)
+    return (new_value ^ (mask if inverted else 0)) == old.evaluate(old_net, values, mask)
+
+
 def eco_name(name):
     """Name of a copied cell or net: the unit's path is kept and the leaf gets an eco_ prefix."""
     head, dot, leaf = name.rpartition(".")
@@ -300,6 +413,8 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("-o", "--output", required=True, help="Tcl list of the change")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--inserted", nargs="*", default=["scan_out*"],
+                        help="output ports that the layout drives and synthesis ties, not compared")
     args = parser.parse_args()
 
     lef_files = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
@@ -393,7 +508,10 @@ def main():
             if len({candidate for candidate, _ in candidates}) != 1:
                 sys.exit(f"eco_cones: {unit} input {net} matches several changed inputs")
             new_net, inverted = candidates[0]
-            substitutions.append((unit, net, new_net, inverted, loads))
+            # an input that is not proved stays, and the sinks behind it get their cones copied
+            held = {f"source:{name}/QN": 1 for name in new_registers}
+            if proved_equal(new, new_net, old, net, held, inverted):
+                substitutions.append((unit, net, new_net, inverted, loads))
 
     # PATCHED OLD NETLIST
     # The old netlist with the substitutions applied, simulated again: the new inputs take their
@@ -429,6 +547,8 @@ def main():
         elif reaches_new(new, net, new_registers) and not reaches_stand_in(patched, old_net, patched_reach):
             changed.append((name, pin, net))
     for port in new.outputs:
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in args.inserted):
+            continue
         if new.value.get(port) != old.value.get(port):
             sys.exit(f"eco_cones: output port {port} changed, which this ECO does not handle")
 
@@ -446,6 +566,7 @@ def main():
     connections = []
     resolved = {}
     reused = set()
+    unproved = set()
 
     def resolve(net):
         stack = [net]
@@ -465,11 +586,14 @@ def main():
                 stack.pop()
                 continue
             key = (new.value[current], new.support[current])
-            if key in old_net_of and not reaches_new(new, current, new_registers):
+            if (key in old_net_of and not reaches_new(new, current, new_registers)
+                    and proved_equal(new, current, old, old_net_of[key])):
                 resolved[current] = old_net_of[key]
                 reused.add(old_net_of[key])
                 stack.pop()
                 continue
+            if key in old_net_of:
+                unproved.add(current)
             name, out_pin = new.driver[current]
             master, pins = new.instances[name]
             inputs = [(pin, input_net) for pin, input_net in sorted(pins.items())
@@ -489,6 +613,13 @@ def main():
             resolved[current] = eco_name(current)
             stack.pop()
         return resolved[net]
+
+    # the outputs of the new registers drive their own nets
+    for name in new_registers:
+        master, pins = new.instances[name]
+        for pin, net in sorted(pins.items()):
+            if directions[master].get(pin) == "OUTPUT":
+                connections.append((name, pin, eco_name(net)))
 
     targets = []
     for name, pin, net in changed:
@@ -551,7 +682,8 @@ def main():
         for unit, net, new_net, inverted, loads in substitutions:
             report.write(f"  {unit}: {net} -> {'not ' if inverted else ''}{new_net}, {len(loads)} loads\n")
         report.write(f"copied gates {len(cells)}\n")
-        report.write(f"reused nets of the routed design {len(reused)}\n")
+        report.write(f"reused nets of the routed design {len(reused)}, each proved over its sources\n")
+        report.write(f"nets equal on the patterns but not proved, and copied {len(unproved)}\n")
         report.write("copied gates by unit\n")
         for unit, count in sorted(by_unit.items()):
             report.write(f"  {unit} {count}\n")

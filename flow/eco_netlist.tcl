@@ -322,18 +322,6 @@ foreach inst $movable {
     }
 }
 
-set locked {}
-foreach inst [[block] getInsts] {
-    if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
 # CLOCKS OF THE NEW FLOPS
 # A new flop joins the leaf net of its clock gate's tree whose buffer lies nearest.
 proc tree_leaves {net} {
@@ -365,7 +353,14 @@ proc net_driver_centre {net} {
     error "eco: no driver on [$net getName]"
 }
 
+# Each leaf takes at most two new flops, so that the arrival at the flops of 1.0 on it barely moves.
+# Flops that find no leaf with room left get a buffer of their own, at the depth of the nearest
+# leaf, which the legalization then places with them.
+set leaf_room 2
+set eco_clock_buffer BUFx4f_ASAP7_75t_R
 set clock_report {}
+set added_loads [dict create]
+set own_buffers [dict create]
 foreach flop $new_flops {
     set gate [[block] findInst [dict get $clock_gate_of [$flop getName]]]
     set leaves [tree_leaves [[$gate findITerm GCLK] getNet]]
@@ -375,16 +370,61 @@ foreach flop $new_flops {
     lassign [pin_centre [$flop findITerm CLK]] x y
     set best {}
     set best_distance {}
+    set nearest {}
+    set nearest_distance {}
     foreach leaf $leaves {
         lassign [net_driver_centre $leaf] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq {} || $distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+        if {[dict exists $added_loads $leaf] && [dict get $added_loads $leaf] >= $leaf_room} {
+            continue
+        }
         if {$best eq {} || $distance < $best_distance} {
             set best $leaf
             set best_distance $distance
         }
     }
+    if {$best eq {}} {
+        if {![dict exists $own_buffers [$gate getName]]} {
+            # the new buffer hangs on the net that feeds the nearest leaf's driver
+            set leaf_driver [net_driver $nearest]
+            if {[string match ICG* [[$leaf_driver getMaster] getName]]} {
+                set parent_net $nearest
+            } else {
+                set parent_net [[$leaf_driver findITerm A] getNet]
+            }
+            set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $eco_clock_buffer] \
+                "eco_clock_buffer_[llength [dict keys $own_buffers]]"]
+            [$buffer findITerm A] connect $parent_net
+            set buffer_net [odb::dbNet_create [block] "[$buffer getName]_clk"]
+            $buffer_net setSigType CLOCK
+            [$buffer findITerm Y] connect $buffer_net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend movable $buffer
+            dict set own_buffers [$gate getName] $buffer_net
+        }
+        set best [dict get $own_buffers [$gate getName]]
+        set best_distance 0
+    }
     [$flop findITerm CLK] connect $best
+    dict incr added_loads $best
     lappend clock_report "[$flop getName] [$gate getName] [$best getName] [format %.1f [microns $best_distance]]"
+}
+
+set locked {}
+foreach inst [[block] getInsts] {
+    if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 
 # SCAN CHAINS
@@ -443,8 +483,10 @@ foreach chain [dict keys $inserted] {
         } else {
             set next_si [[[block] findInst scan_out_buffer_$chain] findITerm A]
         }
-        set flop_out [odb::dbNet_create [block] "[$flop getName]_QN"]
-        [$flop findITerm QN] connect $flop_out
+        set flop_out [[$flop findITerm QN] getNet]
+        if {$flop_out eq "NULL"} {
+            error "eco: the output of [$flop getName] drives nothing"
+        }
         [$flop findITerm SI] connect [$next_si getNet]
         $next_si disconnect
         $next_si connect $flop_out
@@ -466,6 +508,30 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $table
 global_connect
+
+# DRIVERS
+# Every input of a new cell must be driven, by a cell or an input port.
+set undriven {}
+foreach inst $movable {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set driven [expr {[llength [$net getBTerms]] > 0}]
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driven 1
+            }
+        }
+        if {!$driven} {
+            lappend undriven "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $undriven] > 0} {
+    error "eco: [llength $undriven] inputs of new cells are undriven, [lrange $undriven 0 4]"
+}
 
 # TOUCHED NETS
 set touched 0
