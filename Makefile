@@ -179,29 +179,37 @@ cell_mix:
 	env DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -no_splash -exit tests/cell_mix.tcl
 
 # SIGN-OFF
-# The sign-off command judges the final views, and the own checks then run on the same views: the
-# scan shift and reset simulations on the final netlist and the floorplan and scan check on the
-# routed DEF, each beside its damaged copy, then the clock report, the cell mix, the SRAM paths with
-# the assumed latency and the hold margin. Every step runs
-# even after a failure, and the target fails if any step failed or the verdict is not SIGNOFF PASS.
-# After an ECO, SIGNOFF_STAGE=10_eco.
+# The sign-off command judges the final views of each build, release 1.0 and then the queue pause
+# ECO on 1.0's routed database, and the own checks then run on the same views: the scan shift and
+# reset simulations on the final netlist and the floorplan and scan check on the routed DEF, each
+# beside its damaged copy, then the clock report, the cell mix, the SRAM paths with the assumed
+# latency and the hold margin. Every step runs even after a failure, and the target fails if any
+# step failed or a verdict is not SIGNOFF PASS. After a repair ECO of 1.0, SIGNOFF_STAGE=10_eco.
 SIGNOFF_STAGE ?= final
 SIGNOFF_ARGS ?=
-SIGNOFF_LOG := $(LOG_DIR)/signoff.log
 OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad reset-x-netlist-bad check check-routed-bad clock_report \
               cell_mix sram-paths-bad hold-margin
 
-signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco)
-	@mkdir -p $(LOG_DIR)
-	@failed=""; \
-	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
-	if [ $$status -ne 0 ] || ! tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS'; then failed=" signoff"; fi; \
-	for target in $(OWN_CHECKS); do \
-	    echo "=== $$target on $(SIGNOFF_STAGE)"; \
-	    $(MAKE) --no-print-directory $$target TEST_STAGE=final CHECK_STAGE=$(SIGNOFF_STAGE) || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS, and every own check passed on $(SIGNOFF_STAGE)"
+# $(1) is the configuration, $(2) the log, $(3) the stage of the own checks, $(4) the variables of
+# the build for the own checks
+define signoff_build
+	@mkdir -p $(dir $(2))
+	@status=0; $(SIGNOFF) run $(1) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(2) || status=$$?; \
+	if [ $$status -ne 0 ] || ! tail -1 $(2) | grep -q '^SIGNOFF PASS'; then echo " $(1)" >> $(SIGNOFF_FAILED); fi
+	@for target in $(OWN_CHECKS); do \
+	    echo "=== $$target on $(3) ($(1))"; \
+	    $(MAKE) --no-print-directory $$target TEST_STAGE=final CHECK_STAGE=$(3) $(4) || echo " $(1):$$target" >> $(SIGNOFF_FAILED); \
+	done
+endef
+
+SIGNOFF_FAILED := build/signoff_failed.txt
+
+signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final
+	@mkdir -p build && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	$(call signoff_build,signoff/$(DESIGN).toml,$(LOG_DIR)/signoff.log,$(SIGNOFF_STAGE),)
+	$(call signoff_build,signoff/$(ECO).toml,$(ECO_LOGS)/signoff.log,$(ECO_STAGE),$(ECO_VARS))
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:$$(tr -d '\n' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: SIGNOFF PASS for 1.0 and the ECO, and every own check passed on both"
 
 # CI
 # The flow runs through detailed placement, which legalizes the global placement in seconds, and

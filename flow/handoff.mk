@@ -14,10 +14,14 @@ VIEW_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS
 # The views are only read and timed, so they take four threads whatever the flow's count.
 handoff-views handoff-check handoff-check-bad: THREADS = 4
 
-handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco)
+# The views of the queue pause ECO are written and checked in the same way, in its own build folder.
+handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory handoff-check
 	@$(MAKE) --no-print-directory handoff-check-bad
+	@$(MAKE) --no-print-directory handoff-views $(ECO_VARS)
+	@$(MAKE) --no-print-directory handoff-check $(ECO_VARS)
+	@$(MAKE) --no-print-directory handoff-check-bad $(ECO_VARS)
 
 # $(1) is the view, $(2) the name of its log, $(3) the command
 define handoff_step

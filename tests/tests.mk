@@ -93,11 +93,12 @@ reset-x: $(TEST_NETLIST) $(CELL_MODELS) $(REQUEST_SRAM_MODEL)
 
 # The release register of the damaged scoreboard copy has no reset, so its queue and pointer
 # must be reported unknown.
-RESET_BAD_RTL := $(patsubst rtl/rsch_scoreboard.sv,$(RESET_DIR)/rsch_scoreboard.sv,$(RTL_FILES))
+RESET_SCOREBOARD := $(filter %rtl/rsch_scoreboard.sv,$(RTL_FILES))
+RESET_BAD_RTL := $(patsubst $(RESET_SCOREBOARD),$(RESET_DIR)/rsch_scoreboard.sv,$(RTL_FILES))
 
 reset-x-bad: $(REQUEST_SRAM_MODEL)
 	@mkdir -p $(RESET_DIR)
-	$(PYTHON) tests/cases/release_unreset.py rtl/rsch_scoreboard.sv -o $(RESET_DIR)/rsch_scoreboard.sv
+	$(PYTHON) tests/cases/release_unreset.py $(RESET_SCOREBOARD) -o $(RESET_DIR)/rsch_scoreboard.sv
 	$(call run_reset_x,$(RESET_BAD_RTL) $(RESET_MODELS),release_unreset)
 	@test "$$(cat $(RESET_DIR)/release_unreset.status)" != 0
 	@grep -q '^rl_queue .*unknown in' $(RESET_DIR)/release_unreset.log
