@@ -213,7 +213,8 @@ signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final
 
 # CI
 # The flow runs through detailed placement, which legalizes the global placement in seconds, and
-# the checks look at that stage. A step that needs a flow that failed counts as failed.
+# the checks look at that stage. A step that needs a flow that failed counts as failed. The ECO's
+# patches must apply to a clean checkout, and its sources pass the same checks as 1.0's.
 CI_TARGET := place
 CI_STAGE := 5_detail_place
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
@@ -227,6 +228,8 @@ ci:
 	    else failed=$$((failed + 1)); echo "FAIL $$name, $$((SECONDS - start)) s"; return 1; fi; \
 	}; \
 	step signoff $(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) || true; \
+	step eco-patches $(MAKE) --no-print-directory eco-src || true; \
+	step eco-signoff $(SIGNOFF) run signoff/$(ECO).toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/$(ECO) || true; \
 	if step flow $(MAKE) --no-print-directory $(CI_TARGET); then \
 	    step equivalence $(MAKE) --no-print-directory equivalence EQ_STAGE=$(CI_STAGE) || true; \
 	    step early $(MAKE) --no-print-directory early CHECK_STAGE=$(CI_STAGE) || true; \

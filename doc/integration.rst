@@ -217,3 +217,28 @@ Some limits of these views:
   and no entry in the SPEF. The SPEF check counts them apart.
 - The LEF has no SYMMETRY line, because the block is placed in R0 only, and
   no antenna data, because the kit's LEFs carry none.
+
+Release 1.1, queue pause ECO
+----------------------------
+
+Release 1.1 adds the queue pause registers (``QUEUE_PAUSE_LO`` at 0x04 and
+``QUEUE_PAUSE_HI`` at 0x05, see the interface note) as an ECO on release 1.0's
+routed database. For the chip:
+
+- No pin moves. Ports, pin shapes, pin order, the outline, the M8 and M9 grid
+  and the free M7 tracks are those of 1.0, and the sign-off's frozen check
+  holds them to 1.0's routed layout. The regenerated pin table equals 1.0's.
+- Software sees two new registers. Until it writes them, 1.1 behaves as 1.0
+  does, and 0x04 and 0x05 read 0 in both releases.
+- Every view is replaced: GDS, netlist, both SPEF, LEF, both Liberty models,
+  the SDC of both modes, the pin list and the clock report. The LEF keeps 1.0's
+  size, pins and free tracks, so a floorplan made for 1.0 stands.
+- The scan chains keep their ports and grow by three flops each (441 or 442 on
+  the ``clk`` chains, 43 on ``reg_clk``). Test patterns made for 1.0 must be
+  generated again.
+- Timing at the pins keeps the same budgets, and the sign-off of 1.1 checks
+  them as for 1.0. The Liberty models of 1.1 replace 1.0's for the top's
+  timing; their port arcs have not been compared with 1.0's.
+
+``make handoff`` writes 1.1's views into ``build/rsch_pause/handoff/``
+beside 1.0's and checks each of them in the same way.
