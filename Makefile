@@ -143,11 +143,14 @@ DAMAGED_DEF = $(REPORTS_DIR)/macro_turned_r0.def
 early: $(RESULTS_DIR)/$(CHECK_STAGE).def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< -j $(THREADS)
 
+# The upper bound of the routed utilization is the floorplan check's own unless a build gives one.
+UTILIZATION_MAX ?=
+
 # The check must pass on the placed design and fail on a copy with one mirrored macro turned R0.
 check: $(RESULTS_DIR)/$(CHECK_STAGE).def
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	env DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
-	    $(OPENROAD) -no_init -no_splash -exit tests/check_floorplan.tcl
+	    UTILIZATION_MAX=$(UTILIZATION_MAX) $(OPENROAD) -no_init -no_splash -exit tests/check_floorplan.tcl
 	env DEF=$< DAMAGED_DEF=$(DAMAGED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(OPENROAD) -no_init -no_splash -exit tests/cases/macro_turned_r0.tcl > $(LOG_DIR)/check_damage.log 2>&1
 	! env DEF=$(DAMAGED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \

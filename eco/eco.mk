@@ -116,7 +116,9 @@ eco-final: $(ECO_RESULTS)/14_eco_fix.def
 # OWN CHECKS AND VIEWS OF THE ECO BUILD
 # The own checks and the hand-off targets run on the ECO's build folder and patched sources.
 ECO_STAGE := 14_eco_fix
-ECO_VARS := BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_STAGE=$(ECO_STAGE)
+# The frozen outline takes the change's net cell area on top of 1.0's 50.98%, so the floorplan check
+# of the ECO allows 52% (specification, Engineering changes).
+ECO_VARS := BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_STAGE=$(ECO_STAGE) UTILIZATION_MAX=52.0
 
 # CELLS REMOVED BY THE SWEEP
 # The sign-off's frozen placement lists each removed cell of 1.0 under except. The list is written

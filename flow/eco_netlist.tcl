@@ -278,7 +278,8 @@ while {[llength $pending] > 0} {
 
 # PLACEMENT
 # New cells start at the mean of the placed pins that they connect to, repeated so that cells that
-# connect only to new cells follow, and are then legalized with every cell of 1.0 locked.
+# connect only to new cells follow, and are then legalized with every cell of 1.0 locked. Nets of
+# more than 20 pins (scan_en) do not pull.
 proc pin_centre {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -293,7 +294,8 @@ for {set round 0} {$round < 4} {incr round} {
         set count 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+                    || [llength [$net getITerms]] > 20} {
                 continue
             }
             foreach other [$net getITerms] {
@@ -308,6 +310,13 @@ for {set round 0} {$round < 4} {incr round} {
                     incr count
                 }
             }
+        }
+        # a new flop is drawn halfway to its clock gate, whose single driver limits the clock's arrival
+        if {$count > 0 && [dict exists $clock_gate_of [$inst getName]]} {
+            lassign [pin_centre [[[block] findInst [dict get $clock_gate_of [$inst getName]]] findITerm GCLK]] x y
+            incr sum_x [expr {$x * $count}]
+            incr sum_y [expr {$y * $count}]
+            incr count $count
         }
         if {$count > 0} {
             $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
@@ -354,13 +363,14 @@ proc net_driver_centre {net} {
 }
 
 # Each leaf takes at most two new flops, so that the arrival at the flops of 1.0 on it barely moves.
-# Flops that find no leaf with room left get a buffer of their own, at the depth of the nearest
+# Flops that find no leaf with room left get buffers of their own, at the depth of the nearest
 # leaf, which the legalization then places with them.
 set leaf_room 2
+set buffer_load 24
 set eco_clock_buffer BUFx4f_ASAP7_75t_R
 set clock_report {}
 set added_loads [dict create]
-set own_buffers [dict create]
+set overflow [dict create]
 foreach flop $new_flops {
     set gate [[block] findInst [dict get $clock_gate_of [$flop getName]]]
     set leaves [tree_leaves [[$gate findITerm GCLK] getNet]]
@@ -388,31 +398,49 @@ foreach flop $new_flops {
         }
     }
     if {$best eq {}} {
-        if {![dict exists $own_buffers [$gate getName]]} {
-            # the new buffer hangs on the net that feeds the nearest leaf's driver
-            set leaf_driver [net_driver $nearest]
-            if {[string match ICG* [[$leaf_driver getMaster] getName]]} {
-                set parent_net $nearest
-            } else {
-                set parent_net [[$leaf_driver findITerm A] getNet]
-            }
-            set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $eco_clock_buffer] \
-                "eco_clock_buffer_[llength [dict keys $own_buffers]]"]
-            [$buffer findITerm A] connect $parent_net
-            set buffer_net [odb::dbNet_create [block] "[$buffer getName]_clk"]
-            $buffer_net setSigType CLOCK
-            [$buffer findITerm Y] connect $buffer_net
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            lappend movable $buffer
-            dict set own_buffers [$gate getName] $buffer_net
+        # the buffers of the flops left over hang on the net that feeds the nearest leaf's driver
+        set leaf_driver [net_driver $nearest]
+        if {[string match ICG* [[$leaf_driver getMaster] getName]]} {
+            set parent_net $nearest
+        } else {
+            set parent_net [[$leaf_driver findITerm A] getNet]
         }
-        set best [dict get $own_buffers [$gate getName]]
-        set best_distance 0
+        dict lappend overflow $parent_net [list $flop $x $y [$gate getName]]
+        continue
     }
     [$flop findITerm CLK] connect $best
     dict incr added_loads $best
     lappend clock_report "[$flop getName] [$gate getName] [$best getName] [format %.1f [microns $best_distance]]"
+}
+
+# Flops left over are taken from west to east in groups of buffer_load, each with a buffer of its
+# own at the group's centre.
+set own_buffers 0
+dict for {parent_net flops} $overflow {
+    set flops [lsort -integer -index 1 $flops]
+    for {set first 0} {$first < [llength $flops]} {incr first $buffer_load} {
+        set group [lrange $flops $first [expr {$first + $buffer_load - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach entry $group {
+            incr sum_x [lindex $entry 1]
+            incr sum_y [lindex $entry 2]
+        }
+        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $eco_clock_buffer] "eco_clock_buffer_$own_buffers"]
+        incr own_buffers
+        [$buffer findITerm A] connect $parent_net
+        set buffer_net [odb::dbNet_create [block] "[$buffer getName]_clk"]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm Y] connect $buffer_net
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        lappend movable $buffer
+        foreach entry $group {
+            lassign $entry flop x y gate_name
+            [$flop findITerm CLK] connect $buffer_net
+            lappend clock_report "[$flop getName] $gate_name [$buffer_net getName] own buffer"
+        }
+    }
 }
 
 set locked {}

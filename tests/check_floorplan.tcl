@@ -10,6 +10,10 @@ proc check {name passed detail} {
 
 # TARGETS
 set utilization_band {45.0 51.0}    ;# percent of the core: 48 at the first placement, and the repairs on top
+# An ECO on the frozen outline adds its net cell area on top, so its build passes its own upper bound.
+if {[info exists ::env(UTILIZATION_MAX)] && $::env(UTILIZATION_MAX) ne ""} {
+    lset utilization_band 1 $::env(UTILIZATION_MAX)
+}
 set aspect_band {1.55 1.65}
 set channel_band {16.0 32.0}        ;# um between the faces of a pair
 set halo 2.0                        ;# um kept free of cells around each macro
