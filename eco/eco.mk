@@ -57,9 +57,10 @@ BASE_FINAL_DEF := $(BASE_BUILD)/final/$(DESIGN).def
 BASE_NETLIST := $(BASE_BUILD)/final/$(DESIGN).v
 BASE_CHAINS := $(BASE_BUILD)/reports/scan_chains.tsv
 
-# The final stage of 1.0 writes its routed DEF, and the scan stitch its chain table, beside its
-# database.
-$(BASE_FINAL_DEF) $(BASE_NETLIST) $(BASE_CHAINS): $(BASE_FINAL_DB) ;
+# The final stage of 1.0 writes its routed DEF and netlist beside its database. The chain table of
+# the scan stitch comes before them, and stays without a rule of its own, because the checks of a
+# placed stage read it too.
+$(BASE_FINAL_DEF) $(BASE_NETLIST): $(BASE_FINAL_DB) ;
 ECO_CHANGE := $(ECO_RESULTS)/eco_change.tcl
 
 $(ECO_STAMPS)/cones.sum: $(ECO_NETLIST) $(BASE_NETLIST) $(BASE_FINAL_DEF) FORCE
