@@ -14,3 +14,20 @@ rsch,setup_slack_ns,0.093767
 rsch,synth_cells,53033
 rsch,timed_endpoints,30654
 rsch,wire_length_um,534165
+rsch_pause,bench_free_to_act_cycles,9
+rsch_pause,bench_pause_one_read_gbps,28.803
+rsch_pause,bench_pause_several_read_gbps,28.803
+rsch_pause,bench_read_gbps,28.803
+rsch_pause,cell_area_um2,8064.84
+rsch_pause,core_area_um2,28868.9
+rsch_pause,die_area_um2,29628.4
+rsch_pause,excepted_endpoints,188
+rsch_pause,exceptions,20
+rsch_pause,hold_slack_ns,0.008782
+rsch_pause,max_delays_ns,11.111
+rsch_pause,period_ns,1.111
+rsch_pause,power_mw,92.1989
+rsch_pause,setup_slack_ns,0.03579
+rsch_pause,synth_cells,53740
+rsch_pause,timed_endpoints,30846
+rsch_pause,wire_length_um,561125
