@@ -20,6 +20,8 @@ F1     sign-off     24          +57.5            0.0         +8.6 FF    0       
 F2     sign-off     24          +57.5            0.0         +8.6 FF    0         0          7,765 (2)   ``signoff_first.rst``
 F3     sign-off     24          +93.8            0.0         +8.8 FF    0         0          7,999 (2)   ``signoff_release.rst``
 R1     release      24          +93.8            0.0         +8.8 FF    0         0          7,999 (2)   ``signoff_release.rst``
+E1     ECO (4)      24          +36.5            0.0         +8.8 FF    0         0          8,064 (2)   ``eco_pause.rst``
+E2     ECO (4)      24          +35.8            0.0         +8.8 FF    0         0          8,065 (2)   ``eco_pause.rst``
 =====  ===========  ==========  ===============  ==========  =========  ========  =========  ==========  ==============================
 
 (1) 49.5% of the first outline's 33,823 um2 core, taps included; the other
@@ -32,3 +34,7 @@ placement rows are the placer's design area.
 record checks, not DRC; the routed layout itself was clean. F2 was the first
 run recorded in ``signoff.csv``, and F3 (with the SRAM hold uncertainty) the
 one recorded there now.
+
+(4) E1 and E2 are whole sign-off runs of the queue pause ECO on 1.0's routed
+database (configuration ``rsch_pause``). E1 failed only the record check,
+which had no rows for the ECO yet; E2 wrote them.

@@ -8,7 +8,8 @@ activate and reads to the memory controller within tRC, tRRD, tFAW and tCCD_L,
 and releases finished bundles in request order from a completion scoreboard in
 two SRAMs. It is one flat ASAP7 block at 900 MHz with 24 queues, about 53,000
 cells and 18 SRAMs, taken from SystemVerilog to GDS with the team's own Tcl
-flow driven by make.
+flow driven by make. Release 1.1 adds two registers that pause the scheduling
+of chosen queues, made as an ECO on release 1.0's routed database.
 
 ![Routed layout: the 18 SRAMs by bank, the standard cells coloured by unit, the pins by interface](doc/layout.png)
 
@@ -16,78 +17,99 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
 integration are [doc/integration.rst](doc/integration.rst). Run records are in
-[runs/](runs/index.rst).
+[runs/](runs/index.rst); the ECO's is [runs/eco_pause.rst](runs/eco_pause.rst).
 
 ## Status
 
-The whole sign-off has run from a clean checkout of commit 3738755 with an
-empty build folder (`make signoff`, run F3 in
-[runs/signoff_release.rst](runs/signoff_release.rst)): **SIGNOFF PASS** in both
-modes (`func`, `shift`) at every corner, and every own check on the final views
-passed. Its figures are recorded in `runs/signoff.csv`, which the sign-off
-command's `--record` generated.
+Two builds come from this repository, and `make signoff` rebuilds and signs
+off both from a clean checkout.
 
-**Release 1.0 is commit 6dae4d7**, which adds that record. From a clean
-checkout of it with an empty build folder, `make signoff
-SIGNOFF_ARGS=--release` gave SIGNOFF PASS under the release bars with every own
-check passing, and `make handoff` built and checked every hand-off view (run R1,
-at the end of the same run record). Later commits change only documents and
-records.
+**Release 1.0 is commit 6dae4d7** (tag v1.0). Its whole sign-off ran from a
+clean checkout of commit 3738755 with an empty build folder (run F3,
+[runs/signoff_release.rst](runs/signoff_release.rst)): **SIGNOFF PASS** in both
+modes at every corner, with every own check passing. The release run R1 on a
+clean checkout of 6dae4d7 passed the release bars, and `make handoff` built and
+checked every view. Its RTL, testbench, model, constraints and layout scripts
+are unchanged since, and the flow rebuilds the same layout.
+
+**Release 1.1 is the queue pause ECO** on 1.0's routed database
+([runs/eco_pause.rst](runs/eco_pause.rst)). The RTL, model and testbench
+changes are patches in `eco/`, applied to a copy in the build folder. The
+ECO's own configuration, `signoff/rsch_pause.toml`, holds the same locked
+limits, a frozen table against 1.0's routed DEF and the ECO's own targets. Run
+E2 on the ECO build of commit 3439344 gave **SIGNOFF PASS** (29 checks, frozen
+included) and wrote the ECO's rows of `runs/signoff.csv`, and every own check
+passed on the ECO's final views. The release run of 1.1 is R2 (see the run
+record).
 
 ## Targets and results
 
-Figures come from run F3 on commit 3738755. A source named after a check
-(`slack`, `bench`) is the sign-off command's; "own" is one of the project's
-scripts, which `make signoff` ran on the same final views in the same
-checkout. Figures marked as estimates rest on the SRAMs' typical-only views or
-assumed latency and power.
+A source named after a check (`slack`, `bench`) is the sign-off command's;
+"own" is one of the project's scripts, which ran on the same final views.
+Figures marked as estimates rest on the SRAMs' typical-only views or assumed
+latency and power. 1.0's figures come from run F3, 1.1's from run E2 and the
+own checks on its build.
 
-| target | limit | measured | source |
+| target | limit | 1.0 (F3) | 1.1 (E2) | source |
+|---|---|---|---|---|
+| core clock at SS, 5% OCV, 35 ps setup uncertainty | 1,111 ps | setup slack +93.8 ps | +35.8 ps | `slack` |
+| hold at FF, no waiver, both modes | 0 ps | +8.8 ps | +8.8 ps | `slack` |
+| hold into the SRAMs at FF with the assumed latency | 0 ps | +16.9 / +19.2 ps (estimate) | +17.3 / +19.1 ps (estimate) | own `make sram-paths` (request / scoreboard) |
+| sustained throughput (`FIGURE read_gbps`) | at least 28.8 GB/s | 28.803 GB/s | 28.803 GB/s | `bench`, `test=workload` |
+| throughput of the other queues with queues paused | at least 28.8 GB/s | n/a | 28.803 GB/s with one and with four paused | `bench`, `test=pause` |
+| bank free to activate (`FIGURE free_to_act_cycles`) | at most 12 cycles | 9 | 9 | `bench`, `test=latency` |
+| clock skew, flops and SRAM clock pins with the assumed latency | 80 ps | 39.7 ps SS, 24.8 ps FF (estimate) | 37.6 ps SS, 23.0 ps FF (estimate) | own `make clock_report` |
+| insertion delay | 350 ps | 339.5 ps (latest flop, SS) | 337.1 ps | own `make clock_report` |
+| hold buffers | under 10% of cell area | 3.50% (3,179 cells) | 3.48% (3,190 cells) | own `make cell_mix` |
+| SLVT cells | at most 35% | 3.6% | 2.7% | own `make cell_mix` |
+| static IR drop per rail | 3% | 2.33% VDD, 1.77% VSS (estimate) | 2.33% VDD, 1.77% VSS (estimate) | `ir` |
+| power on the workload | none | 92.2 mW at TT (estimate, SRAMs counted twice over) | 92.2 mW (estimate) | `power` |
+| cells | about 50,000 | 53,033 synthesized | 53,740 synthesized | `size` |
+| outline | 1.6:1, frozen | die 217.728 x 136.080 um, 29,628 um2 | the same, frozen against 1.0 | `goals`, `frozen` |
+| routed utilization | 48% at the first placement | 50.98% (own bound 51%) | 51.21% (ECO bound 52%) | own `make check` |
+| signal layers | M1 to M7, every third M7 track free | M2 to M7, 1,134 of 3,402 M7 tracks free, none used | the same | own `make check` |
+| scan | every flop but the synchronizers on a chain | 17 chains, 7,053 flops on them (8 synchronizer flops off), shift passes | 17 chains, 7,101 flops on them, shift passes | own `make scan-shift`, `make check` |
+| reset | no control output unknown after reset | passes on the RTL and the final netlist | passes on the patched RTL and the ECO netlist | own `make reset-x` |
+| line and branch coverage | 90% | 100% and 100% | 100% and 100% | `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100% | 96.7% and 100% | `mutants` |
+| DRC, LVS, routing | clean | 0 violations (stock markers aside), LVS clean | the same | `drc`, `lvs`, `routing` |
+
+The ECO's own targets, derived in the specification (Engineering changes),
+stand as goals in its configuration:
+
+| ECO target | bound | E2 | source |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 35 ps setup uncertainty | 1,111 ps | setup slack +93.8 ps | F3 `slack` |
-| hold at FF, no waiver, both modes | 0 ps | +8.8 ps | F3 `slack` |
-| hold into the SRAMs at FF with the assumed latency | 0 ps | +16.9 ps request, +19.2 ps scoreboard (estimate) | F3 build, own `make sram-paths` |
-| sustained throughput (`FIGURE read_gbps`) | at least 28.8 GB/s | 28.803 GB/s | F3 `bench`, `test=workload` |
-| bank free to activate (`FIGURE free_to_act_cycles`) | at most 12 cycles | 9 | F3 `bench`, `test=latency` |
-| clock skew, flops and SRAM clock pins with the assumed latency | 80 ps | 39.7 ps SS, 24.8 ps FF (estimate) | F3 build, own `make clock_report` |
-| insertion delay | 350 ps | 339.5 ps to the latest flop at SS; 315 ps mean | own `make clock_report`; F3 `clocks` |
-| hold buffers | under 10% of cell area | 3.50% (3,179 cells) | F3 build, own `make cell_mix` |
-| SLVT cells | at most 35% | 3.6% (2,164 cells) | F3 build, own `make cell_mix` |
-| static IR drop per rail | 3% | 2.33% VDD, 1.77% VSS (estimate, pessimistic for the SRAMs) | F3 `ir` |
-| power on the workload | none | 92.2 mW at TT (estimate, SRAMs counted twice over) | F3 `power` |
-| cells | about 50,000 | 53,033 synthesized | F3 `size` |
-| outline | 1.6:1, long edges north and south, frozen | die 217.728 x 136.080 um, 29,628 um2 | F3 `goals` |
-| starting utilization | 48% | 48% at the first placement; 50.98% routed | floorplan; own `make check` |
-| signal layers | M1 to M7, every third M7 track free | M2 to M7, 1,134 of 3,402 M7 tracks free, no signal wire on them | own `make check` on the routed DEF |
-| scan | every flop but the synchronizers on a chain | 17 chains, 7,061 flops, shift simulation passes | own `make scan-shift` on the final netlist |
-| reset | no control output unknown after reset | passes on the RTL and the final netlist | own `make reset-x` |
-| line and branch coverage | 90% | 100% and 100% | F3 `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100% | F3 `mutants` |
-| DRC, LVS, routing | clean | 0 violations (stock markers aside), LVS clean | F3 `drc`, `lvs`, `routing` |
+| cells added | at most 1,600 | 1,511 | `frozen`, `goals` |
+| cells of 1.0 moved | 0 | 0 | `frozen`, `goals` |
+| nets rerouted | at most 6,500 | 5,790 | `frozen`, `goals` |
+| cells of 1.0 removed by the sweep | listed by name | 829 | `frozen` |
+| cells of 1.0 resized | recorded | 2,535, all threshold voltage swaps in place | `frozen` |
+| ports, pins, pin order, outline, M8/M9 and V7/V8 | unchanged | unchanged | `frozen` |
 
 ## Open items and known weaknesses
 
-The list of open items against the limits, `tb/pending`, is empty. Still open
-or resting on assumptions:
+The list of open items against the limits, `tb/pending`, is empty for both
+builds. Still open or resting on assumptions:
 
 - Every figure that involves the SRAMs is an estimate. Their views are typical
   only, state no internal clock latency (100 ps at SS and 50 ps at FF are
   assumed), and give power that the sign-off adds to the assumed 1.8 and
-  2.5 mW. Hold into the SRAMs at FF has 16.9 ps left once the assumed latency
-  is counted (own, `make sram-paths`).
-- Power and the sign-off's IR drop count the SRAMs twice over, once from their
-  views and once from the stated figures, so both are pessimistic for the
-  SRAMs (see the run record).
-- Margins are thin in three places: the insertion delay is 339.5 ps against
-  350 ps, the routed utilization 50.98% against the own check's 51%, and hold
-  +8.8 ps at FF (scan and register-port paths). A change that adds cells or
-  tree depth must be judged against them.
+  2.5 mW, so power and IR drop count the SRAMs twice over.
+- Margins are thin: hold +8.8 ps at FF (scan and register-port paths) in both
+  builds, insertion 337.1 of 350 ps in 1.1, cells added 1,511 of the ECO's
+  1,600. The ECO lost 58 ps of setup margin on matcher paths that carry no ECO
+  cell; the cause was not traced.
+- The ECO's build is held to 52% routed utilization, one point above 1.0's
+  bound, because the frozen outline cannot grow.
+- Any functional change to this base is an all-layer ECO: 1.0 has no spare
+  cells.
 - The Liberty models of `make handoff` leave out the max-delay exceptions
-  between `clk` and `reg_clk`, which bound only the register port's internal
-  crossings. The GDS view has no check of its own beyond the sign-off's DRC
-  and LVS.
-- One mutant (the head pointer's reset value) survives and is argued
-  equivalent in [tb/README.rst](tb/README.rst).
+  between `clk` and `reg_clk`, and the ECO's models were not compared arc by
+  arc with 1.0's. The GDS view has no check of its own beyond the sign-off's
+  DRC and LVS.
+- One mutant (the head pointer's reset value) survives in both builds and is
+  argued equivalent in [tb/README.rst](tb/README.rst). The testbench's damaged
+  copies of the ECO's RTL (`eco/faults`) ran once and are in no automated run.
 - The Murphi models of the release protocol run outside CI (`make model`,
   `make model-bad`); see [doc/models.rst](doc/models.rst).
 
@@ -99,7 +121,9 @@ The RTL is frozen at the commit that adds this section. At freeze:
 filled by cells after scan, taps and macros at the first placement (49.2%
 after placement repair). The outline stands in the locked limits as the goal
 on `die_area_um2`. Later RTL changes need a reason from a report, a review or
-a failing test; none has been made since.
+a failing test; none has been made since. The queue pause change of release
+1.1 is not an RTL change of 1.0: it is the patch in `eco/`, carried into 1.0's
+routed database.
 
 ## Using the repository
 
@@ -111,12 +135,15 @@ runs each step. `make model` also needs the Debian package rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants in sign-off, the flow through detailed placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the scan shift and reset runs on the placed netlist |
+| `make ci` | the test command: bench, coverage and mutants in sign-off for both builds (the ECO's patches must apply), the flow through detailed placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the scan shift and reset runs on the placed netlist |
 | `make sim` | the twelve testbench runs in the simulator |
 | `make place`, `make final` | the flow to placement, or to the final DEF, netlist, SPEF and GDS in `build/rsch/final/` |
-| `make eco` | the ECO stage on the routed database, with its own extraction |
-| `make signoff` | rebuilds from a clean checkout to GDS, runs the whole sign-off, then every own check on the final views; fails unless the verdict is SIGNOFF PASS and every check passes (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
-| `make handoff` | writes every hand-off view into `build/rsch/handoff/` and checks each, beside its damaged copy |
+| `make eco` | a repair ECO stage on 1.0's routed database, with its own extraction |
+| `make eco-src`, `make eco-synth` | the `eco/` patches applied to a copy of the sources in `build/rsch_pause/src`, and its synthesis with 1.0's settings |
+| `make eco-final` | the queue pause ECO on 1.0's routed database: the cone finder, the netlist, repair, route and last-repair stages, the final views and GDS in `build/rsch_pause/final/` |
+| `make eco-except` | rewrites the list of the cells that the ECO's sweep removed, which the ECO's configuration includes |
+| `make signoff` | rebuilds 1.0 and then the ECO from a clean checkout to GDS, runs the whole sign-off and every own check on each build's final views; fails unless both verdicts are SIGNOFF PASS and every check passes (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
+| `make handoff` | writes every hand-off view of each build into `build/rsch/handoff/` and `build/rsch_pause/handoff/` and checks each, beside its damaged copy |
 | `make scan-shift`, `make reset-x`, `make check` | scan shift through every chain, the four-state reset run, the floorplan and scan check, each on `TEST_STAGE` or `CHECK_STAGE` |
 | `make clock_report`, `make cell_mix` | skew and insertion with the SRAM latency; hold buffers and Vt mix |
 | `make hold-margin`, `make sram-paths` | hold endpoints under 20 ps at FF by class; the SRAM paths and the branch's allowance |
