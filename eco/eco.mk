@@ -20,7 +20,7 @@ $(ECO_STAMPS)/src.sum: FORCE
 	$(call stamp,patch,$(ECO_PATCHES) $(call design_list,files) $(wildcard model/* tb/*))
 
 $(ECO_SRC)/patched: $(ECO_STAMPS)/src.sum
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) $(ECO_LOGS)
 	@cp -r rtl model tb $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
 	    echo "eco-src: $$patch"; \
