@@ -154,6 +154,34 @@ coverage, mutants                  100/100, 96.7/   100/100, 96.7/   90, 85/70
 Power and IR drop rest on the SRAMs' typical views and stated power and are
 estimates, as for 1.0.
 
+Release run R2
+--------------
+
+R2 ran on a clean checkout of commit 1bde060 (tag v1.1) with an empty build
+folder: ``make signoff SIGNOFF_ARGS=--release``, which rebuilt 1.0 and then
+the ECO and ran the sign-off command under the release bars and every own
+check on each build. The rebuilt final DEF of 1.0 equals R1's byte for byte
+(sha256 c63cf2a2...), so 1.0's layout is unchanged by this work, and the ECO's
+equals the E2 build's (c49fa18e...)::
+
+    SIGNOFF PASS rsch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS rsch_pause: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       10 of 10 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       19 of 19 items passed
+
+The ECO's figures equal E2's: setup +35.8 ps, hold +8.8 ps, cells added
+1,511, nets rerouted 5,790.
+Every own check then passed on both builds (``signoff: SIGNOFF PASS for 1.0
+and the ECO, and every own check passed on both``), with the same figures as
+listed above for E2 and as F3 for 1.0.
+
+``make handoff`` on a second clean checkout of 1bde060 wrote and checked every
+view of both builds, each check beside its damaged copy (views in 249 s for
+1.0 and 262 s for the ECO). The pin table regenerated from the ECO's views
+equals the committed one, so no pin moved.
+
 Not checked
 -----------
 

@@ -22,6 +22,7 @@ F3     sign-off     24          +93.8            0.0         +8.8 FF    0       
 R1     release      24          +93.8            0.0         +8.8 FF    0         0          7,999 (2)   ``signoff_release.rst``
 E1     ECO (4)      24          +36.5            0.0         +8.8 FF    0         0          8,064 (2)   ``eco_pause.rst``
 E2     ECO (4)      24          +35.8            0.0         +8.8 FF    0         0          8,065 (2)   ``eco_pause.rst``
+R2     release      24          +35.8 (5)        0.0         +8.8 FF    0         0          8,065 (2)   ``eco_pause.rst``
 =====  ===========  ==========  ===============  ==========  =========  ========  =========  ==========  ==============================
 
 (1) 49.5% of the first outline's 33,823 um2 core, taps included; the other
@@ -38,3 +39,7 @@ one recorded there now.
 (4) E1 and E2 are whole sign-off runs of the queue pause ECO on 1.0's routed
 database (configuration ``rsch_pause``). E1 failed only the record check,
 which had no rows for the ECO yet; E2 wrote them.
+
+(5) R2 is the release run of 1.1 on a clean checkout, 1.0 and the ECO
+together. 1.0's figures in R2 equal R1's (+93.8 ps setup); the row gives the
+ECO's.

@@ -39,8 +39,12 @@ ECO's own configuration, `signoff/rsch_pause.toml`, holds the same locked
 limits, a frozen table against 1.0's routed DEF and the ECO's own targets. Run
 E2 on the ECO build of commit 3439344 gave **SIGNOFF PASS** (29 checks, frozen
 included) and wrote the ECO's rows of `runs/signoff.csv`, and every own check
-passed on the ECO's final views. The release run of 1.1 is R2 (see the run
-record).
+passed on the ECO's final views. **Release 1.1 is commit 1bde060** (tag
+v1.1): from a clean checkout of it with an empty build folder, `make signoff
+SIGNOFF_ARGS=--release` rebuilt 1.0 (byte-equal to R1's layout) and the ECO
+and gave SIGNOFF PASS under the release bars for both, with every own check passing on each build, and `make
+handoff` built and checked every view of both builds (run R2). Later commits
+change only records and documents.
 
 ## Targets and results
 
