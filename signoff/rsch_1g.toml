@@ -1,0 +1,57 @@
+include = ["signoff/rsch_1g.limits.toml", "signoff/power_sources.toml"]
+name = "rsch_1g"
+design = "grades/rsch_1g.json"
+patience = 3
+
+[files]
+synth = "build/rsch_1g/synth/rsch.v"
+def = "build/rsch_1g/final/rsch.def"
+gds = "build/rsch_1g/final/rsch.gds"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/rsch_pause/src/model/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsch_1g_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsch_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in layout; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
+macro_mw.fakeram7_256x34 = 1.8
+macro_mw.fakeregfile_128x64 = 2.5
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.req_in", "u_regport.core_ack"]
+reason = "the register port's request into clk and its acknowledge back into reg_clk, each through rsch_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through its own rsch_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.addr_in", "u_regport.write_in", "u_regport.wdata_in"]
+reason = "address, direction and write data are held by the four-phase protocol and sampled on clk once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.core_rdata"]
+reason = "read data is held by the core until the request falls and sampled on reg_clk once the synchronized acknowledge is seen"
