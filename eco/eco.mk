@@ -134,3 +134,44 @@ eco-except: $(ECO_RESULTS)/11_eco_netlist.def
 	@echo "eco-except: $$(grep -c "^    '" signoff/$(ECO)_removed.toml) removed cells listed in signoff/$(ECO)_removed.toml"
 
 .PHONY: eco-except
+
+# DAMAGED COPIES OF THE ECO
+# Each patch in eco/faults damages the patched sources in one way. The pause run must end in the
+# bench's own failure on every damaged copy, and on release 1.0's RTL, which has no pause registers,
+# while the copy as patched passes it. A copy that does not build or does not reach a verdict fails
+# the target, as does one that passes.
+ECO_FAULTS := $(sort $(wildcard eco/faults/*.patch))
+ECO_FAULT_DIR := $(ECO_BUILD)/faults
+ECO_FAULT_RUN := +test=pause
+ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+
+eco-faults: $(ECO_SRC)/patched $(TB_BUILD)/fakeram7_256x34.v
+	@rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)
+	@failed=""; \
+	for case in as_patched release_1_0 $(basename $(notdir $(ECO_FAULTS))); do \
+	    dir=$(ECO_FAULT_DIR)/$$case; mkdir -p $$dir; \
+	    if [ $$case = release_1_0 ]; then cp -r rtl $$dir/; else cp -r $(ECO_SRC)/rtl $$dir/; fi; \
+	    if [ -f eco/faults/$$case.patch ]; then \
+	        patch -p1 --batch --forward --no-backup-if-mismatch -d $$dir < eco/faults/$$case.patch > $$dir/patch.log 2>&1 \
+	            && ! grep -qi 'offset\|fuzz' $$dir/patch.log \
+	            || { echo "FAIL $$case: eco/faults/$$case.patch does not apply cleanly"; failed="$$failed $$case"; continue; }; \
+	    fi; \
+	    printf '%s\n' $(addprefix $$dir/,$(call design_list,files)) $(TB_MODELS) $(ECO_BENCH_FILES) > $$dir/files.f; \
+	    status=0; \
+	    $(call sim_test,$$dir/files.f,$(TB_TOP),$(ECO_FAULT_RUN) +period_ns=$(TB_PERIOD)) > $$dir/run.log 2>&1 || status=$$?; \
+	    verdict=$$(grep -m 1 'BENCH FAIL' $$dir/run.log || true); \
+	    if [ $$case = as_patched ]; then \
+	        if [ $$status -eq 0 ] && [ -z "$$verdict" ] && [ "$$(grep -v '^- ' $$dir/run.log | tail -n 1)" = "BENCH PASS" ]; then \
+	            echo "PASS $$case: the pause run passes on the patched sources"; \
+	        else echo "FAIL $$case: the pause run fails on the patched sources, $$dir/run.log"; failed="$$failed $$case"; fi; \
+	    elif [ -n "$$verdict" ]; then \
+	        echo "PASS $$case: $$verdict"; \
+	    else \
+	        echo "FAIL $$case: the pause run passed or reached no verdict, $$dir/run.log: $$(tail -n 1 $$dir/run.log)"; \
+	        failed="$$failed $$case"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-faults: failed:$$failed"; exit 1; fi; \
+	echo "eco-faults: the pause run fails on every damaged copy and passes on the patched sources"
+
+.PHONY: eco-faults
