@@ -43,3 +43,16 @@ which had no rows for the ECO yet; E2 wrote them.
 (5) R2 is the release run of 1.1 on a clean checkout, 1.0 and the ECO
 together. 1.0's figures in R2 equal R1's (+93.8 ps setup); the row gives the
 ECO's.
+
+Releases
+--------
+
+A release is named by its commit and by the run that signed it off from a
+clean checkout of that commit. The repository holds no tags.
+
+=======  =======  ===  ============================  ==========================
+release  commit   run  configurations                record
+=======  =======  ===  ============================  ==========================
+1.0      6dae4d7  R1   ``rsch``                      ``signoff_release.rst``
+1.1      1bde060  R2   ``rsch`` and ``rsch_pause``   ``eco_pause.rst``
+=======  =======  ===  ============================  ==========================

@@ -24,7 +24,7 @@ integration are [doc/integration.rst](doc/integration.rst). Run records are in
 Two builds come from this repository, and `make signoff` rebuilds and signs
 off both from a clean checkout.
 
-**Release 1.0 is commit 6dae4d7** (tag v1.0). Its whole sign-off ran from a
+**Release 1.0 is commit 6dae4d7**, as run R1 shows. Its whole sign-off ran from a
 clean checkout of commit 3738755 with an empty build folder (run F3,
 [runs/signoff_release.rst](runs/signoff_release.rst)): **SIGNOFF PASS** in both
 modes at every corner, with every own check passing. The release run R1 on a
@@ -39,8 +39,7 @@ ECO's own configuration, `signoff/rsch_pause.toml`, holds the same locked
 limits, a frozen table against 1.0's routed DEF and the ECO's own targets. Run
 E2 on the ECO build of commit 3439344 gave **SIGNOFF PASS** (29 checks, frozen
 included) and wrote the ECO's rows of `runs/signoff.csv`, and every own check
-passed on the ECO's final views. **Release 1.1 is commit 1bde060** (tag
-v1.1): from a clean checkout of it with an empty build folder, `make signoff
+passed on the ECO's final views. **Release 1.1 is commit 1bde060**, as run R2 shows: from a clean checkout of it with an empty build folder, `make signoff
 SIGNOFF_ARGS=--release` rebuilt 1.0 (byte-equal to R1's layout) and the ECO
 and gave SIGNOFF PASS under the release bars for both, with every own check passing on each build, and `make
 handoff` built and checked every view of both builds (run R2). Later commits
