@@ -217,10 +217,14 @@ signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final
 # CI
 # The flow runs through detailed placement, which legalizes the global placement in seconds, and
 # the checks look at that stage. A step that needs a flow that failed counts as failed. The ECO's
-# patches must apply to a clean checkout, and its sources pass the same checks as 1.0's.
+# patches must apply to a clean checkout, its sources pass the same checks as 1.0's, and its
+# pause run must fail on each damaged copy. The 1.0 GHz grade has no layout yet, so only its
+# configuration and bench are checked.
 CI_TARGET := place
 CI_STAGE := 5_detail_place
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+GRADE := rsch_1g
+CI_GRADE_CHECKS := lock,design,bench
 
 ci:
 	@passed=0; failed=0; \
@@ -233,6 +237,8 @@ ci:
 	step signoff $(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) || true; \
 	step eco-patches $(MAKE) --no-print-directory eco-src || true; \
 	step eco-signoff $(SIGNOFF) run signoff/$(ECO).toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/$(ECO) || true; \
+	step eco-faults $(MAKE) --no-print-directory eco-faults || true; \
+	step grade-signoff $(SIGNOFF) run signoff/$(GRADE).toml --only $(CI_GRADE_CHECKS) -j $(THREADS) --out build/signoff/$(GRADE) || true; \
 	if step flow $(MAKE) --no-print-directory $(CI_TARGET); then \
 	    step equivalence $(MAKE) --no-print-directory equivalence EQ_STAGE=$(CI_STAGE) || true; \
 	    step early $(MAKE) --no-print-directory early CHECK_STAGE=$(CI_STAGE) || true; \
