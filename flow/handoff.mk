@@ -21,7 +21,9 @@ handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final
 	@$(MAKE) --no-print-directory handoff-check-bad
 	@$(MAKE) --no-print-directory handoff-views $(ECO_VARS)
 	@$(MAKE) --no-print-directory handoff-check $(ECO_VARS)
+	@$(MAKE) --no-print-directory handoff-compare $(ECO_VARS)
 	@$(MAKE) --no-print-directory handoff-check-bad $(ECO_VARS)
+	@$(MAKE) --no-print-directory handoff-compare-bad $(ECO_VARS)
 
 # $(1) is the view, $(2) the name of its log, $(3) the command
 define handoff_step
@@ -128,3 +130,49 @@ handoff-check-bad:
 	done; \
 	if [ -n "$$missed" ]; then echo "handoff-check-bad: these checks passed a damaged copy or did not run:$$missed"; exit 1; fi; \
 	echo "handoff-check-bad: every check fails on its damaged copy, as it must"
+
+# COMPARISON WITH 1.0
+# The ECO's Liberty models are compared arc by arc with 1.0's at each corner. Pins and arcs must be
+# the same, and every timing difference is listed in the report beside the log.
+BASE_HANDOFF = $(BASE_BUILD)/handoff
+COMPARE_DIR := $(HANDOFF_WORK)/compare
+COMPARE_BAD_DIR := $(HANDOFF_WORK)/compare_damaged
+
+# $(1) is the target
+define compare_inputs
+	@if [ "$$(realpath -m $(BUILD))" = "$$(realpath -m $(BASE_BUILD))" ]; then \
+	    echo "$(1): 1.0 is the base of the comparison, run it with the ECO's variables"; exit 1; fi
+	@for model in $(foreach corner,slow fast,$(BASE_HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib); do \
+	    test -s $$model || { echo "$(1): $$model is missing, run make handoff"; exit 1; }; done
+endef
+
+handoff-compare:
+	$(call compare_inputs,$@)
+	@rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR) && touch $(COMPARE_DIR)/failed
+	@for corner in slow fast; do \
+	    $(PYTHON) tests/views/compare_liberty.py --base $(BASE_HANDOFF)/$(DESIGN)_$$corner.lib \
+	        --model $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib --report $(COMPARE_DIR)/liberty_$$corner.txt \
+	        > $(COMPARE_DIR)/liberty_$$corner.log 2>&1 || echo liberty_$$corner >> $(COMPARE_DIR)/failed; \
+	done; \
+	cd $(COMPARE_DIR) && { grep -H -E '^(PASS|FAIL|summary:|capacitance:) |Error' *.log | sed 's/\.log:/: /' || true; }; \
+	echo "handoff-compare: reports in $(COMPARE_DIR)"; \
+	if [ -s failed ]; then echo "handoff-compare: failed: $$(tr '\n' ' ' < failed)"; exit 1; fi
+
+# The damaged copy of the ECO's slow model lacks the setup arc of reg_write and names scan_en
+# scan_en_spare. The comparison must fail on it with exactly these faults named.
+handoff-compare-bad:
+	$(call compare_inputs,$@)
+	@rm -rf $(COMPARE_BAD_DIR) && mkdir -p $(COMPARE_BAD_DIR)
+	$(PYTHON) tests/views/damage.py liberty_arcs $(HANDOFF_DIR)/$(DESIGN)_slow.lib -o $(COMPARE_BAD_DIR)/$(DESIGN)_slow.lib
+	@status=0; \
+	$(PYTHON) tests/views/compare_liberty.py --base $(BASE_HANDOFF)/$(DESIGN)_slow.lib \
+	    --model $(COMPARE_BAD_DIR)/$(DESIGN)_slow.lib --report $(COMPARE_BAD_DIR)/liberty_slow.txt \
+	    > $(COMPARE_BAD_DIR)/liberty_slow.log 2>&1 || status=$$?; \
+	{ grep -H '^FAIL ' $(COMPARE_BAD_DIR)/liberty_slow.log | sed 's|^$(COMPARE_BAD_DIR)/||; s/\.log:/: /' || true; }; \
+	faults=$$(grep '^FAIL ' $(COMPARE_BAD_DIR)/liberty_slow.log | tr -s ' ' || true); \
+	expected=$$'FAIL pins missing scan_en (input)\nFAIL pins extra scan_en_spare (input)\nFAIL arcs missing reg_write from reg_clk setup_rising'; \
+	if [ $$status -ne 1 ] || grep -q Traceback $(COMPARE_BAD_DIR)/liberty_slow.log || [ "$$faults" != "$$expected" ]; then \
+	    echo "handoff-compare-bad: the comparison did not fail on the damaged model with exactly its faults named (exit $$status)"; exit 1; fi; \
+	echo "handoff-compare-bad: the comparison fails on the damaged model, as it must"
+
+.PHONY: handoff-compare handoff-compare-bad

@@ -3,7 +3,7 @@ import re
 import sys
 
 parser = argparse.ArgumentParser(description="Write a damaged copy of one hand-off view, for its check to fail on.")
-parser.add_argument("view", choices=["lef", "liberty", "spef", "sdc", "pins", "netlist"])
+parser.add_argument("view", choices=["lef", "liberty", "liberty_arcs", "spef", "sdc", "pins", "netlist"])
 parser.add_argument("input")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
@@ -40,6 +40,31 @@ if args.view == "lef":
 # One input pin takes a name that the netlist does not have.
 elif args.view == "liberty":
     text = replace_once(text, 'pin("rq_valid")', 'pin("rq_valid_spare")', "pin rq_valid")
+
+# LIBERTY AGAINST THE EARLIER RELEASE
+# The setup arc of reg_write is left out and scan_en takes another name.
+elif args.view == "liberty_arcs":
+    def group_end(text, start):
+        depth = 0
+        for at in range(text.index("{", start), len(text)):
+            depth += {"{": 1, "}": -1}.get(text[at], 0)
+            if depth == 0:
+                return text.index("\n", at) + 1
+        sys.exit(f"damage: group at {start} is not closed in {args.input}")
+
+    pin_start = text.find('pin("reg_write")')
+    if pin_start < 0:
+        sys.exit(f"damage: no pin reg_write in {args.input}")
+    pin_end = group_end(text, pin_start)
+    for arc in re.finditer(r"^ *timing\(\) \{\n", text[pin_start:pin_end], re.M):
+        arc_start = pin_start + arc.start()
+        arc_end = group_end(text, arc_start)
+        if re.search(r"timing_type : setup_rising;", text[arc_start:arc_end]):
+            text = text[:arc_start] + text[arc_end:]
+            break
+    else:
+        sys.exit(f"damage: no setup arc on reg_write in {args.input}")
+    text = replace_once(text, 'pin("scan_en")', 'pin("scan_en_spare")', "pin scan_en")
 
 # SPEF
 # The first net with a load loses its parasitics.
