@@ -238,7 +238,27 @@ routed database. For the chip:
   generated again.
 - Timing at the pins keeps the same budgets, and the sign-off of 1.1 checks
   them as for 1.0. The Liberty models of 1.1 replace 1.0's for the top's
-  timing; their port arcs have not been compared with 1.0's.
+  timing. ``make handoff`` compares them arc by arc with 1.0's: both corners
+  have the same 235 pins and 468 arcs, and the changes are listed in the
+  table below.
+- ``scan_en`` loads the top more. Its pin capacitance rose from 0.72 fF to
+  8.76 fF at SS, because the ECO's repair placed two slew buffers on the port
+  net beside its input buffer. Its driver at the top must be sized for that.
+
+=========================================  ==============  ==============
+largest changes, 1.1 against 1.0           SS              FF
+=========================================  ==============  ==============
+``clk`` minimum period                     +67.9 ps        +14.9 ps
+                                           (1,094.5 ps)    (589.0 ps)
+``scan_out[8]`` clock-to-output            +37.8 ps        +17.3 ps
+``cr_queue[2]`` setup                      +16.5 ps        +5.6 ps
+``scan_in[11]`` hold                       +15.4 ps        +6.6 ps
+other arcs                                 within 16.4 ps  within 5.7 ps
+=========================================  ==============  ==============
+
+``scan_out[8]`` moved because chain 8 now ends on one of the ECO's flops. The
+figures come from ``make handoff-compare`` on the views of the ECO's build
+(layout of run E2) against 1.0's (layout of run R1).
 
 ``make handoff`` writes 1.1's views into ``build/rsch_pause/handoff/``
 beside 1.0's and checks each of them in the same way.
