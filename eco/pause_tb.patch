@@ -1,39 +1,6 @@
 --- a/tb/rsch_tb.sv
 +++ b/tb/rsch_tb.sv
-@@ -8,14 +8,23 @@
-   // drivers, so that no simulator can sample them at it.
-   real period_ns = 1.111;
-   real drive_ns = 0.28;
-+  localparam real REG_PERIOD_NS = 10.0;
-   logic clk = 1'b0;
-   logic reg_clk = 1'b0;
-+  longint clk_first_ps = 0;                      // time of clk edge 1
-+  longint clk_period_ps = 1;
-+
-+  function automatic longint to_ps(realtime t);
-+    return longint'($floor(t * 1000.0 + 0.5));
-+  endfunction
- 
-   initial begin
-     real high_ns;
-     void'($value$plusargs("period_ns=%f", period_ns));
-     high_ns = $floor(period_ns * 500.0) / 1000.0;
-     drive_ns = period_ns / 4.0;
-+    clk_first_ps = to_ps(period_ns - high_ns);
-+    clk_period_ps = clk_first_ps + to_ps(high_ns);
-     forever begin
-       #(period_ns - high_ns) clk = 1'b1;
-       #(high_ns) clk = 1'b0;
-@@ -25,7 +34,7 @@
-   // The register clock starts at an odd offset to keep its edges off clk's.
-   initial begin
-     #3.7;
--    forever #5.0 reg_clk = ~reg_clk;
-+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
-   end
- 
-   // PORTS
-@@ -124,12 +133,19 @@
+@@ -190,12 +190,19 @@
    endfunction
  
    // CONFIGURATION AS THE CORE HOLDS IT
@@ -53,7 +20,7 @@
      cfg_value[ADDR_T_RC] = DEFAULT_T_RC;
      cfg_value[ADDR_T_RCD] = DEFAULT_T_RCD;
      cfg_value[ADDR_T_RPRE] = DEFAULT_T_RPRE;
-@@ -143,6 +159,8 @@
+@@ -209,6 +216,8 @@
      case (addr)
        ADDR_CONTROL: return 16'h0001;
        ADDR_PENALTY: return 16'h00ff;
@@ -62,7 +29,7 @@
        ADDR_T_RC: return 16'h007f;
        ADDR_T_RCD: return 16'h003f;
        ADDR_T_RPRE: return 16'h007f;
-@@ -157,6 +175,7 @@
+@@ -223,6 +232,7 @@
    function automatic void cfg_to_model();
      model.enable = cfg_value[ADDR_CONTROL][0];
      model.penalty = cfg_value[ADDR_PENALTY];
@@ -70,7 +37,7 @@
      model.t_rc = cfg_value[ADDR_T_RC];
      model.t_rcd = cfg_value[ADDR_T_RCD];
      model.t_rpre = cfg_value[ADDR_T_RPRE];
-@@ -187,16 +206,16 @@
+@@ -253,16 +263,16 @@
    } request_t;
  
    request_t todo[$];
@@ -97,7 +64,7 @@
    int credit_pointer = 0;
    typedef struct {
      bit [4:0] queue;
-@@ -215,6 +234,7 @@
+@@ -281,6 +291,7 @@
    int next_release[32] = '{default: 0};
    int accepted_total = 0;
    int released_total = 0;
@@ -105,7 +72,7 @@
  
    // Bundles by {queue, sequence}, as the bench itself numbers them.
    typedef struct {
-@@ -237,11 +257,11 @@
+@@ -303,11 +314,11 @@
    } completion_t;
    completion_t due_list[$];
    completion_t cp_todo[$];
@@ -122,7 +89,7 @@
    int cp_counter = 0;
  
    // SCAN_MODE ACROSS ONE COMPLETION WRITE
-@@ -252,11 +272,11 @@
+@@ -318,11 +329,11 @@
    longint scan_edge = -1;                        // edge after which scan_mode rises
  
    // HOLDS AND TURNAROUND
@@ -139,7 +106,7 @@
    int bank_hold_left[16] = '{default: 0};
    bit [16:0] hold_history[8] = '{default: 0};    // {act, bank} pins by cycle
  
-@@ -285,14 +305,14 @@
+@@ -351,14 +362,14 @@
    longint act_hold_edge = -1;
    int act_hold_tail_worst = 0;
    int length_seen[4] = '{default: 0};
@@ -159,7 +126,7 @@
    bit probe_next = 0;                            // the next transfer is probed
    bit probe_on = 0;
    bit probe_any_idle = 0;
-@@ -426,7 +446,7 @@
+@@ -492,7 +503,7 @@
      book[q][s].reads++;
      chk_group_read[g] = r;
      reads_seen++;
@@ -168,7 +135,7 @@
      if (act_hold_edge >= 0) begin
        int tail = int'(r - act_hold_edge);
        if (tail > act_hold_tail_worst) act_hold_tail_worst = tail;
-@@ -460,6 +480,7 @@
+@@ -526,6 +537,7 @@
      next_release[q] = (s + 1) % 32;
      if (parked[q].size() != 0) book[q][s] = parked[q].pop_front();
      released_total++;
@@ -176,7 +143,7 @@
    endfunction
  
    // ACCEPTED REQUESTS
-@@ -620,6 +641,32 @@
+@@ -686,6 +698,32 @@
      end
    endfunction
  
@@ -209,7 +176,7 @@
    function automatic void enter_reset();
      core_state = IN_RESET;
      reset_edges = 2;
-@@ -652,6 +699,95 @@
+@@ -718,6 +756,103 @@
      $display("%s", line);
    endfunction
  
@@ -218,8 +185,8 @@
 +  // edge that first samples reg_req high, or in the first ready cycle if that is later. Pause
 +  // writes, and reads that ask for it, are followed in exactly that cycle. A clk edge up to
 +  // GUARD_PS after the sampling edge could see the request either way in a netlist with delays,
-+  // so such a request waits for a later reg_clk edge. With these clocks the edges drift by only
-+  // 1 ps a reg_clk cycle, so the wait can be some 50 reg_clk cycles.
++  // so such a request waits for a later reg_clk edge. The reg_clk phase moves on at every edge
++  // (see CLOCKS), so the wait is a few reg_clk cycles.
 +  localparam longint GUARD_PS = 50;
 +  longint last_reg_rise_ps = 0;
 +  int reg_up_edges = 0;                          // reg_clk edges in a row with reg_rst_n high
@@ -229,6 +196,7 @@
 +  bit take_write = 0;
 +  bit [7:0] take_addr = 0;
 +  bit [15:0] take_data = 0;
++  int take_phase = -1;                           // phase aimed at, or -1
 +  bit take_idle = 0;                             // the model's idle in the cycle of the access
 +  longint take_cycle = 0;
 +
@@ -244,11 +212,11 @@
 +
 +  // For a request raised now, after a reg_clk edge: the model cycle of the access.
 +  function automatic longint planned_take_cycle();
-+    return clk_edges_before(last_reg_rise_ps + to_ps(REG_PERIOD_NS)) + 4 - ready_edge;
++    return clk_edges_before(last_reg_rise_ps + reg_period_ps) + 4 - ready_edge;
 +  endfunction
 +
 +  function automatic bit aim_ok(int phase);
-+    if (!edge_clear(last_reg_rise_ps + to_ps(REG_PERIOD_NS))) return 0;
++    if (!edge_clear(last_reg_rise_ps + reg_period_ps)) return 0;
 +    return phase < 0 || planned_take_cycle() % 4 == phase;
 +  endfunction
 +
@@ -265,6 +233,7 @@
 +  } pause_watch_t;
 +  pause_watch_t pause_watches[$];
 +  int pause_phase_seen[4] = '{default: 0};
++  int aimed_phase_seen[4] = '{default: 0};
 +  int late_matches = 0;                          // phase 3 write, queue matched in that slot and the next
 +  int paused_reservations = 0;                   // reservations of a queue as it was paused
 +
@@ -272,6 +241,12 @@
 +    bit [31:0] was_paused;
 +    take_pending = 0;
 +    take_cycle = model.cycle - 1;
++    if (take_phase >= 0) begin
++      if (take_cycle % 4 != take_phase)
++        fail($sformatf("an access to %02h aimed at phase %0d was taken in cycle %0d, phase %0d", take_addr, take_phase,
++                       take_cycle, take_cycle % 4));
++      aimed_phase_seen[take_phase]++;
++    end
 +    if (!take_write || !is_pause(take_addr)) return;
 +    was_paused = model.pause;
 +    cfg_value[take_addr] = take_data & field_mask(take_addr);
@@ -305,7 +280,7 @@
    // ONE CLK EDGE
    always @(posedge clk) begin
      inputs_t in;
-@@ -695,6 +831,7 @@
+@@ -761,6 +896,7 @@
            ready_time = $realtime;
            model.start();
            cfg_to_model();
@@ -313,7 +288,7 @@
          end else if (rq_ready !== 1'b0) fail("rq_ready is unknown after the core reset");
          else if (t - release_edge > 140) fail("rq_ready did not rise after the core reset");
        end
-@@ -721,7 +858,14 @@
+@@ -787,7 +923,14 @@
        end
        if (window_on) window_cycles++;
        if (!rst_n) enter_reset();
@@ -329,7 +304,7 @@
      end else if (core_state == SWEEP) model.step(in);
  
      if (core_state == RUNNING) check_idle();
-@@ -805,6 +949,16 @@
+@@ -871,6 +1014,16 @@
        if (!reg_rst_n && reg_ack === 1'b1) fail("reg_ack is high during a register port reset");
        if (reg_rst_n && reg_ack === 1'b1 && !ack_expected) fail("reg_ack rose with no request");
      end
@@ -345,8 +320,8 @@
 +    end
    end
  
-   // STATUS FLAGS AS EXPECTED
-@@ -827,6 +981,8 @@
+   // PHASE OF REG_CLK AGAINST CLK
+@@ -922,6 +1075,8 @@
    bit job_write = 0;
    bit job_now = 0;
    bit job_track = 0;
@@ -355,7 +330,7 @@
    bit [7:0] job_addr = 0;
    bit [15:0] job_wdata = 0;
    bit [15:0] job_rdata = 0;
-@@ -834,8 +990,10 @@
+@@ -929,8 +1084,10 @@
  
    task automatic reg_access(input bit write, input bit [7:0] addr, input bit [15:0] wdata,
                              output bit [15:0] rdata, output realtime ack_time, input bit now = 0,
@@ -367,16 +342,18 @@
      job_write = write;
      job_addr = addr;
      job_wdata = wdata;
-@@ -859,13 +1017,21 @@
+@@ -955,14 +1112,23 @@
        reg_wdata = job_wdata;
        reg_req = 1'b1;
      end else begin
 -      @(posedge reg_clk);
 -      #(reg_drive_ns);
+-      step_clear();
 +      waited = 0;
 +      do begin
 +        @(posedge reg_clk);
 +        #(reg_drive_ns);
++        step_clear();
 +        if (++waited > 200) fail($sformatf("no clear reg_clk edge for the access to %02h", job_addr));
 +      end while (job_exact && !aim_ok(job_phase));
        reg_write = job_write;
@@ -388,10 +365,11 @@
 +    take_write = job_write;
 +    take_addr = job_addr;
 +    take_data = job_wdata;
++    take_phase = job_phase;
      ack_expected = 1;
      request_time = $realtime;
      if (probe_next) begin
-@@ -914,7 +1080,7 @@
+@@ -1011,7 +1177,7 @@
      if (job_track && job_ack >= 0) begin
        if (refused) model_flag_refused = 1;
        else if (job_addr == ADDR_STATUS) clear_flags(job_wdata);
@@ -400,13 +378,14 @@
          cfg_value[job_addr] = job_wdata & field_mask(job_addr);
          cfg_to_model();
        end
-@@ -1073,6 +1239,13 @@
+@@ -1170,6 +1336,14 @@
    endtask
  
    task automatic finish_run();
 +    end_checks();
++    check_sweep();
++    if (!finished) $display("BENCH PASS");
 +    finished = 1;
-+    $display("BENCH PASS");
 +    $finish;
 +  endtask
 +
@@ -414,17 +393,18 @@
      drain();
      check_status("at the end of the run");
      reg_expect(ADDR_RELEASES, model.releases_register, "release count");
-@@ -1081,9 +1254,6 @@
+@@ -1178,10 +1352,6 @@
                     model.events.second_iteration, model.events.multi_grant, model.events.preference,
                     model.events.override, model.events.write_waits, model.events.scan_skips,
                     model.events.late_completions, model.events.occupancy_stalls, model.events.window_stalls));
+-    check_sweep();
+-    if (!finished) $display("BENCH PASS");
 -    finished = 1;
--    $display("BENCH PASS");
 -    $finish;
    endtask
  
    function automatic void expect_event(int count, string what);
-@@ -1098,15 +1268,33 @@
+@@ -1198,15 +1368,33 @@
    end
  
    // TESTS
@@ -464,7 +444,7 @@
      model = new();
      cfg_defaults();
      forget_traffic();
-@@ -1116,21 +1304,31 @@
+@@ -1216,21 +1404,31 @@
      rst_n = 1'b1;
      wait_ready();
      note($sformatf("core ready %0d cycles after its reset ended", ready_edge - release_edge));
@@ -511,7 +491,7 @@
      finish_run();
    end
  
-@@ -1515,11 +1713,10 @@
+@@ -1645,11 +1843,10 @@
    // bundle before it, the only one in flight, issues its read: T_RCD 4, the match applied in
    // cycle m (phase 3), selection in m+1, the activate at m+5, the read issued in m+8 and at the
    // port in m+9 (specification, Slot pipeline and Command builder). The block is never idle while the chain
@@ -527,7 +507,7 @@
    longint chain_next = 0;
    bit chain_stop = 0;
  
-@@ -1960,4 +2157,390 @@
+@@ -2096,4 +2293,411 @@
      end
    endtask
  
@@ -557,13 +537,15 @@
 +    note("pause: throughput");
 +    pause_throughput();
 +    for (int phase = 0; phase < 4; phase++)
-+      if (pause_phase_seen[phase] == 0) fail($sformatf("no pause write was taken in phase %0d", phase));
++      if (pause_phase_seen[phase] == 0 || aimed_phase_seen[phase] == 0)
++        fail($sformatf("no pause write aimed at phase %0d was taken there", phase));
 +    expect_event(late_matches, "a queue matched in the slot after a pause written in phase 3 of a slot that matched it");
 +    expect_event(paused_reservations, "a pause of a queue with a reservation not yet activated");
 +    expect_event(model.events.pause_skips, "a paused queue passed over by a free bank");
 +    expect_event(model.events.held_ages, "a paused queue whose age was held");
-+    note($sformatf("pause writes taken in phases 0 to 3: %0d, %0d, %0d, %0d; %0d matches in the slot after a phase 3 pause",
-+                   pause_phase_seen[0], pause_phase_seen[1], pause_phase_seen[2], pause_phase_seen[3], late_matches));
++    note($sformatf("pause writes taken in phases 0 to 3: %0d, %0d, %0d, %0d, of them aimed %0d, %0d, %0d, %0d; %0d matches in the slot after a phase 3 pause",
++                   pause_phase_seen[0], pause_phase_seen[1], pause_phase_seen[2], pause_phase_seen[3],
++                   aimed_phase_seen[0], aimed_phase_seen[1], aimed_phase_seen[2], aimed_phase_seen[3], late_matches));
 +  endtask
 +
 +  task automatic pause_write(input bit high, input bit [15:0] data, input int phase = -1);
@@ -634,6 +616,8 @@
 +  // Queue q has two entries on every bank, all held and then let go together, so it is matched
 +  // in every slot for some 30 slots. A pause is aimed at each phase of one of those slots, phase
 +  // 3 first: the match of that slot stands and the next slot matches it again.
++  // The holds are let go as the aimed request rises, one reg_clk period and four cycles before the
++  // access. Where reg_clk drifts slowly against the slot, the aim alone can outlast the 30 slots.
 +  task automatic pause_in_match(int q);
 +    int phases[4] = '{3, 0, 1, 2};
 +    foreach (phases[i]) begin
@@ -641,8 +625,13 @@
 +      bank_hold_knob = 16'hffff;
 +      for (int k = 0; k < 32; k++) send(q, k % 16);
 +      cycles(80);
-+      bank_hold_knob = 0;
-+      pause_write(0, 16'(1 << q), phases[i]);
++      fork
++        pause_write(0, 16'(1 << q), phases[i]);
++        begin
++          wait (reg_req === 1'b1);
++          bank_hold_knob = 0;
++        end
++      join
 +      cycles(urange(4, 40));
 +      pause_write(0, 0);
 +    end
@@ -670,8 +659,9 @@
 +    send(4, 5);
 +    cycles(40);
 +
-+    // the release write applies some 7 slots before the register transfer ends, so the margins
-+    // cover the slots in which the queues let go age again and the others go on
++    // the release write applies some 35 ns before its acknowledge (8 slots at 1.111 ns, 9 at
++    // 1.0 ns), so the margins cover the slots in which the queues let go age again and the
++    // others go on
 +    if (model.age[3] < model.age[4] + 12 || model.age[4] < 8 || model.age[7] + 8 > model.age[8] ||
 +        model.age[7] + (model.cycle / 4 - paused_at) < model.age[8] + 8)
 +      fail($sformatf("the age contest is not set up: queues 3, 4, 7, 8 at ages %0d, %0d, %0d, %0d", model.age[3],
@@ -714,8 +704,14 @@
 +    traffic = 1;
 +    while (model.cycle < stop) begin
 +      bit [15:0] bits = 16'(rnd()) & 16'(rnd());
++      bit high;
++      int phase;
 +      if (chance(20)) bits = 0;
-+      pause_write(chance(40), bits, urange(-1, 3));
++
++      // drawn one at a time, as simulators order the arguments of a call differently
++      high = chance(40);
++      phase = urange(-1, 3);
++      pause_write(high, bits, phase);
 +      cycles(urange(10, 120));
 +    end
 +    pause_set(0);
@@ -790,12 +786,13 @@
 +    int k;
 +    @(posedge reg_clk);
 +    #(reg_drive_ns);
++    step_clear();
 +    k = cycles_to_idle();
 +    if (k < 0) fail("the model does not go idle once cp_act_hold falls");
 +    do begin
 +      longint sample_ps;
 +      ahead++;
-+      sample_ps = last_reg_rise_ps + (ahead + 1) * to_ps(REG_PERIOD_NS);
++      sample_ps = last_reg_rise_ps + (ahead + 1) * reg_period_ps;
 +      take = clk_edges_before(sample_ps) + 4 - ready_edge;
 +      release_at = take - offset - k;
 +      if (!edge_clear(sample_ps)) release_at = -1;
@@ -829,7 +826,7 @@
 +      cycles(200);
 +
 +      // the first request after the reset is sampled six reg_clk edges from the one that starts it
-+      do @(posedge reg_clk); while (!edge_clear(to_ps($realtime) + 6 * to_ps(REG_PERIOD_NS)));
++      do @(posedge reg_clk); while (!edge_clear(to_ps($realtime) + 6 * reg_period_ps));
 +      #2.1;
 +      reg_rst_n = 1'b0;
 +      repeat (3) @(posedge reg_clk);
@@ -844,7 +841,7 @@
 +      end else begin
 +        realtime first = $realtime;
 +        pause_write(1, 16'h0003);
-+        if (request_time > first + 2 * REG_PERIOD_NS) fail("the first write after a register port reset was held back");
++        if (request_time > first + 2 * reg_period_ns) fail("the first write after a register port reset was held back");
 +      end
 +      check_pause("after a register port reset");
 +      check_config();
@@ -864,7 +861,7 @@
 +      pause_set(32'h0042_8421);
 +      traffic = 1;
 +      cycles(300);
-+      core_reset(20.0);
++      core_reset(18);
 +      traffic = 0;
 +      if (round == 0) reg_access(0, ADDR_PAUSE_LO, 0, data, ack_time, 1);
 +      else reg_access(1, ADDR_PAUSE_HI, 16'h0024, data, ack_time, 1);
@@ -901,8 +898,10 @@
 +    traffic = 0;
 +  endtask
 +
++  // One four-read bundle a slot, at 32 B a read, is one read a cycle.
 +  task automatic pause_throughput_window(string figure, bit [31:0] queues);
 +    real gbps;
++    real full_gbps = 32.0 / period_ns;
 +    pause_set(queues);
 +    cycles(400);
 +    window_reads = 0;
@@ -914,55 +913,55 @@
 +    $display("FIGURE %s %0.3f", figure, gbps);
 +    note($sformatf("%0d reads of queues not paused in %0d cycles, queues %08h paused", window_reads, window_cycles,
 +                   model.pause));
-+    if (gbps < 28.8) fail($sformatf("queues not paused read %0.3f GB/s, below one four-read bundle a slot", gbps));
++    if (window_reads < window_cycles)
++      fail($sformatf("queues not paused read %0.3f GB/s, below one four-read bundle a slot (%0.3f GB/s)", gbps,
++                     full_gbps));
 +  endtask
 +
  endmodule
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -5,7 +5,213 @@
- interface document and checks every output cycle by cycle against the
- reference model (``model/rsch_model.sv``), with a checker of every bank timing
- on the command stream and a watchdog in every run. The runs are selected with
--``+test=NAME``; ``design.json`` lists them.
-+``+test=NAME``, and the design file lists them.
-+
+@@ -101,6 +101,220 @@
+ Make then fails with ``FAIL test=pause`` and the bench's message. ``make
+ eco-faults`` runs the same check on every patch in ``eco/faults``.
+ 
 +Runs
 +----
 +
 +The ECO build's bench has twelve runs, the most that the sign-off bench takes.
 +The tests ``lengths`` and ``full`` share one run, so that ``pause`` could be
 +added without dropping a test. Times are for the Verilator bench on the
-+patched sources, 19.1 s for all twelve.
++patched sources at 1.111 ns, 20.7 s for all twelve (run tables under Bench for
++any core period).
 +
 +=====================  =====  ==========================================================
 +run                    s      what it covers
 +=====================  =====  ==========================================================
-+``test=workload``      0.65   sustained traffic on every queue, read throughput
-+``test=latency``       0.97   one queue and one bank, cycles from a free bank to its
++``test=workload``      0.87   sustained traffic on every queue, read throughput
++``test=latency``       1.01   one queue and one bank, cycles from a free bank to its
 +                              activate
-+``test=collide``       1.67   directed matching cases, intake writes against builder
++``test=collide``       2.27   directed matching cases, intake writes against builder
 +                              reads, completions against the release scan
-+``test=lengths,full``  0.94   every bundle length, then a full (bank, queue), a full
++``test=lengths,full``  0.74   every bundle length, then a full (bank, queue), a full
 +                              window and the stalled link
-+``test=range``         1.74   queues out of range, credit saturation, stray and repeated
++``test=range``         1.90   queues out of range, credit saturation, stray and repeated
 +                              completions, ``scan_mode`` over a completion write,
 +                              ``STATUS.idle`` across handovers
-+``test=timing``        3.67   timing registers, and writes refused while enabled or busy
-+``test=core_reset``    0.91   core resets in mid-traffic
-+``test=reg_reset``     1.05   register port resets in mid-traffic
-+``test=reg_phase``     0.96   core resets during register transfers
-+``test=holds``         0.93   bank and activate holds, turnaround and penalty
-+``test=mix``           1.08   everything at once with random timing registers
-+``test=pause``         4.59   queue pause registers (ECO build only)
++``test=timing``        3.91   timing registers, and writes refused while enabled or busy
++``test=core_reset``    1.36   core resets in mid-traffic
++``test=reg_reset``     0.88   register port resets in mid-traffic
++``test=reg_phase``     1.05   core resets during register transfers
++``test=holds``         0.99   bank and activate holds, turnaround and penalty
++``test=mix``           1.44   everything at once with random timing registers
++``test=pause``         4.26   queue pause registers (ECO build only)
 +=====================  =====  ==========================================================
 +
 +The sign-off checks of the bench on the patched sources (``--only
-+lock,design,bench,coverage,mutants``) passed with 100% of lines (972) and of
-+branches (338) covered, and 29 of 30 mutants (all) and 20 of 20 (control)
-+caught. The one survivor is mutant 0, the head pointer reset value that is
-+argued equivalent below. The only mutant drawn in the pause logic (``!paused[q]``
-+inverted in the age update) was caught.
++design,bench,coverage,mutants``, on the bench of Bench for any core period)
++passed with 100% of lines (972) and of branches (338) covered, and 29 of 30
++mutants (all) and 20 of 20 (control) caught. The one survivor is mutant 0, the
++head pointer reset value that is argued equivalent below. The only mutant drawn
++in the pause logic (``!paused[q]`` inverted in the age update) was caught.
 +
 +Two tests in one run
 +--------------------
@@ -995,12 +994,11 @@
 +  2 takes it, and the scheduler is disabled until software enables it.
 +- A request is not raised while a ``clk`` edge falls within 50 ps after the
 +  ``reg_clk`` edge that would sample it, because a netlist with delays could
-+  see the request on either side of that edge. The clocks drift by only 1 ps a
-+  ``reg_clk`` cycle (10 ns against nine cycles of 1.111 ns), so such a request
-+  can wait some 50 ``reg_clk`` cycles, not one.
-+- A request can be aimed at a phase. The phase of the access moves by one for
-+  each ``reg_clk`` cycle, so the aim costs at most four cycles outside the
-+  guard.
++  see the request on either side of that edge. The ``reg_clk`` phase moves on at
++  every edge (Clocks), so such a request waits a few ``reg_clk`` cycles.
++- A request can be aimed at a phase of a slot. It waits for a ``reg_clk`` edge
++  whose access falls in that phase, and the bench checks that the access is
++  taken there.
 +
 +Queue pause test
 +----------------
@@ -1019,9 +1017,10 @@
 +                       ``cp_act_hold``. All four are activated, read and released while
 +                       it stays paused, and its fifth entry waits.
 +matching slot          Queue 11 has two entries on every bank and is matched in every
-+                       slot for some 30 slots. Pauses are aimed at phases 3, 0, 1 and 2
-+                       of such a slot. After the phase 3 write the queue must be
-+                       matched in that slot and in the next.
++                       slot for some 30 slots from the rise of the aimed request.
++                       Pauses are aimed at phases 3, 0, 1 and 2 of such a slot. After
++                       the phase 3 write the queue must be matched in that slot and in
++                       the next.
 +held ages              Two contests at held banks. At bank 5 the paused queue holds the
 +                       higher age and wins, at bank 9 the lower and loses. The step
 +                       checks that a cleared age would lose the first and an age that
@@ -1043,11 +1042,13 @@
 +                       write of ``QUEUE_PAUSE_HI`` that returns 0.
 +throughput             Read throughput of the queues not paused, with one queue and then
 +                       four paused (figures ``pause_one_read_gbps`` and
-+                       ``pause_several_read_gbps``). Below 28.8 GB/s fails.
++                       ``pause_several_read_gbps``). Below one four-read bundle a
++                       slot, one read a cycle, fails (28.8 GB/s at 1.111 ns).
 +=====================  ===================================================================
 +
-+At the end the run also needs pause writes taken in all four phases, a paused
-+queue passed over by a free bank and a paused queue whose age was held.
++At the end the run also needs pause writes aimed at and taken in each of the
++four phases, a paused queue passed over by a free bank and a paused queue whose
++age was held.
 +
 +The idle check pins one reading of "the last bundle in flight has sent its last
 +read" (interface document, Where requests meet). The model is idle, and
@@ -1058,8 +1059,10 @@
 +
 +The figures are measured as in ``test=workload``, over 2,400 cycles after 400
 +of warm-up, counting only reads of queues that are not paused. At seed 1 both
-+are 28.803 GB/s, 2,400 reads in 2,400 cycles. We ran the whole test on 16 seeds
-+with more queues paused in the last window:
++are one read a cycle, 2,400 reads in 2,400 cycles (28.803 GB/s at 1.111 ns,
++30.389 at 1.053 ns and 32.000 at 1.000 ns). With the bench of release 1.1 and
++``reg_clk`` at 10 ns, we ran the whole test at 1.111 ns on 16 seeds with more
++queues paused in the last window:
 +
 +==============  ==================  ==============
 +queues paused   seeds at 28.803     lowest GB/s
@@ -1085,10 +1088,11 @@
 +----------------------------------
 +
 +Each patch in ``eco/faults`` damages the patched sources on purpose and says
-+how in its first line. It is applied to a copy with
-+``patch -p1 -d build/rsch_pause/src``, and ``test=pause`` was run on it in the
-+Verilator bench. Release 1.0's RTL and one change to the bench itself are
-+listed too.
++how in its first line. It is applied to a copy of the patched RTL, and
++``test=pause`` was run on it with ``make sim`` as under Running the bench, at
++1.111, 1.053 and 1.000 ns. Every copy failed at every period, and the copy as
++patched passed. Release 1.0's RTL and one change to the bench itself are listed
++too. The messages are those at 1.111 ns.
 +
 +=====================  =====================  ==============================================
 +copy                   step that fails        message
@@ -1098,40 +1102,43 @@
 +``pause_late``         reservations           cmd_act differs from the model in cycle 3128
 +                                              after ready (slot 782 phase 0): expected bank
 +                                              1 row 6f99, saw none
-+``pause_early``        matching slot          cmd_act differs from the model in cycle 3352
-+                                              after ready (slot 838 phase 0): expected bank
-+                                              4 row 1c3e, saw none
-+``age_grows``          held ages              cmd_act differs from the model in cycle 5608
-+                                              after ready (slot 1402 phase 0): expected bank
-+                                              9 row 7530, saw bank 9 row 435c
-+``age_cleared``        held ages              cmd_act differs from the model in cycle 5604
-+                                              after ready (slot 1401 phase 0): expected bank
-+                                              5 row 3d67, saw bank 5 row 547f
++``pause_early``        reservations, and      cmd_act differs from the model in cycle 3124
++                       matching slot at       after ready (slot 781 phase 0): expected none,
++                       1.053 and 1.000 ns     saw bank 1 row 6f99
++``age_grows``          held ages              cmd_act differs from the model in cycle 5732
++                                              after ready (slot 1433 phase 0): expected bank
++                                              9 row 3b8e, saw bank 9 row 37b
++``age_cleared``        held ages              cmd_act differs from the model in cycle 5728
++                                              after ready (slot 1432 phase 0): expected bank
++                                              5 row 4f43, saw bank 5 row 4c87
 +``hi_bits_writable``   register map           register 05 (QUEUE_PAUSE_HI with every bit
 +                                              written) reads ffff, expected 00ff
-+``port_reset_clears``  port resets            cmd_act differs from the model in cycle 14180
-+                                              after ready (slot 3545 phase 0): expected bank
-+                                              14 row 5c05, saw bank 1 row 65db
-+``core_reset_keeps``   core resets            QUEUE_PAUSE_LO reads 8421 after a core reset
-+``credit_dropped``     credit                 cmd_act differs from the model in cycle 6576
-+                                              after ready (slot 1644 phase 0): expected bank
-+                                              0 row 5d7b, saw none
-+``idle_late``          every queue paused     STATUS.idle reads 0 in cycle 11633, the model's
++``port_reset_clears``  port resets            cmd_act differs from the model in cycle 13708
++                                              after ready (slot 3427 phase 0): expected bank
++                                              0 row 472, saw bank 0 row 3d4f
++``core_reset_keeps``   register map           reg_rdata of 04 moved while reg_ack was high
++``credit_dropped``     credit                 cmd_act differs from the model in cycle 6340
++                                              after ready (slot 1585 phase 0): expected bank
++                                              0 row 130, saw none
++``idle_late``          every queue paused     STATUS.idle reads 0 in cycle 11243, the model's
 +                                              first idle cycle with every queue paused
 +``T_FAW`` 20 in the    throughput             queues not paused read 23.042 GB/s, below one
-+throughput step                               four-read bundle a slot
++                                              four-read bundle a slot (28.803 GB/s)
++throughput step
 +(bench)
 +=====================  =====================  ==============================================
 +
 +Without a reset value the pause registers of ``core_reset_keeps`` start at 0
-+in Verilator, so it fails at the core reset as intended. In a four-state
-+simulator they start unknown, and the register map step fails first
-+("reg_rdata of 04 moved while reg_ack was high").
++in Verilator, where release 1.1's run of this copy failed at the core reset as
++intended ("QUEUE_PAUSE_LO reads 8421 after a core reset"). The simulator is
++four-state, so they start unknown there, and the register map step fails first.
 +
 +The throughput check cannot fail on a damaged RTL copy alone, because any copy
 +that slows the reads also leaves the model. It was seen to fail in a copy of
 +the bench that sets ``T_FAW`` to 20 for the throughput step, which allows four
-+activates in 20 cycles.
++activates in 20 cycles, at each of the three periods against the bound of that
++period (23.042 GB/s against 28.803 at 1.111 ns, 24.311
++against 30.389 at 1.053 ns and 25.600 against 32.000 at 1.000 ns).
+ Bench for any core period
+ -------------------------
  
- Mutant survivors
- ----------------

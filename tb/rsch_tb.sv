@@ -8,25 +8,91 @@ module rsch_tb;
   // drivers, so that no simulator can sample them at it.
   real period_ns = 1.111;
   real drive_ns = 0.28;
+  real reg_period_ns = 10.0;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
+  longint clk_first_ps = 0;                      // time of clk edge 1
+  longint clk_period_ps = 1;
+  longint reg_first_ps = 0;                      // time of the first reg_clk edge
+  longint reg_period_ps = 10000;
+
+  function automatic longint to_ps(realtime t);
+    return longint'($floor(t * 1000.0 + 0.5));
+  endfunction
 
   initial begin
     real high_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     drive_ns = period_ns / 4.0;
+    clk_first_ps = to_ps(period_ns - high_ns);
+    clk_period_ps = clk_first_ps + to_ps(high_ns);
     forever begin
       #(period_ns - high_ns) clk = 1'b1;
       #(high_ns) clk = 1'b0;
     end
   end
 
-  // The register clock starts at an odd offset to keep its edges off clk's.
+  // The register clock must meet clk at every phase in every run, whatever the clk period. It
+  // starts 3.7 ns in, and its period is the one within 0.5% of 10 ns, in even ps, whose rising
+  // edges are quickest to reach every quarter cycle of an 8-cycle frame of clk. A period of
+  // exactly 10 ns would stand still against a 1 ns clk. +reg_period_ns sets it instead.
+  localparam int FRAME_BINS = 32;
+
+  function automatic int frame_fill(longint period_ps);
+    bit reached[FRAME_BINS] = '{default: 0};
+    longint frame_ps = 8 * clk_period_ps;
+    int count = 0;
+    for (int n = 0; n < 1000; n++) begin
+      longint at = (3700 + period_ps / 2 + n * period_ps - clk_first_ps) % frame_ps;
+      int bin = int'(at * FRAME_BINS / frame_ps);
+      if (!reached[bin]) begin
+        reached[bin] = 1;
+        if (++count == FRAME_BINS) return n + 1;
+      end
+    end
+    return 1000000;
+  endfunction
+
+  function automatic longint off_grid_period();
+    longint best = 10000;
+    int best_fill = frame_fill(best);
+    for (longint candidate = 9950; candidate <= 10050; candidate += 2) begin
+      int fill = frame_fill(candidate);
+      longint distance = candidate > 10000 ? candidate - 10000 : 10000 - candidate;
+      longint best_distance = best > 10000 ? best - 10000 : 10000 - best;
+      if (fill < best_fill || (fill == best_fill && distance < best_distance)) begin
+        best = candidate;
+        best_fill = fill;
+      end
+    end
+    return best;
+  endfunction
+
   initial begin
+    real forced_ns;
     #3.7;
-    forever #5.0 reg_clk = ~reg_clk;
+    if ($value$plusargs("reg_period_ns=%f", forced_ns)) reg_period_ps = 2 * to_ps(forced_ns / 2.0);
+    else reg_period_ps = off_grid_period();
+    reg_period_ns = reg_period_ps / 1000.0;
+    reg_first_ps = 3700 + reg_period_ps / 2;
+    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
   end
+
+  // A change that the other clock's process reads is kept 10 ps clear of that clock's rising
+  // edges, so that no simulator has to order the two within one time step.
+  localparam longint CLEAR_PS = 10;
+
+  function automatic bit near_edge(longint first_ps, longint period_ps);
+    longint at = to_ps($realtime) - first_ps;
+    if (at < 0) return at > -CLEAR_PS;
+    at = at % period_ps;
+    return at < CLEAR_PS || period_ps - at < CLEAR_PS;
+  endfunction
+
+  task automatic step_clear();
+    while (near_edge(clk_first_ps, clk_period_ps) || near_edge(reg_first_ps, reg_period_ps)) #0.001;
+  endtask
 
   // PORTS
   logic rst_n = 1'b0;
@@ -807,6 +873,35 @@ module rsch_tb;
     end
   end
 
+  // PHASE OF REG_CLK AGAINST CLK
+  // Every run must see the crossings at every phase, so the reg_clk edges of open transfers are
+  // binned by their place in the clk period and each bin must be reached by the end of the run.
+  localparam int PHASE_BINS = 8;
+  bit phase_reached[PHASE_BINS] = '{default: 0};
+  int transfer_edges = 0;
+
+  always @(posedge reg_clk)
+    if (reg_req || reg_ack === 1'b1) begin
+      longint at;
+      at = (to_ps($realtime) - clk_first_ps) % clk_period_ps;
+      phase_reached[int'(at * PHASE_BINS / clk_period_ps)] = 1;
+      transfer_edges++;
+    end
+
+  function automatic void check_sweep();
+    string map = "";
+    int reached = 0;
+    foreach (phase_reached[i]) begin
+      map = {map, phase_reached[i] ? "x" : "."};
+      if (phase_reached[i]) reached++;
+    end
+    note($sformatf("reg_clk period %0.3f ns against clk %0.3f ns: %0d edges of open transfers, phase bins %s",
+                   reg_period_ns, clk_period_ps / 1000.0, transfer_edges, map));
+    if (transfer_edges > 0 && reached < PHASE_BINS)
+      fail($sformatf("reg_clk edges of register transfers reached %0d of the %0d phase bins of the clk period (%s), so reg_clk did not sweep clk",
+                     reached, PHASE_BINS, map));
+  endfunction
+
   // STATUS FLAGS AS EXPECTED
   bit model_flag_refused = 0;
 
@@ -854,6 +949,7 @@ module rsch_tb;
     job_valid = 0;
     refused = job_addr >= ADDR_T_RC && job_addr <= ADDR_T_CCD_L && (cfg_value[ADDR_CONTROL][0] || !model.idle());
     if (job_now) begin
+      step_clear();
       reg_write = job_write;
       reg_addr = job_addr;
       reg_wdata = job_wdata;
@@ -861,6 +957,7 @@ module rsch_tb;
     end else begin
       @(posedge reg_clk);
       #(reg_drive_ns);
+      step_clear();
       reg_write = job_write;
       reg_addr = job_addr;
       reg_wdata = job_wdata;
@@ -978,11 +1075,11 @@ module rsch_tb;
     end
   endtask
 
-  task automatic core_reset(real low_ns);
+  task automatic core_reset(int low_cycles);
     @(negedge clk);
     #(period_ns * 0.15);
     rst_n = 1'b0;
-    #(low_ns);
+    #(low_cycles * period_ns);
     rst_n = 1'b1;
     core_resets++;
   endtask
@@ -1081,8 +1178,9 @@ module rsch_tb;
                    model.events.second_iteration, model.events.multi_grant, model.events.preference,
                    model.events.override, model.events.write_waits, model.events.scan_skips,
                    model.events.late_completions, model.events.occupancy_stalls, model.events.window_stalls));
+    check_sweep();
+    if (!finished) $display("BENCH PASS");
     finished = 1;
-    $display("BENCH PASS");
     $finish;
   endtask
 
@@ -1091,10 +1189,12 @@ module rsch_tb;
   endfunction
 
   // WATCHDOG
-  // Every run ends within 30 us of simulated time, the timing run near the top.
+  // The longest run, test=pause of the ECO build, ends near clk edge 37,000.
+  localparam int WATCHDOG_CYCLES = 54000;
+
   initial begin
-    #60000.0;
-    fail("watchdog: the run took more than 60 us");
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    fail($sformatf("watchdog: the run took more than %0d clk cycles", WATCHDOG_CYCLES));
   end
 
   // TESTS
@@ -1215,21 +1315,26 @@ module rsch_tb;
     expect_event(model.events.backlog, "a backlog of reservations");
 
     // accepts between two banks: eight queues, each granted by one pair of banks,
-    // the pairs taken from a round-robin schedule and each schedule twice
+    // the pairs taken from a round-robin schedule and each schedule twice, the second
+    // time with the other bank of every pair first in the rotation
     set_timing(8, 1, 0, 0, 0, 0, 0);
     enable();
     for (int episode = 0; episode < 30; episode++) begin
       int round = episode % 15;
+      int pointer = pair_pointer(round, episode / 15);
+      int grants = model.events.multi_grant;
       bank_hold_knob = 16'hffff;
       for (int k = 0; k < 8; k++) begin
-        int first = k == 0 ? 15 : (round + k) % 15;
-        int second = (round + 15 - k) % 15;
-        send(k + 1, first, 0);
-        send(k + 1, second, 0);
+        send(k + 1, pair_bank(round, k, 0), 0);
+        send(k + 1, pair_bank(round, k, 1), 0);
       end
       cycles(urange(30, 40));
+      while (model.cycle % 4 != 2 || (model.cycle / 4 + 1) % 16 != pointer) cycles(1);
       bank_hold_knob = 0;
       wait_idle(1000);
+      if (model.events.multi_grant - grants < 8)
+        fail($sformatf("round %0d of the two-bank accepts granted only %0d queues by two banks", round,
+                       model.events.multi_grant - grants));
     end
     set_timing(43, 13, 17, 2, 4, 16, 2);
     enable();
@@ -1276,6 +1381,31 @@ module rsch_tb;
     expect_event(model.events.scan_skips, "a release scan that skipped a queue being written");
     expect_event(model.events.late_completions, "a completion that landed after the scan read");
   endtask
+
+  // Pair k of a round-robin round over banks 0 to 14, with bank 15 paired to the round.
+  function automatic int pair_bank(int round, int k, bit second);
+    if (k == 0) return second ? round : 15;
+    return second ? (round + 15 - k) % 15 : (round + k) % 15;
+  endfunction
+
+  // Bank pointers for the two passes of a round. Every pair has its lower bank first in the
+  // rotation in one pass and its higher bank in the other.
+  function automatic int pair_pointer(int round, int pass);
+    for (int first = 0; first < 16; first++)
+      for (int second = 0; second < 16; second++) begin
+        bit split = 1;
+        for (int k = 0; k < 8; k++) begin
+          int one = pair_bank(round, k, 0);
+          int other = pair_bank(round, k, 1);
+          int low = one < other ? one : other;
+          int high = one + other - low;
+          if ((first > low && first <= high) == (second > low && second <= high)) split = 0;
+        end
+        if (split) return pass == 0 ? first : second;
+      end
+    fail($sformatf("no bank pointers split the pairs of round %0d", round));
+    return 0;
+  endfunction
 
   // Queues low and high are matched on banks 1 and 2, then meet at bank 3 one
   // slot later with the queue pointer between them, so the rotation decides.
@@ -1562,10 +1692,15 @@ module rsch_tb;
             bit [15:0] data;
             realtime when;
             longint grid;
+            int waited = 0;
             do begin
               @(posedge reg_clk);
               #(reg_drive_ns);
+              step_clear();
               grid = model.last_handover + 1;
+              if (++waited > 400)
+                fail($sformatf("no reg_clk edge in 400 fell at offset %0d modulo 8 from the handovers, so reg_clk keeps one phase to clk",
+                               offset));
             end while ((model.cycle - grid) % 8 != offset);
             probe_next = 1;
             reg_access(0, ADDR_STATUS, 0, data, when, 1);
@@ -1659,7 +1794,7 @@ module rsch_tb;
     // reset five cycles after an activate, while its reads are still to come
     while (!cmd_act_valid) @(posedge clk);
     cycles(5);
-    core_reset(20.0);
+    core_reset(18);
     if (open_at_reset == 0) fail("the core reset found no row open");
     traffic = 0;
 
@@ -1693,7 +1828,7 @@ module rsch_tb;
     cycles(urange(300, 500));
     bank_hold_knob = 16'hffff;
     cycles(300);
-    core_reset(7.5);
+    core_reset(7);
     traffic = 0;
     bank_hold_knob = 0;
     total_cap = 128;
@@ -1807,8 +1942,8 @@ module rsch_tb;
   // (the reset synchronizer has two stages: interface, Resets). Returns the reg_clk edge, counted
   // from the release, at which the acknowledge was seen.
   function automatic int edges_after(realtime release_time, realtime edge_time);
-    // release_time lies 1.3 ns after an edge; reg_clk has a 10 ns period here
-    return int'((edge_time - release_time + 1.3) / 10.0 + 0.5);
+    // release_time lies 1.3 ns after an edge, and int' rounds to the nearest
+    return int'((edge_time - release_time + 1.3) / reg_period_ns);
   endfunction
 
   task automatic port_reset_transfer(input bit held, output int edge_count);
@@ -1868,9 +2003,10 @@ module rsch_tb;
         begin
           @(posedge reg_clk);
           #(delay);
+          step_clear();
           cut_at = $realtime - request_time;
           rst_n = 1'b0;
-          #(13.3);
+          #(12 * period_ns);
           rst_n = 1'b1;
           core_resets++;
         end
