@@ -52,3 +52,38 @@ sram-paths-bad: sram-paths
 	! env REPORTS_DIR=$(SRAM_BAD_DIR) $(TCLSH) flow/reports/sram_table.tcl > $(SRAM_BAD_DIR)/table.log 2>&1
 	@grep -q 'FAIL.*request at fast' $(SRAM_BAD_DIR)/table.log
 	@echo "sram-paths-bad: the copy with 200 ps less late allowance fails, as it must"
+
+# GRANT PATHS OF 1.0 AND THE ECO
+# The worst grant paths of the ECO and the same pairs in 1.0, timed at SS on each build's final DEF
+# with the SPEF that the sign-off extracted from it, then the ECO again with 1.0's masters, with
+# 1.0's parasitics on the nets whose pins are unchanged, and with both. OpenROAD times them, because
+# on these endpoints the router's own timer differs from the sign-off by up to 9 ps.
+COMPARE_DIR ?= build/path_compare
+COMPARE_SIGNOFF ?= build/signoff
+COMPARE_PATHS ?= 10
+COMPARE_ENDPOINTS ?= ^u_matcher\.g_bank\[[0-9]+\]\.u_grant\.grant_queue.*/D$$
+COMPARE_BASE_DEF ?= build/$(DESIGN)/final/$(DESIGN).def
+COMPARE_ECO_DEF ?= build/$(ECO)/final/$(DESIGN).def
+COMPARE_SESSION = env PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(FUNC_SDC) PATH_COUNT=$(COMPARE_PATHS) \
+    ENDPOINT_PATTERN='$(COMPARE_ENDPOINTS)'
+
+path-compare:
+	@mkdir -p $(COMPARE_DIR)
+	$(PYTHON) flow/path_compare.py prepare --base-def $(COMPARE_BASE_DEF) --eco-def $(COMPARE_ECO_DEF) \
+	    --base-spef $(COMPARE_SIGNOFF)/$(DESIGN)/parasitics/SS.spef --platform $(PLATFORM_DIR) --out-dir $(COMPARE_DIR)
+	$(COMPARE_SESSION) DEF=$(COMPARE_ECO_DEF) SPEF=$(COMPARE_SIGNOFF)/$(ECO)/parasitics/SS.spef CASE=eco \
+	    MASTERS=$(COMPARE_DIR)/masters_of_1.0.txt OVERLAY_SPEF=$(COMPARE_DIR)/overlay_1.0.spef OUT=$(COMPARE_DIR)/eco.dump \
+	    $(OPENROAD) -no_init -no_splash -threads 4 -exit flow/path_compare.tcl > $(COMPARE_DIR)/eco.log 2>&1 \
+	    || { tail -20 $(COMPARE_DIR)/eco.log; exit 1; }
+	@if grep -E '$(SDC_LOG_FAULTS)' $(COMPARE_DIR)/eco.log; then echo "path-compare: missing objects in the ECO's session"; exit 1; fi
+	$(COMPARE_SESSION) DEF=$(COMPARE_BASE_DEF) SPEF=$(COMPARE_SIGNOFF)/$(DESIGN)/parasitics/SS.spef CASE=base \
+	    PAIRS=$(COMPARE_DIR)/eco.dump OUT=$(COMPARE_DIR)/base.dump \
+	    $(OPENROAD) -no_init -no_splash -threads 4 -exit flow/path_compare.tcl > $(COMPARE_DIR)/base.log 2>&1 \
+	    || { tail -20 $(COMPARE_DIR)/base.log; exit 1; }
+	@if grep -E '$(SDC_LOG_FAULTS)' $(COMPARE_DIR)/base.log; then echo "path-compare: missing objects in 1.0's session"; exit 1; fi
+	$(PYTHON) flow/path_compare.py table --layouts $(COMPARE_DIR)/layouts.json --base $(COMPARE_DIR)/base.dump \
+	    --eco $(COMPARE_DIR)/eco.dump --signoff-base $(COMPARE_SIGNOFF)/$(DESIGN)/timing/func/SS/sta.tsv \
+	    --signoff-eco $(COMPARE_SIGNOFF)/$(ECO)/timing/func/SS/sta.tsv \
+	    --command "make path-compare COMPARE_PATHS=$(COMPARE_PATHS)" --out $(COMPARE_DIR)/path_compare.txt
+
+.PHONY: path-compare
