@@ -44,6 +44,22 @@ which had no rows for the ECO yet; E2 wrote them.
 together. 1.0's figures in R2 equal R1's (+93.8 ps setup); the row gives the
 ECO's.
 
+Runs without a new layout
+-------------------------
+
+After the bench was made to run at any core period, these runs checked that
+the layouts did not change and that the function checks still pass. Their
+record is ``bench_periods.rst``.
+
+=====  ==================================================  ==============================
+run    what ran                                            result
+=====  ==================================================  ==============================
+B1     rebuild of 1.0 and the ECO, clean checkout 62701e8  DEFs byte-equal to R1 and E2
+B2     function checks of ``rsch`` and ``rsch_pause``      every check passed
+G1     lock to mutants of ``rsch_1g`` (1.0 GHz grade)      every check passed
+C1     CI on a clean clone of 62701e8                      11 passed, 0 failed
+=====  ==================================================  ==============================
+
 Releases
 --------
 

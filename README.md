@@ -42,16 +42,42 @@ included) and wrote the ECO's rows of `runs/signoff.csv`, and every own check
 passed on the ECO's final views. **Release 1.1 is commit 1bde060**, as run R2 shows: from a clean checkout of it with an empty build folder, `make signoff
 SIGNOFF_ARGS=--release` rebuilt 1.0 (byte-equal to R1's layout) and the ECO
 and gave SIGNOFF PASS under the release bars for both, with every own check passing on each build, and `make
-handoff` built and checked every view of both builds (run R2). Later commits
-change only records and documents.
+handoff` built and checked every view of both builds (run R2).
+
+**The testbench changed after release 1.1**, at commit 9456006 (with the
+make settings of 786bb20), so that it runs at any core period. At the 1.0 GHz
+grade's 1.000 ns it had hung in `test=range` and failed `test=pause`, because
+`reg_clk` at exactly 10 ns kept one phase to `clk`; at 1.111 ns the phase
+crept by 1 ps a cycle. Both faults were the bench's, not the design's.
+`reg_clk` now takes a period within 0.5% of 10 ns that reaches every phase of
+`clk` within a run, and every run fails unless it did. Period-dependent bounds
+follow the run's period. The twelve runs of each build pass at 1.111, 1.053
+and 1.000 ns in both simulators ([tb/README.rst](tb/README.rst)). **The layouts
+did not change**: run B1 rebuilt both from a clean checkout of 62701e8, and
+1.0's final DEF equals R1's and the ECO's equals E2's byte for byte. Run B2
+passed the function checks (design, bench, gatesim, coverage, mutants) of
+both builds on the revised bench, with every recorded figure unchanged
+([runs/bench_periods.rst](runs/bench_periods.rst)).
+
+**The 1.0 GHz speed grade** has its configuration, `signoff/rsch_1g.toml`,
+with its locked limits, release 1.1's sources (the patched copy of `make
+eco-src`) at a 1.000 ns `clk`, and the scaled port budgets in
+`constraints/rsch_1g_func.sdc`. Its lock, design, bench, coverage and
+mutants pass (run G1), and CI runs its lock, design and bench. It has no
+layout yet. The bench and model files (`tb/rsch_tb.sv`, `tb/asap7_icg.v`,
+`model/rsch_model.sv`, `eco/pause_tb.patch`, `eco/pause_model.patch`) stand
+as they are for the grade's timing closure.
 
 ## Targets and results
 
 A source named after a check (`slack`, `bench`) is the sign-off command's;
 "own" is one of the project's scripts, which ran on the same final views.
 Figures marked as estimates rest on the SRAMs' typical-only views or assumed
-latency and power. 1.0's figures come from run F3, 1.1's from run E2 and the
-own checks on its build.
+latency and power. 1.0's figures come from run F3 (a clean checkout of
+3738755), 1.1's from run E2 (the ECO build of 3439344) and the own checks on
+its build. The layouts are unchanged since, as R1, R2 and B1 show. The bench,
+coverage and mutant figures were measured again on the revised bench in run
+B2 (commit 62701e8) and did not move.
 
 | target | limit | 1.0 (F3) | 1.1 (E2) | source |
 |---|---|---|---|---|
@@ -86,7 +112,7 @@ stand as goals in its configuration:
 | cells of 1.0 moved | 0 | 0 | `frozen`, `goals` |
 | nets rerouted | at most 6,500 | 5,790 | `frozen`, `goals` |
 | cells of 1.0 removed by the sweep | listed by name | 829 | `frozen` |
-| cells of 1.0 resized | recorded | 2,535, all threshold voltage swaps in place | `frozen` |
+| cells of 1.0 resized | recorded | 2,535 in place with the same width (2,521 threshold voltage swaps, 14 between BUFx4f and BUFx5) | `frozen` |
 | ports, pins, pin order, outline, M8/M9 and V7/V8 | unchanged | unchanged | `frozen` |
 
 ## Open items and known weaknesses
@@ -100,19 +126,32 @@ builds. Still open or resting on assumptions:
   2.5 mW, so power and IR drop count the SRAMs twice over.
 - Margins are thin: hold +8.8 ps at FF (scan and register-port paths) in both
   builds, insertion 337.1 of 350 ps in 1.1, cells added 1,511 of the ECO's
-  1,600. The ECO lost 58 ps of setup margin on matcher paths that carry no ECO
-  cell; the cause was not traced.
+  1,600.
+- The ECO lost 58 ps of setup margin on the matcher's grant paths. `make
+  path-compare` traced it to the ECO's setup repair, which gave 1,416 cells of
+  1.0 a slower threshold voltage and hung repair buffers on nets of 1.0; the
+  whole global route cost 0.3 ps. 1.1's layout stays as released, and the
+  record says what the next ECO's stages should do instead
+  ([runs/eco_pause.rst](runs/eco_pause.rst), Setup margin of the grant paths).
+- 1.1 loads `scan_en` with 8.76 fF against 1.0's 0.72 fF (two repair buffers
+  on the port net); the integration notes say so.
 - The ECO's build is held to 52% routed utilization, one point above 1.0's
   bound, because the frozen outline cannot grow.
 - Any functional change to this base is an all-layer ECO: 1.0 has no spare
   cells.
 - The Liberty models of `make handoff` leave out the max-delay exceptions
-  between `clk` and `reg_clk`, and the ECO's models were not compared arc by
-  arc with 1.0's. The GDS view has no check of its own beyond the sign-off's
-  DRC and LVS.
+  between `clk` and `reg_clk`. The ECO's models are compared arc by arc with
+  1.0's (same pins and arcs, each change listed), but no bound is set on a
+  change. The GDS view has no check of its own beyond the sign-off's DRC and
+  LVS.
 - One mutant (the head pointer's reset value) survives in both builds and is
-  argued equivalent in [tb/README.rst](tb/README.rst). The testbench's damaged
-  copies of the ECO's RTL (`eco/faults`) ran once and are in no automated run.
+  argued equivalent in [tb/README.rst](tb/README.rst). The damaged copies of
+  the ECO's RTL (`eco/faults`) run in CI (`make eco-faults`), in the
+  simulator at 1.111 ns with one seed.
+- The bench's `reg_clk` sweep was chosen for periods from 0.9 to 1.5 ns, which
+  were run; above about 1.5 ns the pause run's aimed writes may not find their
+  phase in time.
+- The 1.0 GHz grade's layout, gatesim and every layout check are still to come.
 - The Murphi models of the release protocol run outside CI (`make model`,
   `make model-bad`); see [doc/models.rst](doc/models.rst).
 
@@ -138,15 +177,17 @@ runs each step. `make model` also needs the Debian package rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants in sign-off for both builds (the ECO's patches must apply), the flow through detailed placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the scan shift and reset runs on the placed netlist |
-| `make sim` | the twelve testbench runs in the simulator |
+| `make ci` | the test command: bench, coverage and mutants in sign-off for both builds (the ECO's patches must apply), the pause run on the ECO's damaged copies, lock, design and bench of the 1.0 GHz grade, the flow through detailed placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the scan shift and reset runs on the placed netlist |
+| `make sim`, `make sim-verilator` | the twelve testbench runs in the simulator or in Verilator; `TB_PERIOD`, `TB_DESIGN` (`eco/rsch_pause.json` for the ECO), `TB_BUILD` and `TB_RUNS` set the clock period, the build, the folder and the runs |
+| `make eco-faults` | the pause run on each damaged copy of the ECO's RTL in `eco/faults` and on 1.0's RTL, each of which must fail, and on the patched sources, which must pass |
 | `make place`, `make final` | the flow to placement, or to the final DEF, netlist, SPEF and GDS in `build/rsch/final/` |
 | `make eco` | a repair ECO stage on 1.0's routed database, with its own extraction |
 | `make eco-src`, `make eco-synth` | the `eco/` patches applied to a copy of the sources in `build/rsch_pause/src`, and its synthesis with 1.0's settings |
 | `make eco-final` | the queue pause ECO on 1.0's routed database: the cone finder, the netlist, repair, route and last-repair stages, the final views and GDS in `build/rsch_pause/final/` |
 | `make eco-except` | rewrites the list of the cells that the ECO's sweep removed, which the ECO's configuration includes |
 | `make signoff` | rebuilds 1.0 and then the ECO from a clean checkout to GDS, runs the whole sign-off and every own check on each build's final views; fails unless both verdicts are SIGNOFF PASS and every check passes (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
-| `make handoff` | writes every hand-off view of each build into `build/rsch/handoff/` and `build/rsch_pause/handoff/` and checks each, beside its damaged copy |
+| `make handoff` | writes every hand-off view of each build into `build/rsch/handoff/` and `build/rsch_pause/handoff/` and checks each, beside its damaged copy, then compares the ECO's Liberty models with 1.0's arc by arc (`make handoff-compare`) |
+| `make path-compare` | the worst grant paths of the ECO beside the same paths of 1.0, point by point, with the sign-off's SPEF (`COMPARE_SIGNOFF` names the sign-off output of both builds) |
 | `make scan-shift`, `make reset-x`, `make check` | scan shift through every chain, the four-state reset run, the floorplan and scan check, each on `TEST_STAGE` or `CHECK_STAGE` |
 | `make clock_report`, `make cell_mix` | skew and insertion with the SRAM latency; hold buffers and Vt mix |
 | `make hold-margin`, `make sram-paths` | hold endpoints under 20 ps at FF by class; the SRAM paths and the branch's allowance |
