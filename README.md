@@ -29,8 +29,9 @@ clean checkout of commit 3738755 with an empty build folder (run F3,
 [runs/signoff_release.rst](runs/signoff_release.rst)): **SIGNOFF PASS** in both
 modes at every corner, with every own check passing. The release run R1 on a
 clean checkout of 6dae4d7 passed the release bars, and `make handoff` built and
-checked every view. Its RTL, testbench, model, constraints and layout scripts
-are unchanged since, and the flow rebuilds the same layout.
+checked every view. Its RTL, model, constraints and layout scripts are
+unchanged since, and the flow rebuilds the same layout. The testbench changed
+later, as told below.
 
 **Release 1.1 is the queue pause ECO** on 1.0's routed database
 ([runs/eco_pause.rst](runs/eco_pause.rst)). The RTL, model and testbench
