@@ -31,11 +31,21 @@ G1     ``signoff run signoff/rsch_1g.toml         every check passed
        mutants``, 62701e8
 C1     ``.ci/run`` on a clean clone of 62701e8,   11 steps passed, 0 failed, 20 min 29 s
        ``CI=true``, empty ``HOME``                while B2 ran beside it
+H1     ``make handoff`` on B1's checkout and      every view of both builds written and
+       build folder                               checked, Liberty comparison passed and
+                                                  failed on its damaged copy, 903 s
+C2     ``.ci/run`` on a clean clone of ed19857    11 steps passed, 0 failed, 18 min 41 s
+                                                  while H1 ran beside it
 =====  =========================================  ======================================
 
 B1 rebuilt 1.0 in 225 s and the ECO in a further 352 s. The sha256 of 1.0's
 final DEF is c63cf2a2... and the ECO's c49fa18e..., the values of R1 and E2.
 Since the recorded figures did not move, ``runs/signoff.csv`` was not renewed.
+
+H1 ran the new ``handoff-compare`` step inside ``make handoff`` for the first
+time: both corners of the ECO's models had the same 235 pins and 468 arcs as
+1.0's, with the changes listed in the ECO record (Liberty models against
+1.0's). The pin table that it wrote again equals the committed one.
 
 B2, lines from the two reports::
 

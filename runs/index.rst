@@ -58,6 +58,9 @@ B1     rebuild of 1.0 and the ECO, clean checkout 62701e8  DEFs byte-equal to R1
 B2     function checks of ``rsch`` and ``rsch_pause``      every check passed
 G1     lock to mutants of ``rsch_1g`` (1.0 GHz grade)      every check passed
 C1     CI on a clean clone of 62701e8                      11 passed, 0 failed
+H1     ``make handoff`` on B1's checkout                   every view checked, Liberty
+                                                           comparison passed
+C2     CI on a clean clone of ed19857                      11 passed, 0 failed
 =====  ==================================================  ==============================
 
 Releases
