@@ -33,7 +33,7 @@ define run_stage
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	@echo "$(2): $(PNR_VERSION), $(THREADS) threads, log $(LOG_DIR)/$(2).log"
 	@env DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
-	    NETLIST=$(NETLIST) SDC=$(FUNC_SDC) THREADS=$(THREADS) CTS_ARGS="$(CTS_ARGS)" \
+	    NETLIST=$(NETLIST) SDC=$(FUNC_SDC) THREADS=$(THREADS) CTS_ARGS="$(CTS_ARGS)" FLOW_SETTINGS=$(FLOW_SETTINGS) \
 	    $(PNR) $(PNR_FLAGS) flow/$(1).tcl > $(LOG_DIR)/$(2).log 2>&1 || { tail -40 $(LOG_DIR)/$(2).log; exit 1; }
 	@if grep -E '$(SDC_LOG_FAULTS)' $(LOG_DIR)/$(2).log; then echo "$(2): the constraints name objects that are missing"; exit 1; fi
 	@test -s $(RESULTS_DIR)/$(2).odb && test -s $(RESULTS_DIR)/$(2).def
