@@ -60,7 +60,9 @@ $(NETLIST): $(STAMP_DIR)/synth.sum
 synth: $(NETLIST)
 
 # PLACEMENT
-FLOW_COMMON := flow/common.tcl flow/settings.tcl
+# A speed grade names its own settings file, which the flow reads after flow/settings.tcl.
+FLOW_SETTINGS ?=
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS)
 PNR_SETTINGS = $(PNR_VERSION) threads $(THREADS)
 
 $(STAMP_DIR)/1_floorplan.sum: $(NETLIST) FORCE
@@ -140,8 +142,10 @@ equivalence: $(RESULTS_DIR)/$(EQ_STAGE).odb $(NETLIST)
 CHECK_STAGE ?= 5_detail_place
 DAMAGED_DEF = $(REPORTS_DIR)/macro_turned_r0.def
 
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+
 early: $(RESULTS_DIR)/$(CHECK_STAGE).def
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $< -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< -j $(THREADS)
 
 # The upper bound of the routed utilization is the floorplan check's own unless a build gives one.
 UTILIZATION_MAX ?=
@@ -223,7 +227,6 @@ signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final
 CI_TARGET := place
 CI_STAGE := 5_detail_place
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
-GRADE := rsch_1g
 CI_GRADE_CHECKS := lock,design,bench
 
 ci:
@@ -274,6 +277,7 @@ endif
 include flow/reports.mk
 include flow/handoff.mk
 include eco/eco.mk
+include grades/rsch_1g.mk
 
 clean:
 	rm -rf $(BUILD)

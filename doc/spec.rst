@@ -459,3 +459,37 @@ cells need base layers, and the sweep frees others. A metal-only change would
 have needed spare gates and flops placed and tied off in 1.0 (a few percent of
 the cells, spread over the units, flops included), with the change then made
 only by rewiring them on the metal layers.
+
+Speed grades
+------------
+
+The 1.0 GHz grade (``rsch_1g``) is release 1.1's function laid out anew at a
+1,000 ps ``clk`` in release 1.0's outline, pins, pin order and power layers.
+It runs the same flow scripts as 1.0 on its own build folder, with its own
+constraints and a settings file that holds only what differs from 1.0's.
+
+Routed utilization bound
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound is set from the grade's first synthesis at 1,000 ps, before its
+first placement, and the floorplan check holds the routed grade to it.
+
+==========================================  ==========  ==========================================
+item                                        um2         source
+==========================================  ==========  ==========================================
+cells and macros at synthesis               13,121      Liberty areas, 52,767 cells, 7,109 flops
+macros by their LEF outlines                +165        as for 1.0
+scan flops                                  +498        about 0.07 um2 over each of 7,109 flops
+taps                                        +150        as for 1.0
+at the first placement                      13,934      48.3% of the 28,869 um2 core
+repair allowance                            +1,450      1.7 times 1.0's growth of 849 um2
+bound                                       15,384      53.3% of the core
+==========================================  ==========  ==========================================
+
+1.0 grew by 849 um2 from synthesis to routing, most of it hold buffers, the
+clock tree and port buffers, with setup repair light because placement
+already met the clock. At 1,000 ps the grade starts short of the clock on the
+matcher's paths, so the setup repair up-sizes and buffers far more of them,
+and the allowance is set at 1.7 times 1.0's growth, about a fifth of the
+standard-cell area after scan. A routed grade above 53.3% is a finding of its
+run record, not a reason to move the bound.

@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# A speed grade's own settings come after 1.0's and replace only what they set.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
+
 set platform_dir $::env(PLATFORM_DIR)
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
