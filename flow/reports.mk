@@ -8,32 +8,43 @@ layout-picture: $(FINAL_DEF)
 # TIMING REPORTS ON THE FINAL VIEWS
 # Both read the final DEF and SPEF with one corner in each session. They only time the layout, so
 # they take four threads whatever the flow's count.
-REPORT_SPEF := $(FINAL_DIR)/$(DESIGN).spef
+REPORT_SPEF ?= $(FINAL_DIR)/$(DESIGN).spef
 REPORT_INPUTS := $(FINAL_DEF) $(REPORT_SPEF)
 TCLSH ?= tclsh
 
-hold-margin sram-paths: THREADS = 4
+hold-margin sram-paths timing-classes final-classes: THREADS = 4
+
+# A build's functional constraints are its own, and the shift mode's are shared.
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(DESIGN)_$(1).sdc)
 
 # $(1) is the script in flow/reports, $(2) the mode, $(3) the corner, $(4) the name of the log
 define run_report
 	@mkdir -p $(REPORTS_DIR)
-	@env DEF=$(FINAL_DEF) SPEF=$(REPORT_SPEF) SDC=constraints/$(DESIGN)_$(2).sdc MODE=$(2) CORNER=$(3) \
-	    PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(REPORTS_DIR) \
+	@env DEF=$(FINAL_DEF) SPEF=$(REPORT_SPEF) SDC=$(call mode_sdc,$(2)) MODE=$(2) CORNER=$(3) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(REPORTS_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) \
 	    $(PNR) $(PNR_FLAGS) flow/reports/$(1).tcl > $(REPORTS_DIR)/$(4).log 2>&1 \
 	    || { tail -20 $(REPORTS_DIR)/$(4).log; echo "$(4): failed, log $(REPORTS_DIR)/$(4).log"; exit 1; }
 	@if grep -E '$(SDC_LOG_FAULTS)' $(REPORTS_DIR)/$(4).log; then \
 	    echo "$(4): the constraints name objects that are missing"; exit 1; fi
 endef
 
+# The reports read the final views as they stand and never rebuild them, because the reports' own
+# thread count, handed down to the flow's stages, would start the flow again at four threads.
+define report_inputs
+	@for input in $(REPORT_INPUTS); do test -s $$input || { echo "$(1): $$input is missing, run make final"; exit 1; }; done
+endef
+
 # Hold at the fast corner, in each mode
-hold-margin: $(REPORT_INPUTS)
+hold-margin:
+	$(call report_inputs,$@)
 	@rm -f $(REPORTS_DIR)/hold_margin_func.txt $(REPORTS_DIR)/hold_margin_shift.txt
 	$(call run_report,hold_margin,func,fast,hold_margin_func)
 	$(call run_report,hold_margin,shift,fast,hold_margin_shift)
 	@grep -h '^hold margin' $(REPORTS_DIR)/hold_margin_func.log $(REPORTS_DIR)/hold_margin_shift.log
 
 # SRAM paths in mode func at each corner, then one table of both
-sram-paths: $(REPORT_INPUTS)
+sram-paths:
+	$(call report_inputs,$@)
 	@rm -f $(REPORTS_DIR)/sram_paths.txt $(foreach corner,slow fast,$(REPORTS_DIR)/sram_paths_$(corner).txt \
 	    $(REPORTS_DIR)/sram_paths_$(corner).rows)
 	$(call run_report,sram_paths,func,slow,sram_paths_slow)
@@ -52,6 +63,31 @@ sram-paths-bad: sram-paths
 	! env REPORTS_DIR=$(SRAM_BAD_DIR) $(TCLSH) flow/reports/sram_table.tcl > $(SRAM_BAD_DIR)/table.log 2>&1
 	@grep -q 'FAIL.*request at fast' $(SRAM_BAD_DIR)/table.log
 	@echo "sram-paths-bad: the copy with 200 ps less late allowance fails, as it must"
+
+# SETUP BY CLASS
+# Worst setup slack and endpoint counts of each class of paths, on a layout stage with the flow's
+# wire estimate (CLASS_STAGE) or on the final views with REPORT_SPEF, such as the sign-off's.
+CLASS_STAGE ?= 5_detail_place
+
+# The stage is read as it stands and never rebuilt here, because this target's thread count would
+# start the flow again.
+timing-classes:
+	@test -s $(RESULTS_DIR)/$(CLASS_STAGE).odb || { echo "timing-classes: no $(CLASS_STAGE) database"; exit 1; }
+	@mkdir -p $(REPORTS_DIR)
+	@env PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) SDC=$(FUNC_SDC) \
+	    THREADS=$(THREADS) FLOW_SETTINGS=$(FLOW_SETTINGS) CLASS_STAGE=$(CLASS_STAGE) \
+	    $(PNR) $(PNR_FLAGS) flow/reports/stage_classes.tcl > $(REPORTS_DIR)/classes_$(CLASS_STAGE).log 2>&1 \
+	    || { tail -20 $(REPORTS_DIR)/classes_$(CLASS_STAGE).log; exit 1; }
+	@if grep -E '$(SDC_LOG_FAULTS)' $(REPORTS_DIR)/classes_$(CLASS_STAGE).log; then \
+	    echo "timing-classes: the constraints name objects that are missing"; exit 1; fi
+	@cat $(REPORTS_DIR)/classes_$(CLASS_STAGE).txt
+
+final-classes:
+	$(call report_inputs,$@)
+	$(call run_report,final_classes,func,slow,classes_final_slow)
+	@cat $(REPORTS_DIR)/classes_final_slow.txt
+
+.PHONY: timing-classes final-classes
 
 # GRANT PATHS OF 1.0 AND THE ECO
 # The worst grant paths of the ECO and the same pairs in 1.0, timed at SS on each build's final DEF

@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] .. settings.tcl]
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
 
 set platform_dir $::env(PLATFORM_DIR)
 set reports_dir $::env(REPORTS_DIR)
