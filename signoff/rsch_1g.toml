@@ -31,8 +31,8 @@ reason = "scan flops are swapped in and stitched by location in layout; the RTL 
 
 [power]
 workload = "test=workload"
-macro_mw.fakeram7_256x34 = 1.8
-macro_mw.fakeregfile_128x64 = 2.5
+macro_mw.fakeram7_256x34 = 2.0
+macro_mw.fakeregfile_128x64 = 2.78
 
 # CROSSINGS
 [[crossing]]
@@ -55,3 +55,11 @@ reason = "address, direction and write data are held by the four-phase protocol 
 scheme = "qualified"
 from = ["u_regport.core_rdata"]
 reason = "read data is held by the core until the request falls and sampled on reg_clk once the synchronized acknowledge is seen"
+
+# SLOT OF RELEASE 1.0
+# The grade is a new placement and route of release 1.1's function, and must drop into 1.0's slot.
+[frozen]
+start = "build/rsch/final/rsch.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V7", "V8", "M9"]
+reason = "the 1.0 GHz grade takes release 1.0's place on the chip: the same outline, pins, pin order and power layers, with placement and routing of its own"
