@@ -262,3 +262,44 @@ figures come from ``make handoff-compare`` on the views of the ECO's build
 
 ``make handoff`` writes 1.1's views into ``build/rsch_pause/handoff/``
 beside 1.0's and checks each of them in the same way.
+
+1.0 GHz speed grade
+-------------------
+
+The 1.0 GHz grade (``rsch_1g``) is release 1.1's function laid out anew at a
+1.000 ns ``clk``, with ``reg_clk`` and scan shift unchanged at 10 ns. It drops
+into the slot made for 1.0, because the outline, the pins, their order and the
+power layers are 1.0's. The grade's hand-off shows this in its LEF abstract,
+whose size, pins and free M7 tracks can be set beside 1.0's, and in the
+arc-by-arc comparison of its Liberty models with 1.0's, which requires the
+same pins and arcs at both corners.
+
+Its port budgets are 1.0's scaled to the shorter period, and are given in the
+specification (Speed grades, Clock and port budgets). The pin table above
+holds the 900 MHz budgets. The grade is placed and its scan chains stitched
+anew, and test patterns must be generated for it. Its SRAM power for power and
+drop analysis is given in the specification (Speed grades, SRAM power).
+
+The bank timing registers count ``clk`` cycles (interface note, Command
+timing), so each default stands for a shorter time at 1.0 GHz:
+
+=============  ======  ==========  ==========
+register       cycles  900 MHz     1.0 GHz
+=============  ======  ==========  ==========
+``T_RC``       43      47.77 ns    43.00 ns
+``T_RCD``      13      14.44 ns    13.00 ns
+``T_RPRE``     17      18.89 ns    17.00 ns
+``T_RRD_S``    2       2.22 ns     2.00 ns
+``T_RRD_L``    4       4.44 ns     4.00 ns
+``T_FAW``      15      16.67 ns    15.00 ns
+``T_CCD_L``    2       2.22 ns     2.00 ns
+=============  ======  ==========  ==========
+
+The defaults are reset values, not the timing of any memory device, and are
+not a safe memory timing at either grade by themselves. Software must write
+the bank timing registers for the grade and the memory in use before it sets
+``CONTROL.enable``, converting each time of the memory to cycles of the
+grade's ``clk`` and rounding up. The registers take a write only while
+``CONTROL.enable`` is 0 and ``STATUS.idle`` is 1. Any other write is refused
+and sets ``STATUS.timing_refused``. A core reset returns them to the defaults,
+so they must be written again after it, before the scheduler is enabled.

@@ -468,6 +468,95 @@ The 1.0 GHz grade (``rsch_1g``) is release 1.1's function laid out anew at a
 It runs the same flow scripts as 1.0 on its own build folder, with its own
 constraints and a settings file that holds only what differs from 1.0's.
 
+Clock and port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's ``clk`` has a period of 1,000 ps. The 5% on-chip variation
+derate (10% on the SRAMs), the 35 ps setup uncertainty and the 10 ps hold
+uncertainty are those of 900 MHz. ``reg_clk`` and both clocks in mode
+``shift`` stay at 10 ns.
+
+The queue manager, the memory controller and the write scheduler run on the
+same DFI clock as the block. At either speed they keep the same share of their
+cycle for their own logic and for the wire to the block, so the delay outside
+the block is the same fraction of the period. Every core port budget is
+therefore the 900 MHz budget scaled by 1.000/1.111 and rounded to the
+picosecond. The ``reg_`` port is on its own 10 ns clock and keeps its budget.
+As in Port budgets, inside is what is left of the period after the external
+delay, before the setup uncertainty.
+
+=================  =========  ================  ==============  ================  ==============
+group              direction  external 900 MHz  inside 900 MHz  external 1.0 GHz  inside 1.0 GHz
+=================  =========  ================  ==============  ================  ==============
+``rq_ cr_``        in         610 ps            501 ps          549 ps            451 ps
+``rl_ rq_ready``   out        555 ps            556 ps          500 ps            500 ps
+``cmd_``           out        390 ps            721 ps          351 ps            649 ps
+``cp_``            in         445 ps            666 ps          401 ps            599 ps
+``ws_``            in         500 ps            611 ps          450 ps            550 ps
+``reg_``           in, out    4.0 ns            6.0 ns          4.0 ns            6.0 ns
+=================  =========  ================  ==============  ================  ==============
+
+The ``rst_n`` pin and the register port's crossing into ``clk`` are bounded at
+one ``clk`` period, and tighten to 1,000 ps with it.
+
+Bank timing at each grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block counts bank timing in ``clk`` cycles (see the interface note,
+Command timing and Registers), so one register value stands for a shorter
+time at 1.0 GHz than at 900 MHz. Full rate is one four-read bundle in every
+four-cycle slot. Besides successive bundles in different bank groups, it needs
+the registers within these bounds:
+
+=============  =================  ==========  ==========
+register       at most, cycles    900 MHz     1.0 GHz
+=============  =================  ==========  ==========
+``T_RRD_S``    4                  4.44 ns     4.00 ns
+``T_RRD_L``    4                  4.44 ns     4.00 ns
+``T_FAW``      16                 17.8 ns     16.0 ns
+``T_CCD_L``    2                  2.22 ns     2.00 ns
+=============  =================  ==========  ==========
+
+A read moves one burst of 32 bytes, and a bundle 128 bytes. Full rate is
+therefore 128 bytes every four cycles, which is 28.8 GB/s at 900 MHz and
+32.0 GB/s at 1.0 GHz.
+
+When the memory needs more cycles than these bounds, the activates set the
+pace. With ``T_FAW`` at F cycles above 16, an activate and the fourth before
+it are at least F cycles apart, and the block issues at most four activates in
+F cycles. A ``T_RRD`` above 4 cycles spaces successive activates by ``T_RRD``
+instead of the slot's 4 cycles. For four-read bundles the throughput is then at
+most::
+
+    throughput = full rate x min(1, 4 / T_RRD, 16 / T_FAW)
+
+Here ``T_RRD`` is ``T_RRD_S`` for successive activates in different groups,
+which the builder prefers, and ``T_RRD_L`` when the waiting reservations leave
+it only one group. A ``T_CCD_L`` above 2 is not covered by the formula,
+because its cost depends on how many bank groups have bundles in flight at
+once.
+
+For example, 16 cycles at 900 MHz are 17.8 ns. A memory whose tFAW takes
+all of that time needs 18 cycles at 1.0 GHz, since a time converts to cycles
+by rounding up. The grade then gives at most 32.0 x 16 / 18 = 28.4 GB/s. That
+is below the throughput goals of both grades (28.8 GB/s at 900 MHz and
+32.0 GB/s at 1.0 GHz), and below what the 900 MHz grade gives with the same
+memory.
+
+The grade's figure of 32.0 GB/s holds with ``T_FAW`` programmed to 16 cycles
+(16.0 ns), which is what the testbench programs. The project holds no data on
+the memory device, so its tFAW, tRRD and tCCD_L at the grade's 8.0 Gb/s pin
+rate are for the chip to confirm.
+
+SRAM power
+~~~~~~~~~~
+
+The requirements give 1.8 mW for each request SRAM and 2.5 mW for each
+scoreboard SRAM at full rate of the 900 MHz clock (see Memories). Full rate at
+1.0 GHz is 1.111 times higher, and power and IR drop analysis of the grade
+take 2.0 mW for each request SRAM and 2.78 mW for each scoreboard SRAM. Results
+that rest on these figures are estimates.
+
 Routed utilization bound
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
