@@ -8,14 +8,18 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_DB := $(RESULTS_DIR)/$(SIGNOFF_STAGE).odb
 HANDOFF_NETLIST := $(FINAL_DIR)/$(DESIGN).v
 MODEL_SDC := $(HANDOFF_WORK)/$(DESIGN)_func_model.sdc
-PIN_DOC := doc/integration_pins.rst
+# Only 1.0's run writes the committed pin table. The ECO and the grade write theirs beside their
+# pin list, so that neither replaces 1.0's table with its own budgets.
+PIN_DOC = $(if $(filter $(abspath $(BASE_BUILD)),$(abspath $(BUILD))),doc/integration_pins.rst,$(HANDOFF_DIR)/$(DESIGN)_pins.rst)
 VIEW_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) HANDOFF_DB=$(HANDOFF_DB)
 
 # The views are only read and timed, so they take four threads whatever the flow's count.
 handoff-views handoff-check handoff-check-bad: THREADS = 4
 
-# The views of the queue pause ECO are written and checked in the same way, in its own build folder.
-handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final
+# The views of the queue pause ECO and of the 1.0 GHz grade are written and checked in the same way,
+# each in its own build folder, and compared with 1.0's. The grade's database is always its final
+# stage, so a SIGNOFF_STAGE given for 1.0 is not passed on to it.
+handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory handoff-check
 	@$(MAKE) --no-print-directory handoff-check-bad
@@ -24,6 +28,11 @@ handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final
 	@$(MAKE) --no-print-directory handoff-compare $(ECO_VARS)
 	@$(MAKE) --no-print-directory handoff-check-bad $(ECO_VARS)
 	@$(MAKE) --no-print-directory handoff-compare-bad $(ECO_VARS)
+	@$(MAKE) --no-print-directory handoff-views $(GRADE_VARS) SIGNOFF_STAGE=final
+	@$(MAKE) --no-print-directory handoff-check $(GRADE_VARS) SIGNOFF_STAGE=final
+	@$(MAKE) --no-print-directory handoff-compare $(GRADE_VARS) SIGNOFF_STAGE=final
+	@$(MAKE) --no-print-directory handoff-check-bad $(GRADE_VARS) SIGNOFF_STAGE=final
+	@$(MAKE) --no-print-directory handoff-compare-bad $(GRADE_VARS) SIGNOFF_STAGE=final
 
 # $(1) is the view, $(2) the name of its log, $(3) the command
 define handoff_step
@@ -132,8 +141,10 @@ handoff-check-bad:
 	echo "handoff-check-bad: every check fails on its damaged copy, as it must"
 
 # COMPARISON WITH 1.0
-# The ECO's Liberty models are compared arc by arc with 1.0's at each corner. Pins and arcs must be
-# the same, and every timing difference is listed in the report beside the log.
+# The models of the ECO or the grade are compared arc by arc with 1.0's at each corner. Pins and
+# arcs must be the same, and every timing difference is listed in the report beside the log. The
+# LEF abstract must keep 1.0's outline and every pin's name, direction, use and shapes, supply pins
+# included, so that it drops into 1.0's slot.
 BASE_HANDOFF = $(BASE_BUILD)/handoff
 COMPARE_DIR := $(HANDOFF_WORK)/compare
 COMPARE_BAD_DIR := $(HANDOFF_WORK)/compare_damaged
@@ -141,9 +152,10 @@ COMPARE_BAD_DIR := $(HANDOFF_WORK)/compare_damaged
 # $(1) is the target
 define compare_inputs
 	@if [ "$$(realpath -m $(BUILD))" = "$$(realpath -m $(BASE_BUILD))" ]; then \
-	    echo "$(1): 1.0 is the base of the comparison, run it with the ECO's variables"; exit 1; fi
-	@for model in $(foreach corner,slow fast,$(BASE_HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib); do \
-	    test -s $$model || { echo "$(1): $$model is missing, run make handoff"; exit 1; }; done
+	    echo "$(1): 1.0 is the base of the comparison, run it with the ECO's or the grade's variables"; exit 1; fi
+	@for view in $(foreach folder,$(BASE_HANDOFF) $(HANDOFF_DIR),$(folder)/$(DESIGN).lef \
+	        $(foreach corner,slow fast,$(folder)/$(DESIGN)_$(corner).lib)); do \
+	    test -s $$view || { echo "$(1): $$view is missing, run make handoff"; exit 1; }; done
 endef
 
 handoff-compare:
@@ -154,25 +166,39 @@ handoff-compare:
 	        --model $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib --report $(COMPARE_DIR)/liberty_$$corner.txt \
 	        > $(COMPARE_DIR)/liberty_$$corner.log 2>&1 || echo liberty_$$corner >> $(COMPARE_DIR)/failed; \
 	done; \
+	$(PYTHON) tests/views/compare_lef_pins.py --base $(BASE_HANDOFF)/$(DESIGN).lef --model $(HANDOFF_DIR)/$(DESIGN).lef \
+	    > $(COMPARE_DIR)/lef_pins.log 2>&1 || echo lef_pins >> $(COMPARE_DIR)/failed; \
 	cd $(COMPARE_DIR) && { grep -H -E '^(PASS|FAIL|summary:|capacitance:) |Error' *.log | sed 's/\.log:/: /' || true; }; \
 	echo "handoff-compare: reports in $(COMPARE_DIR)"; \
 	if [ -s failed ]; then echo "handoff-compare: failed: $$(tr '\n' ' ' < failed)"; exit 1; fi
 
-# The damaged copy of the ECO's slow model lacks the setup arc of reg_write and names scan_en
-# scan_en_spare. The comparison must fail on it with exactly these faults named.
+# The damaged copy of the slow model lacks the setup arc of reg_write and names scan_en
+# scan_en_spare. In the damaged abstract the pin of rq_valid is one M5 track east and scan_en is
+# renamed in the same way. Each comparison must fail on its copy with exactly these faults named.
 handoff-compare-bad:
 	$(call compare_inputs,$@)
 	@rm -rf $(COMPARE_BAD_DIR) && mkdir -p $(COMPARE_BAD_DIR)
 	$(PYTHON) tests/views/damage.py liberty_arcs $(HANDOFF_DIR)/$(DESIGN)_slow.lib -o $(COMPARE_BAD_DIR)/$(DESIGN)_slow.lib
-	@status=0; \
+	$(PYTHON) tests/views/damage.py lef_pins $(HANDOFF_DIR)/$(DESIGN).lef -o $(COMPARE_BAD_DIR)/$(DESIGN).lef
+	@missed=""; \
+	verdict() { \
+	    local log=$(COMPARE_BAD_DIR)/$$1.log status=$$2 expected=$$3 faults; \
+	    { grep '^FAIL ' $$log | sed "s/^/$$1: /" || true; }; \
+	    faults=$$(grep '^FAIL ' $$log | tr -s ' ' || true); \
+	    if [ $$status -ne 1 ] || grep -q Traceback $$log || [ "$$faults" != "$$expected" ]; then \
+	        missed="$$missed $$1 (exit $$status)"; fi; \
+	}; \
+	status=0; \
 	$(PYTHON) tests/views/compare_liberty.py --base $(BASE_HANDOFF)/$(DESIGN)_slow.lib \
 	    --model $(COMPARE_BAD_DIR)/$(DESIGN)_slow.lib --report $(COMPARE_BAD_DIR)/liberty_slow.txt \
 	    > $(COMPARE_BAD_DIR)/liberty_slow.log 2>&1 || status=$$?; \
-	{ grep -H '^FAIL ' $(COMPARE_BAD_DIR)/liberty_slow.log | sed 's|^$(COMPARE_BAD_DIR)/||; s/\.log:/: /' || true; }; \
-	faults=$$(grep '^FAIL ' $(COMPARE_BAD_DIR)/liberty_slow.log | tr -s ' ' || true); \
-	expected=$$'FAIL pins missing scan_en (input)\nFAIL pins extra scan_en_spare (input)\nFAIL arcs missing reg_write from reg_clk setup_rising'; \
-	if [ $$status -ne 1 ] || grep -q Traceback $(COMPARE_BAD_DIR)/liberty_slow.log || [ "$$faults" != "$$expected" ]; then \
-	    echo "handoff-compare-bad: the comparison did not fail on the damaged model with exactly its faults named (exit $$status)"; exit 1; fi; \
-	echo "handoff-compare-bad: the comparison fails on the damaged model, as it must"
+	verdict liberty_slow $$status $$'FAIL pins missing scan_en (input)\nFAIL pins extra scan_en_spare (input)\nFAIL arcs missing reg_write from reg_clk setup_rising'; \
+	status=0; \
+	$(PYTHON) tests/views/compare_lef_pins.py --base $(BASE_HANDOFF)/$(DESIGN).lef --model $(COMPARE_BAD_DIR)/$(DESIGN).lef \
+	    > $(COMPARE_BAD_DIR)/lef_pins.log 2>&1 || status=$$?; \
+	verdict lef_pins $$status $$'FAIL pins missing scan_en (INPUT SIGNAL)\nFAIL pins extra scan_en_spare (INPUT SIGNAL)\nFAIL shapes rq_valid moved by +0.048 +0.000 um'; \
+	if [ -n "$$missed" ]; then \
+	    echo "handoff-compare-bad: these comparisons did not fail on their damaged copy with exactly its faults named:$$missed"; exit 1; fi; \
+	echo "handoff-compare-bad: the Liberty and the LEF pin comparison fail on their damaged copies, as they must"
 
 .PHONY: handoff-compare handoff-compare-bad

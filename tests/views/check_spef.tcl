@@ -6,8 +6,9 @@ check reads_$label [expr {![regexp {Warning|Error} $messages]}] \
     [expr {[string trim $messages] eq {} ? "read on the netlist" : [string trim $messages]}]
 
 # ANNOTATION
-# A driver whose net has no load has no wire in the layout and none in the file, so such drivers
-# are counted apart. Every other driver must be annotated in full.
+# A driver whose net has no load, or an output pin left without a net (the unused carry of a full
+# adder), has no wire in the layout and none in the file, so such drivers are counted apart. Every
+# other driver must be annotated in full.
 set report [captured {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
         || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
@@ -23,8 +24,8 @@ foreach line [split $report \n] {
     }
     set pin [get_pins -quiet $name]
     set net [expr {$pin eq {} ? {} : [get_nets -quiet -of_objects $pin]}]
-    if {$net ne {} && [llength [get_pins -quiet -of_objects $net]] == 1
-            && [llength [get_ports -quiet -of_objects $net]] == 0} {
+    if {$pin ne {} && ($net eq {} || ([llength [get_pins -quiet -of_objects $net]] == 1
+            && [llength [get_ports -quiet -of_objects $net]] == 0))} {
         incr loadless
     } else {
         lappend missing $name

@@ -3,7 +3,7 @@ import re
 import sys
 
 parser = argparse.ArgumentParser(description="Write a damaged copy of one hand-off view, for its check to fail on.")
-parser.add_argument("view", choices=["lef", "liberty", "liberty_arcs", "spef", "sdc", "pins", "netlist"])
+parser.add_argument("view", choices=["lef", "lef_pins", "liberty", "liberty_arcs", "spef", "sdc", "pins", "netlist"])
 parser.add_argument("input")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
@@ -35,6 +35,18 @@ if args.view == "lef":
             sys.exit(f"damage: no {layer} obstruction in {args.input}")
         at = layer_start + len(f"\n    LAYER {layer} ;\n")
         text = text[:at] + f"      RECT 0.000 0.000 {width} {height} ;\n" + text[at:]
+
+# LEF AGAINST THE EARLIER RELEASE
+# The M5 pin of rq_valid moves east by one track and scan_en takes another name.
+elif args.view == "lef_pins":
+    pin = re.search(r"(  PIN rq_valid\n(?:(?!  END).*\n)*?      LAYER M5 ;\n        RECT )(\S+) (\S+) (\S+) (\S+) ;", text)
+    if not pin:
+        sys.exit(f"damage: no M5 pin rq_valid in {args.input}")
+    x0, y0, x1, y1 = (float(value) for value in pin.group(2, 3, 4, 5))
+    moved = f"{pin.group(1)}{x0 + 0.048:.3f} {y0:.3f} {x1 + 0.048:.3f} {y1:.3f} ;"
+    text = text[:pin.start()] + moved + text[pin.end():]
+    text = replace_once(text, "  PIN scan_en\n", "  PIN scan_en_spare\n", "pin scan_en")
+    text = replace_once(text, "  END scan_en\n", "  END scan_en_spare\n", "end of pin scan_en")
 
 # LIBERTY
 # One input pin takes a name that the netlist does not have.
@@ -81,8 +93,11 @@ elif args.view == "spef":
 # A port that the block lacks, and a variable in place of a number.
 elif args.view == "sdc":
     text = replace_once(text, "[get_ports {ws_turn[3]}]", "[get_ports {ws_turn[7]}]", "ws_turn[3]")
-    text = replace_once(text, "create_clock -name clk -period 1111.0000",
-                        "set clk_period 1111\ncreate_clock -name clk -period $clk_period", "clk at 1111 ps")
+    clock = re.search(r"create_clock -name clk -period (\S+)", text)
+    if not clock:
+        sys.exit(f"damage: no clk period in {args.input}")
+    text = (text[:clock.start()] + f"set clk_period {clock.group(1)}\ncreate_clock -name clk -period $clk_period"
+            + text[clock.end():])
 
 # PIN LIST
 # One port is left out and another listed twice.
