@@ -65,8 +65,11 @@ FLOW_SETTINGS ?=
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS)
 PNR_SETTINGS = $(PNR_VERSION) threads $(THREADS)
 
-$(STAMP_DIR)/1_floorplan.sum: $(NETLIST) FORCE
-	$(call stamp,$(PNR_SETTINGS),$(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl)
+# Other files that a build's floorplan reads, such as the routed DEF whose pins a grade copies
+FLOORPLAN_INPUTS ?=
+
+$(STAMP_DIR)/1_floorplan.sum: $(NETLIST) $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(PNR_SETTINGS),$(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl $(FLOORPLAN_INPUTS))
 
 $(RESULTS_DIR)/1_floorplan.odb $(RESULTS_DIR)/1_floorplan.def &: $(STAMP_DIR)/1_floorplan.sum
 	$(call run_stage,floorplan,1_floorplan)
@@ -186,8 +189,8 @@ cell_mix:
 	env DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -no_splash -exit tests/cell_mix.tcl
 
 # SIGN-OFF
-# The sign-off command judges the final views of each build, release 1.0 and then the queue pause
-# ECO on 1.0's routed database, and the own checks then run on the same views: the scan shift and
+# The sign-off command judges the final views of each build, release 1.0, the queue pause ECO on
+# 1.0's routed database and the 1.0 GHz grade, and the own checks then run on the same views: the scan shift and
 # reset simulations on the final netlist and the floorplan and scan check on the routed DEF, each
 # beside its damaged copy, then the clock report, the cell mix, the SRAM paths with the assumed
 # latency and the hold margin. Every step runs even after a failure, and the target fails if any
@@ -211,19 +214,20 @@ endef
 
 SIGNOFF_FAILED := build/signoff_failed.txt
 
-signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final
+signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final
 	@mkdir -p build && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	$(call signoff_build,signoff/$(DESIGN).toml,$(LOG_DIR)/signoff.log,$(SIGNOFF_STAGE),)
 	$(call signoff_build,signoff/$(ECO).toml,$(ECO_LOGS)/signoff.log,$(ECO_STAGE),$(ECO_VARS))
+	$(call signoff_build,signoff/$(GRADE).toml,$(GRADE_BUILD)/logs/signoff.log,final,$(GRADE_VARS))
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:$$(tr -d '\n' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: SIGNOFF PASS for 1.0 and the ECO, and every own check passed on both"
+	@echo "signoff: SIGNOFF PASS for 1.0, the ECO and the 1.0 GHz grade, and every own check passed on each"
 
 # CI
 # The flow runs through detailed placement, which legalizes the global placement in seconds, and
 # the checks look at that stage. A step that needs a flow that failed counts as failed. The ECO's
 # patches must apply to a clean checkout, its sources pass the same checks as 1.0's, and its
-# pause run must fail on each damaged copy. The 1.0 GHz grade has no layout yet, so only its
-# configuration and bench are checked.
+# pause run must fail on each damaged copy, at 1.111 ns and at the grade's 1.000 ns, since the grade
+# runs the same patches. Of the 1.0 GHz grade, CI checks the configuration and the bench.
 CI_TARGET := place
 CI_STAGE := 5_detail_place
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
@@ -241,6 +245,7 @@ ci:
 	step eco-patches $(MAKE) --no-print-directory eco-src || true; \
 	step eco-signoff $(SIGNOFF) run signoff/$(ECO).toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/$(ECO) || true; \
 	step eco-faults $(MAKE) --no-print-directory eco-faults || true; \
+	step eco-faults-1g $(MAKE) --no-print-directory eco-faults TB_PERIOD=1.000 ECO_FAULT_DIR=$(ECO_BUILD)/faults_1g || true; \
 	step grade-signoff $(SIGNOFF) run signoff/$(GRADE).toml --only $(CI_GRADE_CHECKS) -j $(THREADS) --out build/signoff/$(GRADE) || true; \
 	if step flow $(MAKE) --no-print-directory $(CI_TARGET); then \
 	    step equivalence $(MAKE) --no-print-directory equivalence EQ_STAGE=$(CI_STAGE) || true; \
