@@ -125,27 +125,73 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Scan pins go in pairs down the west edge, chain 16 of reg_clk in the middle beside the register
-# port. The stitch later gives each chain the band of flops level with its pins.
-set scan_slots [list 0 1 2 3 4 5 6 7 16 8 9 10 11 12 13 14 15]
-lassign $scan_pin_span scan_low scan_high
-set slot_step [expr {($scan_high - $scan_low) * $die_height / [llength $scan_slots]}]
-set y [expr {$scan_high * $die_height - $slot_step / 2}]
-foreach chain $scan_slots {
-    place_pin -pin_name "scan_in\[$chain\]" -layer $horizontal_pin_layer -location [list 0 [expr {$y + 0.5}]] \
-        -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer $horizontal_pin_layer -location [list 0 [expr {$y - 0.5}]] \
-        -force_to_die_boundary
-    set y [expr {$y - $slot_step}]
-}
+# A build that takes another's slot copies every signal pin's shapes from that build's routed DEF.
+# Otherwise scan pins go in pairs down the west edge, chain 16 of reg_clk in the middle beside the
+# register port, and the stitch later gives each chain the band of flops level with its pins.
+if {$pin_source_def ne ""} {
+    set source [open $pin_source_def]
+    set text [read $source]
+    close $source
+    if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units] || $units != [[block] getDbUnitsPerMicron]} {
+        error "the units of $pin_source_def are not this database's"
+    }
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text]} {
+        error "no PINS section in $pin_source_def"
+    }
+    set copied 0
+    foreach entry [regexp -all -inline {\n\s*- [^\n]*(?:\n\s*\+[^\n]*)*} $pins_text] {
+        if {![regexp {^\s*- (\S+) \+ NET} $entry -> name] || [regexp {USE (POWER|GROUND)} $entry]} {
+            continue
+        }
+        if {![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $entry -> status origin_x origin_y]} {
+            error "pin $name of $pin_source_def has no placement in orientation N"
+        }
+        set bterm [[block] findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pin $name of $pin_source_def is not a port of this design"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        set shapes [regexp -all -inline {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry]
+        if {![llength $shapes]} {
+            error "pin $name of $pin_source_def has no shape"
+        }
+        foreach {match layer x0 y0 x1 y1} $shapes {
+            odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {$origin_x + $x0}] \
+                [expr {$origin_y + $y0}] [expr {$origin_x + $x1}] [expr {$origin_y + $y1}]
+        }
+        $bpin setPlacementStatus [string map {PLACED PLACED FIXED FIRM} $status]
+        incr copied
+    }
+    set signal_ports [llength [lsearch -all -inline -not -regexp [lmap bterm [[block] getBTerms] {$bterm getSigType}] \
+        {POWER|GROUND}]]
+    if {$copied != $signal_ports} {
+        error "copied $copied pins from $pin_source_def for $signal_ports signal ports"
+    }
+    puts "pins: $copied copied from $pin_source_def"
+} else {
+    set scan_slots [list 0 1 2 3 4 5 6 7 16 8 9 10 11 12 13 14 15]
+    lassign $scan_pin_span scan_low scan_high
+    set slot_step [expr {($scan_high - $scan_low) * $die_height / [llength $scan_slots]}]
+    set y [expr {$scan_high * $die_height - $slot_step / 2}]
+    foreach chain $scan_slots {
+        place_pin -pin_name "scan_in\[$chain\]" -layer $horizontal_pin_layer -location [list 0 [expr {$y + 0.5}]] \
+            -force_to_die_boundary
+        place_pin -pin_name "scan_out\[$chain\]" -layer $horizontal_pin_layer -location [list 0 [expr {$y - 0.5}]] \
+            -force_to_die_boundary
+        set y [expr {$y - $slot_step}]
+    }
 
-foreach {edge from to patterns} $pin_groups {
-    set length [expr {$edge in {top bottom} ? $die_width : $die_height}]
-    set names [lmap port [get_ports $patterns] {get_full_name $port}]
-    set_io_pin_constraint -pin_names $names \
-        -region $edge:[format %.3f [expr {$from * $length}]]-[format %.3f [expr {$to * $length}]]
+    foreach {edge from to patterns} $pin_groups {
+        set length [expr {$edge in {top bottom} ? $die_width : $die_height}]
+        set names [lmap port [get_ports $patterns] {get_full_name $port}]
+        set_io_pin_constraint -pin_names $names \
+            -region $edge:[format %.3f [expr {$from * $length}]]-[format %.3f [expr {$to * $length}]]
+    }
+    place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
 }
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
 
 # M7 TRACKS KEPT FREE
 # The top level runs its buses on every third M7 track over the whole block. Each such track gets a

@@ -46,6 +46,7 @@ set pin_groups {
 set horizontal_pin_layer M4
 set vertical_pin_layer M5
 set scan_pin_span {0.05 0.95}        ;# scan_in and scan_out pairs along the west edge
+set pin_source_def ""                ;# routed DEF whose pins a build in the same slot copies
 
 # ROUTING
 set min_routing_layer M2

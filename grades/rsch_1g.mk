@@ -12,8 +12,12 @@ GRADE_SDC := constraints/$(GRADE)_func.sdc
 # grade's synthesized area before its first placement.
 GRADE_UTILIZATION_MAX := 53.3
 
+# The floorplan copies the pins of the routed DEF that the settings name, 1.0's.
+GRADE_PIN_SOURCE := $(shell sed -n 's/^set pin_source_def //p' $(GRADE_SETTINGS))
+
 GRADE_VARS := BUILD=$(GRADE_BUILD) RTL_FILES="$(ECO_RTL_FILES)" FUNC_SDC=$(GRADE_SDC) \
-    FLOW_SETTINGS=$(GRADE_SETTINGS) SIGNOFF_CONFIG=signoff/$(GRADE).toml UTILIZATION_MAX=$(GRADE_UTILIZATION_MAX)
+    FLOW_SETTINGS=$(GRADE_SETTINGS) FLOORPLAN_INPUTS=$(GRADE_PIN_SOURCE) SIGNOFF_CONFIG=signoff/$(GRADE).toml \
+    UTILIZATION_MAX=$(GRADE_UTILIZATION_MAX)
 
 # make grade-TARGET runs TARGET of 1.0's flow or checks on the grade's build.
 grade-%: $(ECO_SRC)/patched
