@@ -72,3 +72,29 @@ proc write_stage {name} {
     write_db $::results_dir/$name.odb
     write_def $::results_dir/$name.def
 }
+
+# PORT BUFFERS
+# The setup repair may take out the buffer behind an input port where that shortens a path, which
+# leaves the port on logic (rst_n at 1,000 ps). Such a port gets a buffer again, inside the core
+# next to its pin, and the stage's legalization then places it.
+proc restore_port_buffers {} {
+    set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+    set core [[block] getCoreArea]
+    foreach port [get_ports -filter "direction == input"] {
+        set name [get_full_name $port]
+        set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+        if {$name in $clock_ports || [llength $loads] == 0} {
+            continue
+        }
+        set bare [lsearch -all -inline -not -glob [lmap pin $loads {get_property [get_cells -of_objects $pin] ref_name}] BUF*]
+        if {[llength $bare] == 0} {
+            continue
+        }
+        set pin_box [[lindex [[[block] findBTerm $name] getBPins] 0] getBBox]
+        set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax])}]
+        set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax])}]
+        insert_buffer -buffer_cell [get_lib_cells */BUFx2_ASAP7_75t_R] -load_pins $loads \
+            -location [list [microns $x] [microns $y]] -buffer_name port_buffer -net_name port_buffer
+        puts "port buffers: $name drove [llength $bare] cells other than buffers, and has a buffer again"
+    }
+}

@@ -211,6 +211,7 @@ read_constraints_on_tree
 # Setup binds at the slow corner and hold at the fast one, and each repair looks at both.
 repair_timing -setup
 repair_timing -hold -hold_margin 10
+restore_port_buffers
 
 # LEGALIZATION
 detailed_placement

@@ -13,6 +13,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Setup at the slow corner, by sizing and buffering the paths that wires made long.
 repair_timing -setup -setup_margin 5 -skip_pin_swap
+restore_port_buffers
 
 # LEGALIZATION
 detailed_placement

@@ -32,6 +32,7 @@ repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin 10
+restore_port_buffers
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_incremental.rpt

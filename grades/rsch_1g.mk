@@ -20,5 +20,6 @@ GRADE_VARS := BUILD=$(GRADE_BUILD) RTL_FILES="$(ECO_RTL_FILES)" FUNC_SDC=$(GRADE
     UTILIZATION_MAX=$(GRADE_UTILIZATION_MAX)
 
 # make grade-TARGET runs TARGET of 1.0's flow or checks on the grade's build.
-grade-%: $(ECO_SRC)/patched
+# 1.0's routed DEF is made here, since the grade's own make has no rules for 1.0's build.
+grade-%: $(ECO_SRC)/patched $(BASE_FINAL_DEF)
 	@$(MAKE) --no-print-directory $* $(GRADE_VARS)
