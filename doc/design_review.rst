@@ -59,3 +59,30 @@ S4     the controller could not keep reads off a bank it uses for   high      ``
 S5     credits sent just after a core reset vanished without        medium    a core reset voids credits; ``cr_`` is ignored    ``test=core_reset``
        notice                                                                 until ``rq_ready`` first rises
 =====  ===========================================================  ========  ================================================  ===========================================
+
+1.0 GHz grade
+-------------
+
+The plan for the 1.0 GHz grade's layout was read against its budgets of
+timing, clock, area, throughput and CI time. Runs are named by their record
+in ``runs/`` (1.0 GHz speed grade).
+
+=====  ===========================================================  ========  ================================================  ===========================================
+id     failing case                                                 severity  fix                                               covered by
+=====  ===========================================================  ========  ================================================  ===========================================
+G1     the starting gap was taken from 1.0's +93.8 ps, a            medium    the gap stated from both builds; classes          class tables at placement, after the
+       scoreboard path, while the grade has 1.1's paths, about                include scoreboard, intake, command builder and   tree, at global route and at sign-off,
+       75 to 93 ps short at 1,000 ps, and placed timing read 25 ps            the pause logic, read again after the tree        run G4; every class was positive
+       kinder than sign-off
+G2     clock work was bounded by the 80 ps skew, while the SRAM     medium    useful skew only for flop-to-flop paths, within   SRAM path analysis and clock report of
+       branch can move later by only 16.9 / 19.2 ps before hold               the SRAM allowances and the insertion headroom;   run G4; no clock change was needed
+       into the macros fails, and insertion has 10.5 ps left                  the tree stays as in 1.0
+G3     a bound derived from the grade's own routed area passes at   medium    53.3% from the synthesized area at 1,000 ps       floorplan check of run G4 against 53.3%
+       any area                                                               plus a 1,450 um2 repair allowance, committed
+                                                                              before the first placement
+G4     the plan allowed about 25 minutes of CI, where CI aims at    low       the 20-minute aim stands; the only added step     CI time of run C4
+       20 and takes 18 min 41 s                                               runs the pause faults at 1,000 ps (about 15 s)
+G5     32.0 GB/s holds only with T_FAW programmed as 16 cycles,     medium    the formula and its condition in the              specification, Speed grades; README row
+       16 ns at 1.0 GHz; a memory that keeps 17.8 ns gives                    specification; the README and the run record
+       28.4 GB/s                                                              give the figure with its condition
+=====  ===========================================================  ========  ================================================  ===========================================

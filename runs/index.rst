@@ -63,6 +63,30 @@ H1     ``make handoff`` on B1's checkout                   every view checked, L
 C2     CI on a clean clone of ed19857                      11 passed, 0 failed
 =====  ==================================================  ==============================
 
+1.0 GHz grade
+-------------
+
+Runs of the grade ``rsch_1g`` (release 1.1's function at a 1,000 ps
+``clk``). Timing is at SS for setup and FF for hold, from the whole sign-off;
+area is the sign-off's standard-cell area. The record is
+``speed_grade.rst``.
+
+=====  =================================  =========  =========  ========  =========  ==========  =====================================
+run    stage                              WNS ps     hold ps    overflow  DRC        area um2    result
+=====  =================================  =========  =========  ========  =========  ==========  =====================================
+G2     sign-off, pins placed afresh       +49.7      +8.5 FF    0         0          8,017       FAIL: frozen pins, record
+G3     sign-off, 1.0's pins               +44.6      +9.8 FF    0         0          7,938       FAIL: port buffer of ``rst_n``
+G4     sign-off, port buffer restored     +54.4       +10.0 FF  0         0          8,014      SIGNOFF PASS
+=====  =================================  =========  =========  ========  =========  ==========  =====================================
+
+=====  ==================================================  ==============================
+run    what ran                                            result
+=====  ==================================================  ==============================
+B3     rebuild of 1.0, 1.1 and the grade, clean clone of   1.0 and 1.1 byte-equal to R1
+       083c8fb                                             and E2, the grade to G3's build
+C4     CI on a clean clone of b6c0313                      12 passed, 0 failed
+=====  ==================================================  ==============================
+
 Releases
 --------
 

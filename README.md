@@ -9,7 +9,9 @@ and releases finished bundles in request order from a completion scoreboard in
 two SRAMs. It is one flat ASAP7 block at 900 MHz with 24 queues, about 53,000
 cells and 18 SRAMs, taken from SystemVerilog to GDS with the team's own Tcl
 flow driven by make. Release 1.1 adds two registers that pause the scheduling
-of chosen queues, made as an ECO on release 1.0's routed database.
+of chosen queues, made as an ECO on release 1.0's routed database. A 1.0 GHz
+speed grade lays release 1.1's function out anew at a 1,000 ps clock in 1.0's
+outline, pins and power layers.
 
 ![Routed layout: the 18 SRAMs by bank, the standard cells coloured by unit, the pins by interface](doc/layout.png)
 
@@ -60,14 +62,19 @@ passed the function checks (design, bench, gatesim, coverage, mutants) of
 both builds on the revised bench, with every recorded figure unchanged
 ([runs/bench_periods.rst](runs/bench_periods.rst)).
 
-**The 1.0 GHz speed grade** has its configuration, `signoff/rsch_1g.toml`,
-with its locked limits, release 1.1's sources (the patched copy of `make
-eco-src`) at a 1.000 ns `clk`, and the scaled port budgets in
-`constraints/rsch_1g_func.sdc`. Its lock, design, bench, coverage and
-mutants pass (run G1), and CI runs its lock, design and bench. It has no
-layout yet. The bench and model files (`tb/rsch_tb.sv`, `tb/asap7_icg.v`,
-`model/rsch_model.sv`, `eco/pause_tb.patch`, `eco/pause_model.patch`) stand
-as they are for the grade's timing closure.
+**The 1.0 GHz speed grade** (`rsch_1g`) is a new layout of release 1.1's
+function at a 1,000 ps `clk`, made by 1.0's flow scripts on its own build
+folder with its constraints (`constraints/rsch_1g_func.sdc`, port budgets
+scaled by 1.000/1.111) and a settings file (`grades/rsch_1g.tcl`) that copies
+1.0's pins and sets the SRAM power at 1.0 GHz. Run G4 on the build of commit
+b6c0313 gave **SIGNOFF PASS** (29 checks, frozen included; setup +54.4 ps at SS, hold +10.0 ps at FF, 32.0 GB/s with T_FAW programmed to 16 cycles), and every own check passed on its final
+views ([runs/speed_grade.rst](runs/speed_grade.rst)). Its frozen table holds
+ports, pins, pin order, outline and M8, V7, V8, M9 against 1.0's routed DEF.
+The grade met the clock with 1.0's flow and no RTL change: it was synthesized
+and repaired at 1,000 ps, and every class of path stayed positive from
+placement to sign-off. A clean rebuild of all three builds (run B3) gave 1.0's
+and 1.1's final DEFs byte-equal to R1's and E2's. **Release 1.2 is not
+claimed**: its release run on a clean checkout was not made.
 
 ## Targets and results
 
@@ -152,7 +159,7 @@ builds. Still open or resting on assumptions:
 - The bench's `reg_clk` sweep was chosen for periods from 0.9 to 1.5 ns, which
   were run; above about 1.5 ns the pause run's aimed writes may not find their
   phase in time.
-- The 1.0 GHz grade's layout, gatesim and every layout check are still to come.
+- The 1.0 GHz grade is signed off (run G4) but not released: the release run of all three configurations on a clean checkout was not made. Its 32.0 GB/s needs T_FAW of at most 16 cycles (16 ns); a memory that keeps 17.8 ns gives 28.4 GB/s (specification, Speed grades). CI run C4 took 27 min 12 s beside a whole sign-off, so its 20-minute aim was not shown on this commit.
 - The Murphi models of the release protocol run outside CI (`make model`,
   `make model-bad`); see [doc/models.rst](doc/models.rst).
 
@@ -178,6 +185,8 @@ runs each step. `make model` also needs the Debian package rumur.
 
 | command | what it does |
 |---|---|
+| `make grade-TARGET` | any target above on the 1.0 GHz grade's build `build/rsch_1g` (`make grade-final`, `make grade-check`, ...) |
+| `make timing-classes`, `make final-classes` | worst setup slack by class of path on a stage (`CLASS_STAGE`) or on the final views |
 | `make ci` | the test command: bench, coverage and mutants in sign-off for both builds (the ECO's patches must apply), the pause run on the ECO's damaged copies, lock, design and bench of the 1.0 GHz grade, the flow through detailed placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the scan shift and reset runs on the placed netlist |
 | `make sim`, `make sim-verilator` | the twelve testbench runs in the simulator or in Verilator; `TB_PERIOD`, `TB_DESIGN` (`eco/rsch_pause.json` for the ECO), `TB_BUILD` and `TB_RUNS` set the clock period, the build, the folder and the runs |
 | `make eco-faults` | the pause run on each damaged copy of the ECO's RTL in `eco/faults` and on 1.0's RTL, each of which must fail, and on the patched sources, which must pass |
