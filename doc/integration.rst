@@ -90,7 +90,8 @@ Clocks, resets and modes
 ==============  ================  ==============================================
 port            period            notes
 ==============  ================  ==============================================
-``clk``         1.111 ns          south edge, one tree, SRAM clock pins on it
+``clk``         1.111 ns          south edge, one tree, SRAM clock pins on it;
+                                  1.000 ns in the 1.0 GHz speed grade
 ``reg_clk``     10 ns             west edge, own tree, asynchronous to ``clk``
 ``rst_n``       asynchronous      active low, released through a synchronizer
 ``reg_rst_n``   asynchronous      active low, resets the register port side
@@ -233,8 +234,8 @@ routed database. For the chip:
 - Every view is replaced: GDS, netlist, both SPEF, LEF, both Liberty models,
   the SDC of both modes, the pin list and the clock report. The LEF keeps 1.0's
   size, pins and free tracks, so a floorplan made for 1.0 stands.
-- The scan chains keep their ports and grow by three flops each (441 or 442 on
-  the ``clk`` chains, 43 on ``reg_clk``). Test patterns made for 1.0 must be
+- The scan chains keep their ports. The sixteen ``clk`` chains grow by three
+  flops each (441 or 442), and the ``reg_clk`` chain keeps its 43. Test patterns made for 1.0 must be
   generated again.
 - Timing at the pins keeps the same budgets, and the sign-off of 1.1 checks
   them as for 1.0. The Liberty models of 1.1 replace 1.0's for the top's

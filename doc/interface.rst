@@ -3,9 +3,9 @@ Bowline-RSCH interface
 
 This note specifies what is seen at the ports and registers of ``rsch``. It is
 written so that a testbench and a reference model can be built from it alone.
-Cycle numbers count edges of ``clk`` (1.111 ns). "Cycle t" is the interval that
-ends with edge t, and a port value "in cycle t" is the value sampled at that
-edge. Every functional input is sampled into a boundary register at the end of
+Cycle numbers count edges of ``clk`` (1.111 ns at 900 MHz, 1.000 ns in the
+1.0 GHz speed grade). "Cycle t" is the interval that ends with edge t, and a
+port value "in cycle t" is the value sampled at that edge. Every functional input is sampled into a boundary register at the end of
 the cycle in which it is presented, and every functional output is driven from
 a register.
 
@@ -54,7 +54,7 @@ South edge, memory controller:
 ==================  ===  =====  ==================================================
 port                dir  width  meaning
 ==================  ===  =====  ==================================================
-``clk``             in   1      core clock, 900 MHz
+``clk``             in   1      core clock, 900 MHz (1.0 GHz in the speed grade)
 ``rst_n``           in   1      core reset, asynchronous assertion, active low
 ``cmd_act_valid``   out  1      activate command
 ``cmd_act_bank``    out  4      bank

@@ -7,8 +7,9 @@ queue manager, keeps them in sixteen per-bank request SRAMs, pairs queues with
 free banks in a two-iteration request-grant-accept matcher every four-cycle
 slot, sends each bundle's activate and reads to the memory controller, and
 releases finished bundles to the queue manager in request order. It runs on the
-900 MHz DFI clock ``clk`` and is configured through a request/acknowledge port
-on the asynchronous 100 MHz ``reg_clk``. The ports, registers and the outcome
+900 MHz DFI clock ``clk`` (1.0 GHz in the speed grade, see Speed grades) and
+is configured through a request/acknowledge port on the asynchronous 100 MHz
+``reg_clk``. The ports, registers and the outcome
 of every collision are in the interface note; this note says how the block
 works inside, cycle by cycle, so that the reference model can follow it
 exactly.
