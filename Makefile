@@ -147,8 +147,14 @@ DAMAGED_DEF = $(REPORTS_DIR)/macro_turned_r0.def
 
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
+# The early run has a folder of its own, since a run empties its folder and the whole sign-off's
+# reports must not go with it.
+EARLY_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))_early
+
+EARLY_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/$(CHECK_STAGE).def --out $(EARLY_OUT)
+
 early: $(RESULTS_DIR)/$(CHECK_STAGE).def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< -j $(THREADS)
+	$(EARLY_RUN) -j $(THREADS)
 
 # The upper bound of the routed utilization is the floorplan check's own unless a build gives one.
 UTILIZATION_MAX ?=
@@ -228,37 +234,56 @@ signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final
 # patches must apply to a clean checkout, its sources pass the same checks as 1.0's, and its
 # pause run must fail on each damaged copy, at 1.111 ns and at the grade's 1.000 ns, since the grade
 # runs the same patches. Of the 1.0 GHz grade, CI checks the configuration and the bench.
+# The steps run in four lanes side by side once the ECO's patches are applied: 1.0's sign-off
+# checks; the ECO's; the ECO's damaged copies and the grade's checks; and the flow with the checks
+# on its placed stage. Each lane writes its own log, printed whole in lane order at the end, and
+# each step its result to a list that the summary counts. A sign-off lane uses CI_JOBS cores. The
+# early sign-off runs beside the other checks of the placed stage, so it calls the sign-off on the
+# placed DEF directly: two makes on one build folder would both refresh its stamps.
 CI_TARGET := place
 CI_STAGE := 5_detail_place
+ci: CHECK_STAGE = $(CI_STAGE)
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_GRADE_CHECKS := lock,design,bench
+CI_JOBS ?= 4
+CI_LOGS := build/ci
+CI_STEPS := 12
 
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); \
 	step() { \
 	    local name=$$1 start=$$SECONDS; shift; \
 	    echo "=== $$name"; \
-	    if "$$@"; then passed=$$((passed + 1)); echo "PASS $$name, $$((SECONDS - start)) s"; \
-	    else failed=$$((failed + 1)); echo "FAIL $$name, $$((SECONDS - start)) s"; return 1; fi; \
+	    if "$$@"; then echo "PASS $$name, $$((SECONDS - start)) s"; echo "PASS $$name" >> $(CI_LOGS)/steps.txt; \
+	    else echo "FAIL $$name, $$((SECONDS - start)) s"; echo "FAIL $$name" >> $(CI_LOGS)/steps.txt; return 1; fi; \
 	}; \
-	step signoff $(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) || true; \
 	step eco-patches $(MAKE) --no-print-directory eco-src || true; \
-	step eco-signoff $(SIGNOFF) run signoff/$(ECO).toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/$(ECO) || true; \
-	step eco-faults $(MAKE) --no-print-directory eco-faults || true; \
-	step eco-faults-1g $(MAKE) --no-print-directory eco-faults TB_PERIOD=1.000 ECO_FAULT_DIR=$(ECO_BUILD)/faults_1g || true; \
-	step grade-signoff $(SIGNOFF) run signoff/$(GRADE).toml --only $(CI_GRADE_CHECKS) -j $(THREADS) --out build/signoff/$(GRADE) || true; \
-	if step flow $(MAKE) --no-print-directory $(CI_TARGET); then \
-	    step equivalence $(MAKE) --no-print-directory equivalence EQ_STAGE=$(CI_STAGE) || true; \
-	    step early $(MAKE) --no-print-directory early CHECK_STAGE=$(CI_STAGE) || true; \
-	    step check $(MAKE) --no-print-directory check CHECK_STAGE=$(CI_STAGE) || true; \
-	    step scan-shift $(MAKE) --no-print-directory scan-shift scan-shift-bad TEST_STAGE=$(CI_STAGE) || true; \
-	    step reset-x $(MAKE) --no-print-directory reset-x reset-x-bad reset-x-netlist-bad TEST_STAGE=$(CI_STAGE) || true; \
-	else \
-	    failed=$$((failed + 5)); echo "FAIL equivalence, early, check, scan-shift, reset-x: there is no placed design to check"; \
-	fi; \
+	( step signoff $(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_JOBS) || true \
+	    ) > $(CI_LOGS)/1_signoff.log 2>&1 & \
+	( step eco-signoff $(SIGNOFF) run signoff/$(ECO).toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_JOBS) --out build/signoff/$(ECO) || true \
+	    ) > $(CI_LOGS)/2_eco.log 2>&1 & \
+	( step eco-faults $(MAKE) --no-print-directory eco-faults || true; \
+	  step eco-faults-1g $(MAKE) --no-print-directory eco-faults TB_PERIOD=1.000 ECO_FAULT_DIR=$(ECO_BUILD)/faults_1g || true; \
+	  step grade-signoff $(SIGNOFF) run signoff/$(GRADE).toml --only $(CI_GRADE_CHECKS) -j $(CI_JOBS) --out build/signoff/$(GRADE) || true \
+	    ) > $(CI_LOGS)/3_faults_grade.log 2>&1 & \
+	( if step flow $(MAKE) --no-print-directory $(CI_TARGET); then \
+	      ( step early $(EARLY_RUN) -j $(CI_JOBS) || true ) > $(CI_LOGS)/5_early.log 2>&1 & \
+	      step equivalence $(MAKE) --no-print-directory equivalence EQ_STAGE=$(CI_STAGE) || true; \
+	      step check $(MAKE) --no-print-directory check CHECK_STAGE=$(CI_STAGE) || true; \
+	      step scan-shift $(MAKE) --no-print-directory scan-shift scan-shift-bad TEST_STAGE=$(CI_STAGE) || true; \
+	      step reset-x $(MAKE) --no-print-directory reset-x reset-x-bad reset-x-netlist-bad TEST_STAGE=$(CI_STAGE) || true; \
+	      wait; \
+	  else \
+	      for name in equivalence early check scan-shift reset-x; do echo "FAIL $$name" >> $(CI_LOGS)/steps.txt; done; \
+	      echo "FAIL equivalence, early, check, scan-shift, reset-x: there is no placed design to check"; \
+	  fi ) > $(CI_LOGS)/4_flow.log 2>&1 & \
+	wait; \
+	for log in $(CI_LOGS)/*.log; do echo "##### $$log"; cat $$log; done; \
+	passed=$$(grep -c '^PASS ' $(CI_LOGS)/steps.txt || true); failed=$$(grep -c '^FAIL ' $(CI_LOGS)/steps.txt || true); \
+	grep '^FAIL ' $(CI_LOGS)/steps.txt || true; \
 	echo "CI took $$((SECONDS / 60)) min $$((SECONDS % 60)) s"; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$passed -eq $(CI_STEPS) -a $$failed -eq 0
 
 # MODELS, TESTBENCH AND TESTS
 ifneq ($(wildcard model/model.mk),)
