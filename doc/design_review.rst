@@ -80,8 +80,9 @@ G2     clock work was bounded by the 80 ps skew, while the SRAM     medium    us
 G3     a bound derived from the grade's own routed area passes at   medium    53.3% from the synthesized area at 1,000 ps       floorplan check of run G4 against 53.3%
        any area                                                               plus a 1,450 um2 repair allowance, committed
                                                                               before the first placement
-G4     the plan allowed about 25 minutes of CI, where CI aims at    low       the 20-minute aim stands; the only added step     CI time of run C4
-       20 and takes 18 min 41 s                                               runs the pause faults at 1,000 ps (about 15 s)
+G4     the plan allowed about 25 minutes of CI, where CI aims at    low       the 20-minute aim stands; the added step runs     run C4 took 27 min 12 s under load in
+       20 and takes 18 min 41 s                                               the pause faults at 1,000 ps (about 20 s); CI's   sequence; run C8 took 10 min 25 s alone
+                                                                              steps now run in four lanes side by side          in lanes, 12 steps passed
 G5     32.0 GB/s holds only with T_FAW programmed as 16 cycles,     medium    the formula and its condition in the              specification, Speed grades; README row
        16 ns at 1.0 GHz; a memory that keeps 17.8 ns gives                    specification; the README and the run record
        28.4 GB/s                                                              give the figure with its condition

@@ -23,6 +23,7 @@ R1     release      24          +93.8            0.0         +8.8 FF    0       
 E1     ECO (4)      24          +36.5            0.0         +8.8 FF    0         0          8,064 (2)   ``eco_pause.rst``
 E2     ECO (4)      24          +35.8            0.0         +8.8 FF    0         0          8,065 (2)   ``eco_pause.rst``
 R2     release      24          +35.8 (5)        0.0         +8.8 FF    0         0          8,065 (2)   ``eco_pause.rst``
+R3     release      24          +54.4 (6)        0.0         +10.0 FF   0         0          8,014 (2)   ``speed_grade.rst``
 =====  ===========  ==========  ===============  ==========  =========  ========  =========  ==========  ==============================
 
 (1) 49.5% of the first outline's 33,823 um2 core, taps included; the other
@@ -43,6 +44,10 @@ which had no rows for the ECO yet; E2 wrote them.
 (5) R2 is the release run of 1.1 on a clean checkout, 1.0 and the ECO
 together. 1.0's figures in R2 equal R1's (+93.8 ps setup); the row gives the
 ECO's.
+
+(6) R3 is the release run of 1.2 on a clean checkout: 1.0, the ECO and the
+1.0 GHz grade together. 1.0's and the ECO's figures equal R1's and R2's; the
+row gives the grade's, at 1,000 ps, equal to G4's.
 
 Runs without a new layout
 -------------------------
@@ -76,7 +81,7 @@ run    stage                              WNS ps     hold ps    overflow  DRC   
 =====  =================================  =========  =========  ========  =========  ==========  =====================================
 G2     sign-off, pins placed afresh       +49.7      +8.5 FF    0         0          8,017       FAIL: frozen pins, record
 G3     sign-off, 1.0's pins               +44.6      +9.8 FF    0         0          7,938       FAIL: port buffer of ``rst_n``
-G4     sign-off, port buffer restored     +54.4       +10.0 FF  0         0          8,014      SIGNOFF PASS
+G4     sign-off, port buffer restored     +54.4      +10.0 FF   0         0          8,014       SIGNOFF PASS
 =====  =================================  =========  =========  ========  =========  ==========  =====================================
 
 =====  ==================================================  ==============================
@@ -85,6 +90,11 @@ run    what ran                                            result
 B3     rebuild of 1.0, 1.1 and the grade, clean clone of   1.0 and 1.1 byte-equal to R1
        083c8fb                                             and E2, the grade to G3's build
 C4     CI on a clean clone of b6c0313                      12 passed, 0 failed
+C5     CI in four lanes, first version                     FAIL: early sign-off
+C6     CI in four lanes, second version                    FAIL: summary stopped
+C7     CI in four lanes, clean clone of 03bd723            12 passed, 0 failed, 8 min 39 s
+                                                           beside R3
+C8     CI in four lanes, clean clone of 03bd723, alone     12 passed, 0 failed, 10 min 25 s
 =====  ==================================================  ==============================
 
 Releases
@@ -98,4 +108,6 @@ release  commit   run  configurations                record
 =======  =======  ===  ============================  ==========================
 1.0      6dae4d7  R1   ``rsch``                      ``signoff_release.rst``
 1.1      1bde060  R2   ``rsch`` and ``rsch_pause``   ``eco_pause.rst``
+1.2      8b40baa  R3   ``rsch``, ``rsch_pause``,     ``speed_grade.rst``
+                       ``rsch_1g``
 =======  =======  ===  ============================  ==========================

@@ -25,6 +25,15 @@ B3     ``make final``, ``eco-final``,               1.0 and 1.1 byte-equal to R1
 G4     flow and ``signoff run --record`` with the   SIGNOFF PASS, setup +54.4 ps SS, hold
        port buffer restored (build of b6c0313)      +10.0 ps FF; every own check passed
 C4     ``.ci/run`` on a clean clone of b6c0313      12 passed, 0 failed, 27 min 12 s under load
+R3     release run: ``make signoff                  SIGNOFF PASS under the release bars for all
+       SIGNOFF_ARGS=--release`` and ``make          three; every own check and hand-off check
+       handoff`` on a clean checkout of 8b40baa     passed; DEFs byte-equal to R1, E2 and G4
+C5     ``.ci/run`` in lanes, first version          FAIL: early sign-off (two makes on one folder)
+C6     ``.ci/run`` in lanes, second version         all steps passed, summary stopped: FAIL
+C7     ``.ci/run`` in lanes, clean clone of         12 passed, 0 failed, 8 min 39 s beside R3
+       03bd723
+C8     ``.ci/run`` in lanes, clean clone of         12 passed, 0 failed, 10 min 25 s
+       03bd723, nothing else running
 =====  ===========================================  ===============================================
 
 The utilization bound of 53.3% was derived from the grade's first synthesis
@@ -165,8 +174,10 @@ and the two damaged-copy targets ran on the G4 build, and each passed. The
 grade's LEF abstract has the same 235 signal and 2 supply pins, names,
 directions, uses and 339 port shapes as 1.0's, and the same size. Its Liberty
 models have the same 235 pins and 468 arcs as 1.0's at both corners, with
-every arc's timing changed (slow corner: delay +43.6 / -119.4 ps, constraint
-+52.0 / -48.6 ps), as a shorter clock must give. The full list is
+every arc's timing changed (fast corner: delay +43.6 / -119.4 ps, constraint
++52.0 / -48.6 ps; slow corner: delay +77.0 / -292.7 ps, constraint +127.4 /
+-118.0 ps; an earlier version of this record gave the fast corner's figures
+as the slow corner's). The full list is
 ``handoff/work/compare/liberty_*.txt`` in the build folder.
 
 CI on a clean clone of b6c0313 (run C4) passed 12 steps with none failed, the
@@ -178,6 +189,89 @@ commit.
 
 The layout picture of the G4 build is ``g4_layout.png`` beside this record
 (``make grade-layout-picture``), and 1.0's is the README's.
+
+Release run R3
+--------------
+
+Release 1.2 is commit 8b40baa. R3 ran on a clean checkout of it with an
+empty build folder, with nothing in the checkout changed before or by the
+run: ``make signoff SIGNOFF_ARGS=--release THREADS=8``, which rebuilt 1.0, the
+ECO and the grade to GDS and ran the sign-off command under the release bars
+and then every own check on each build, and after it ``make handoff`` as one
+call, which wrote and checked every view of all three builds. ``make
+signoff`` took 2 h 39 min 44 s and ``make handoff`` 25 min::
+
+    SIGNOFF PASS rsch: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS rsch_pause: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       10 of 10 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS rsch_1g: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       8 of 8 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  record       19 of 19 items passed
+    signoff: SIGNOFF PASS for 1.0, the ECO and the 1.0 GHz grade, and every own check passed on each
+    handoff-check-bad: every check fails on its damaged copy, as it must        (each build)
+    handoff-compare-bad: the Liberty and the LEF pin comparison fail on their damaged copies, as they must
+    handoff rc=0
+
+The rebuilt final DEFs are byte-equal to the earlier builds' (sha256)::
+
+    build/rsch/final/rsch.def        c63cf2a2...  = R1 (release 1.0)
+    build/rsch_pause/final/rsch.def  c49fa18e...  = E2 and R2 (release 1.1)
+    build/rsch_1g/final/rsch.def     c359576d...  = the G4 build
+
+so 1.0's and 1.1's layouts are unchanged by the grade's work, and the grade's
+layout is the one that G4 signed off. Every recorded figure of each
+configuration came out equal (the record check's 17, 19 and 19 items). The
+grade's figures equal G4's: setup +54.4 ps at SS, hold +10.0 ps at FF,
+32.0 GB/s on all three throughput figures, free-to-act 9 cycles, IR drop
+2.58% VDD and 1.97% VSS (estimate), 8,014 um2 of cells, 503,445 um of wire,
+102.0 mW (estimate). Its own checks gave the same lines as on G4 above (skew
+29.3 / 19.7 ps, insertion 308.2 ps, hold buffers 3.97%, SLVT 3.1%,
+utilization 51.03% against 53.3%, 17 chains shifting, SRAM hold +21.0 /
++26.7 ps, hold margin worst 10.1 ps).
+
+The lock check was not applicable in R3, because the checkout lay in a
+folder with no lock beside it. A clone of 8b40baa beside the lock then ran
+``signoff run CONFIG --only lock`` for each of the three configurations, and
+each passed (3, 2 and 3 items). Nothing in ``tb/pending`` is open, so the
+release bars had no item to fail on. The grade's hand-off comparison gave
+the same figures as on G4: LEF pins equal to 1.0's (235 signal and 2 supply
+pins, 339 port shapes, size 217.728 x 136.080 um), and Liberty models with
+1.0's 235 pins and 468 arcs at both corners, every arc's timing changed, the
+largest changes on the release port's clock-to-output arcs (``rl_queue``
+and ``rl_pointer`` up to 292.7 ps shorter, ``rl_valid`` 77.0 ps longer at
+SS). The checkout had no changed file after the run, so the pin table that
+1.0's hand-off writes equals the committed one.
+
+CI time
+-------
+
+The steps of CI now run in four lanes side by side once the ECO's patches are
+applied (03bd723): 1.0's sign-off checks; the ECO's; the damaged ECO copies at
+both periods followed by the grade's checks; and the flow through detailed
+placement followed by the checks of its placed stage, with the early
+sign-off beside them. Each sign-off lane uses four cores. CI fails unless all
+twelve steps report a pass, so a lane that stops without a report fails it
+(seen on a run with every command replaced by ``true`` and a count of 13).
+The first two lane runs, on clean clones beside R3, failed. In C5 the early
+sign-off and the equivalence check were two makes on one build folder, both
+refreshing the same stamps, and the early sign-off stopped at once. The early
+sign-off is now called on the placed DEF directly, with an output folder of
+its own, which also keeps it from emptying the whole sign-off's reports of
+1.0 (``build/signoff/rsch``). In C6 every step passed, but the summary
+stopped without a verdict: the recipe's shell stops on a failed command, and
+counting zero failures is one. Each step and each count now goes on past a
+failure to the summary. Run C7 then passed
+12 steps in 8 min 39 s beside R3, and run C8, with nothing else running,
+passed 12 in 10 min 25 s (the time that ``make ci`` prints, after the
+package step), within the 20-minute aim. The longest lane was the ECO's
+sign-off checks (622 s, its mutants most of it), then 1.0's (589 s); the
+flow lane took 119 s to placement and its early sign-off 420 s. Why C8 alone
+took longer than C7 beside R3 was not looked into; each sign-off lane's
+times differed by a fifth to a third between the two runs.
 
 Before and after
 ----------------
@@ -204,13 +298,9 @@ IR drop VDD / VSS (estimate)       2.33 / 1.77%        2.58 / 1.97%        3%
 What was not run or stays open
 ------------------------------
 
-- Release 1.2 was not run: the release run of all three configurations on a
-  clean checkout, with ``--release`` and ``make handoff``, takes about two
-  hours and was not started in this work. The grade is therefore not
-  released.
-- ``make handoff`` as a whole (all three builds in one call) was not run;
-  each of the grade's hand-off targets ran on its own on the G4 build.
-- The 20-minute aim of CI was not shown on this commit (see Run G4).
+- The release run R3 lay where the lock check does not apply; the lock
+  was checked by a separate ``--only lock`` run on the same commit.
+- The Liberty comparison lists every change but sets no bound on one.
 - Hold margins stay thin, as in 1.0: +10.0 ps at FF on scan paths.
 - Power rose from 92.2 to 102.0 mW, nearly all of it the SRAMs' assumed
   figures at the higher rate (93.7 mW of SRAM power in the sign-off's total,

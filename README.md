@@ -23,8 +23,9 @@ integration are [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## Status
 
-Two builds come from this repository, and `make signoff` rebuilds and signs
-off both from a clean checkout.
+Three builds come from this repository (1.0, the 1.1 ECO and the 1.0 GHz
+grade), and `make signoff` rebuilds and signs off all three from a clean
+checkout.
 
 **Release 1.0 is commit 6dae4d7**, as run R1 shows. Its whole sign-off ran from a
 clean checkout of commit 3738755 with an empty build folder (run F3,
@@ -73,8 +74,18 @@ ports, pins, pin order, outline and M8, V7, V8, M9 against 1.0's routed DEF.
 The grade met the clock with 1.0's flow and no RTL change: it was synthesized
 and repaired at 1,000 ps, and every class of path stayed positive from
 placement to sign-off. A clean rebuild of all three builds (run B3) gave 1.0's
-and 1.1's final DEFs byte-equal to R1's and E2's. **Release 1.2 is not
-claimed**: its release run on a clean checkout was not made.
+and 1.1's final DEFs byte-equal to R1's and E2's.
+
+**Release 1.2, the 1.0 GHz grade, is commit 8b40baa**, as run R3 shows: from
+a clean checkout of it with an empty build folder, `make signoff
+SIGNOFF_ARGS=--release` rebuilt all three builds and gave SIGNOFF PASS under
+the release bars for 1.0, 1.1 and the grade, with every own check passing on
+each, and `make handoff` built and checked every view of all three. The
+rebuilt final DEFs equal R1's, E2's and G4's byte for byte, and every
+recorded figure came out equal. The lock check does not apply in a checkout
+with no lock beside it, as in R3; on the same commit beside the lock it
+passed for all three configurations. The later commits change CI,
+documents and records only ([runs/speed_grade.rst](runs/speed_grade.rst), Release run R3).
 
 ## Targets and results
 
@@ -83,33 +94,37 @@ A source named after a check (`slack`, `bench`) is the sign-off command's;
 Figures marked as estimates rest on the SRAMs' typical-only views or assumed
 latency and power. 1.0's figures come from run F3 (a clean checkout of
 3738755), 1.1's from run E2 (the ECO build of 3439344) and the own checks on
-its build. The layouts are unchanged since, as R1, R2 and B1 show. The bench,
-coverage and mutant figures were measured again on the revised bench in run
-B2 (commit 62701e8) and did not move.
+its build, and the 1.0 GHz grade's from run G4 (the grade's build of b6c0313)
+and the own checks on that build. The grade's limits are 1.0's but for the
+clock (1,000 ps), the throughput (32.0 GB/s) and its own utilization bound.
+The layouts of 1.0 and 1.1 are unchanged since, as R1, R2, B1, B3 and R3
+show, and R3 gave the grade's G4 figures again. The
+bench, coverage and mutant figures of 1.0 and 1.1 were measured again on the
+revised bench in run B2 (commit 62701e8) and did not move.
 
-| target | limit | 1.0 (F3) | 1.1 (E2) | source |
-|---|---|---|---|---|
-| core clock at SS, 5% OCV, 35 ps setup uncertainty | 1,111 ps | setup slack +93.8 ps | +35.8 ps | `slack` |
-| hold at FF, no waiver, both modes | 0 ps | +8.8 ps | +8.8 ps | `slack` |
-| hold into the SRAMs at FF with the assumed latency | 0 ps | +16.9 / +19.2 ps (estimate) | +17.3 / +19.1 ps (estimate) | own `make sram-paths` (request / scoreboard) |
-| sustained throughput (`FIGURE read_gbps`) | at least 28.8 GB/s | 28.803 GB/s | 28.803 GB/s | `bench`, `test=workload` |
-| throughput of the other queues with queues paused | at least 28.8 GB/s | n/a | 28.803 GB/s with one and with four paused | `bench`, `test=pause` |
-| bank free to activate (`FIGURE free_to_act_cycles`) | at most 12 cycles | 9 | 9 | `bench`, `test=latency` |
-| clock skew, flops and SRAM clock pins with the assumed latency | 80 ps | 39.7 ps SS, 24.8 ps FF (estimate) | 37.6 ps SS, 23.0 ps FF (estimate) | own `make clock_report` |
-| insertion delay | 350 ps | 339.5 ps (latest flop, SS) | 337.1 ps | own `make clock_report` |
-| hold buffers | under 10% of cell area | 3.50% (3,179 cells) | 3.48% (3,190 cells) | own `make cell_mix` |
-| SLVT cells | at most 35% | 3.6% | 2.7% | own `make cell_mix` |
-| static IR drop per rail | 3% | 2.33% VDD, 1.77% VSS (estimate) | 2.33% VDD, 1.77% VSS (estimate) | `ir` |
-| power on the workload | none | 92.2 mW at TT (estimate, SRAMs counted twice over) | 92.2 mW (estimate) | `power` |
-| cells | about 50,000 | 53,033 synthesized | 53,740 synthesized | `size` |
-| outline | 1.6:1, frozen | die 217.728 x 136.080 um, 29,628 um2 | the same, frozen against 1.0 | `goals`, `frozen` |
-| routed utilization | 48% at the first placement | 50.98% (own bound 51%) | 51.21% (ECO bound 52%) | own `make check` |
-| signal layers | M1 to M7, every third M7 track free | M2 to M7, 1,134 of 3,402 M7 tracks free, none used | the same | own `make check` |
-| scan | every flop but the synchronizers on a chain | 17 chains, 7,053 flops on them (8 synchronizer flops off), shift passes | 17 chains, 7,101 flops on them, shift passes | own `make scan-shift`, `make check` |
-| reset | no control output unknown after reset | passes on the RTL and the final netlist | passes on the patched RTL and the ECO netlist | own `make reset-x` |
-| line and branch coverage | 90% | 100% and 100% | 100% and 100% | `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100% | 96.7% and 100% | `mutants` |
-| DRC, LVS, routing | clean | 0 violations (stock markers aside), LVS clean | the same | `drc`, `lvs`, `routing` |
+| target | limit | 1.0 (F3) | 1.1 (E2) | 1.0 GHz grade (G4) | source |
+|---|---|---|---|---|---|
+| core clock at SS, 5% OCV, 35 ps setup uncertainty | 1,111 ps | setup slack +93.8 ps | +35.8 ps | +54.4 ps at 1,000 ps | `slack` |
+| hold at FF, no waiver, both modes | 0 ps | +8.8 ps | +8.8 ps | +10.0 ps | `slack` |
+| hold into the SRAMs at FF with the assumed latency | 0 ps | +16.9 / +19.2 ps (estimate) | +17.3 / +19.1 ps (estimate) | +21.0 / +26.7 ps (estimate) | own `make sram-paths` (request / scoreboard) |
+| sustained throughput (`FIGURE read_gbps`) | at least 28.8 GB/s | 28.803 GB/s | 28.803 GB/s | 32.0 GB/s against at least 32.0, `T_FAW` programmed to 16 cycles | `bench`, `test=workload` |
+| throughput of the other queues with queues paused | at least 28.8 GB/s | n/a | 28.803 GB/s with one and with four paused | 32.0 GB/s with one and with four paused | `bench`, `test=pause` |
+| bank free to activate (`FIGURE free_to_act_cycles`) | at most 12 cycles | 9 | 9 | 9 | `bench`, `test=latency` |
+| clock skew, flops and SRAM clock pins with the assumed latency | 80 ps | 39.7 ps SS, 24.8 ps FF (estimate) | 37.6 ps SS, 23.0 ps FF (estimate) | 29.3 ps SS, 19.7 ps FF (estimate) | own `make clock_report` |
+| insertion delay | 350 ps | 339.5 ps (latest flop, SS) | 337.1 ps | 308.2 ps | own `make clock_report` |
+| hold buffers | under 10% of cell area | 3.50% (3,179 cells) | 3.48% (3,190 cells) | 3.97% (3,748 cells) | own `make cell_mix` |
+| SLVT cells | at most 35% | 3.6% | 2.7% | 3.1% | own `make cell_mix` |
+| static IR drop per rail | 3% | 2.33% VDD, 1.77% VSS (estimate) | 2.33% VDD, 1.77% VSS (estimate) | 2.58% VDD, 1.97% VSS (estimate, SRAMs at 2.0 and 2.78 mW) | `ir` |
+| power on the workload | none | 92.2 mW at TT (estimate, SRAMs counted twice over) | 92.2 mW (estimate) | 102.0 mW (estimate) | `power` |
+| cells | about 50,000 | 53,033 synthesized | 53,740 synthesized | 52,749 synthesized | `size` |
+| outline | 1.6:1, frozen | die 217.728 x 136.080 um, 29,628 um2 | the same, frozen against 1.0 | the same, frozen against 1.0 | `goals`, `frozen` |
+| routed utilization | 48% at the first placement | 50.98% (own bound 51%) | 51.21% (ECO bound 52%) | 51.03% (grade bound 53.3%) | own `make check` |
+| signal layers | M1 to M7, every third M7 track free | M2 to M7, 1,134 of 3,402 M7 tracks free, none used | the same | the same | own `make check` |
+| scan | every flop but the synchronizers on a chain | 17 chains, 7,053 flops on them (8 synchronizer flops off), shift passes | 17 chains, 7,101 flops on them, shift passes | 17 chains, 7,101 flops on them, shift passes | own `make scan-shift`, `make check` |
+| reset | no control output unknown after reset | passes on the RTL and the final netlist | passes on the patched RTL and the ECO netlist | passes on the patched RTL and the grade's netlist | own `make reset-x` |
+| line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% | `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | `mutants` |
+| DRC, LVS, routing | clean | 0 violations (stock markers aside), LVS clean | the same | the same | `drc`, `lvs`, `routing` |
 
 The ECO's own targets, derived in the specification (Engineering changes),
 stand as goals in its configuration:
@@ -125,7 +140,7 @@ stand as goals in its configuration:
 
 ## Open items and known weaknesses
 
-The list of open items against the limits, `tb/pending`, is empty for both
+The list of open items against the limits, `tb/pending`, is empty for all three
 builds. Still open or resting on assumptions:
 
 - Every figure that involves the SRAMs is an estimate. Their views are typical
@@ -159,7 +174,15 @@ builds. Still open or resting on assumptions:
 - The bench's `reg_clk` sweep was chosen for periods from 0.9 to 1.5 ns, which
   were run; above about 1.5 ns the pause run's aimed writes may not find their
   phase in time.
-- The 1.0 GHz grade is signed off (run G4) but not released: the release run of all three configurations on a clean checkout was not made. Its 32.0 GB/s needs T_FAW of at most 16 cycles (16 ns); a memory that keeps 17.8 ns gives 28.4 GB/s (specification, Speed grades). CI run C4 took 27 min 12 s beside a whole sign-off, so its 20-minute aim was not shown on this commit.
+- The 1.0 GHz grade's 32.0 GB/s needs T_FAW of at most 16 cycles (16 ns);
+  a memory that keeps 17.8 ns gives 28.4 GB/s (specification, Speed grades).
+  Its hold margin is +10.0 ps at FF on scan paths, and its power and IR drop
+  rest on SRAM figures of 2.0 and 2.78 mW that are estimates.
+- The Liberty comparison of the grade with 1.0 lists every arc's change (up to
+  292.7 ps on the release port's clock-to-output at SS) but sets no bound.
+- CI runs its steps in four lanes side by side and took 10 min 25 s alone on
+  this machine (run C8), within its 20-minute aim; on a machine with fewer
+  cores the lanes share them, and no such run was timed.
 - The Murphi models of the release protocol run outside CI (`make model`,
   `make model-bad`); see [doc/models.rst](doc/models.rst).
 
@@ -187,7 +210,7 @@ runs each step. `make model` also needs the Debian package rumur.
 |---|---|
 | `make grade-TARGET` | any target above on the 1.0 GHz grade's build `build/rsch_1g` (`make grade-final`, `make grade-check`, ...) |
 | `make timing-classes`, `make final-classes` | worst setup slack by class of path on a stage (`CLASS_STAGE`) or on the final views |
-| `make ci` | the test command: bench, coverage and mutants in sign-off for both builds (the ECO's patches must apply), the pause run on the ECO's damaged copies, lock, design and bench of the 1.0 GHz grade, the flow through detailed placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the scan shift and reset runs on the placed netlist |
+| `make ci` | the test command: bench, coverage and mutants in sign-off for both builds (the ECO's patches must apply), the pause run on the ECO's damaged copies, lock, design and bench of the 1.0 GHz grade, the flow through detailed placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the scan shift and reset runs on the placed netlist; the steps run in four lanes side by side, each sign-off lane on `CI_JOBS` cores (4) |
 | `make sim`, `make sim-verilator` | the twelve testbench runs in the simulator or in Verilator; `TB_PERIOD`, `TB_DESIGN` (`eco/rsch_pause.json` for the ECO), `TB_BUILD` and `TB_RUNS` set the clock period, the build, the folder and the runs |
 | `make eco-faults` | the pause run on each damaged copy of the ECO's RTL in `eco/faults` and on 1.0's RTL, each of which must fail, and on the patched sources, which must pass |
 | `make place`, `make final` | the flow to placement, or to the final DEF, netlist, SPEF and GDS in `build/rsch/final/` |
@@ -195,8 +218,8 @@ runs each step. `make model` also needs the Debian package rumur.
 | `make eco-src`, `make eco-synth` | the `eco/` patches applied to a copy of the sources in `build/rsch_pause/src`, and its synthesis with 1.0's settings |
 | `make eco-final` | the queue pause ECO on 1.0's routed database: the cone finder, the netlist, repair, route and last-repair stages, the final views and GDS in `build/rsch_pause/final/` |
 | `make eco-except` | rewrites the list of the cells that the ECO's sweep removed, which the ECO's configuration includes |
-| `make signoff` | rebuilds 1.0 and then the ECO from a clean checkout to GDS, runs the whole sign-off and every own check on each build's final views; fails unless both verdicts are SIGNOFF PASS and every check passes (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
-| `make handoff` | writes every hand-off view of each build into `build/rsch/handoff/` and `build/rsch_pause/handoff/` and checks each, beside its damaged copy, then compares the ECO's Liberty models with 1.0's arc by arc (`make handoff-compare`) |
+| `make signoff` | rebuilds 1.0, the ECO and the 1.0 GHz grade from a clean checkout to GDS, runs the whole sign-off and every own check on each build's final views; fails unless all three verdicts are SIGNOFF PASS and every check passes (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
+| `make handoff` | writes every hand-off view of each build into `build/rsch/handoff/`, `build/rsch_pause/handoff/` and `build/rsch_1g/handoff/` and checks each, beside its damaged copy, then compares the ECO's and the grade's Liberty models with 1.0's arc by arc, and the grade's LEF pins with 1.0's (`make handoff-compare`, `make grade-handoff-compare`) |
 | `make path-compare` | the worst grant paths of the ECO beside the same paths of 1.0, point by point, with the sign-off's SPEF (`COMPARE_SIGNOFF` names the sign-off output of both builds) |
 | `make scan-shift`, `make reset-x`, `make check` | scan shift through every chain, the four-state reset run, the floorplan and scan check, each on `TEST_STAGE` or `CHECK_STAGE` |
 | `make clock_report`, `make cell_mix` | skew and insertion with the SRAM latency; hold buffers and Vt mix |
