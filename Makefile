@@ -62,7 +62,7 @@ synth: $(NETLIST)
 # PLACEMENT
 # A speed grade names its own settings file, which the flow reads after flow/settings.tcl.
 FLOW_SETTINGS ?=
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/spares.tcl $(FLOW_SETTINGS)
 PNR_SETTINGS = $(PNR_VERSION) threads $(THREADS)
 
 # Other files that a build's floorplan reads, such as the routed DEF whose pins a grade copies
@@ -162,21 +162,28 @@ UTILIZATION_MAX ?=
 # The check must pass on the placed design and fail on a copy with one mirrored macro turned R0.
 check: $(RESULTS_DIR)/$(CHECK_STAGE).def
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	env DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
+	env DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) \
 	    UTILIZATION_MAX=$(UTILIZATION_MAX) $(OPENROAD) -no_init -no_splash -exit tests/check_floorplan.tcl
 	env DEF=$< DAMAGED_DEF=$(DAMAGED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(OPENROAD) -no_init -no_splash -exit tests/cases/macro_turned_r0.tcl > $(LOG_DIR)/check_damage.log 2>&1
 	! env DEF=$(DAMAGED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
-	    $(OPENROAD) -no_init -no_splash -exit tests/check_floorplan.tcl > $(REPORTS_DIR)/check_damaged.txt 2>&1
+	    FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) -no_init -no_splash -exit tests/check_floorplan.tcl > $(REPORTS_DIR)/check_damaged.txt 2>&1
 	@grep -q '^FAIL request_rows' $(REPORTS_DIR)/check_damaged.txt
 	@echo "check: the copy with a mirrored macro turned R0 fails request_rows, as it must"
+	@if grep -q '^- spare_[0-9]*_' $<; then \
+	    ! env DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
+	        $(OPENROAD) -no_init -no_splash -exit tests/check_floorplan.tcl > $(REPORTS_DIR)/check_no_spare_plan.txt 2>&1 \
+	    && grep -q '^FAIL scan_flops' $(REPORTS_DIR)/check_no_spare_plan.txt \
+	    && echo "check: without the spare plan the spare flops fail scan_flops, as they must" \
+	    || { echo "check: the spare flops pass scan_flops without the spare plan"; exit 1; }; \
+	fi
 
 # On a routed stage, a copy with one M7 signal segment moved onto a reserved track must fail m7_reserved.
 check-routed-bad: $(RESULTS_DIR)/$(CHECK_STAGE).def
 	@mkdir -p $(REPORTS_DIR)
 	$(PYTHON) tests/cases/m7_wire_on_reserved.py --def $< -o $(REPORTS_DIR)/m7_wire_on_reserved.def
 	! env DEF=$(REPORTS_DIR)/m7_wire_on_reserved.def PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) \
-	    REPORTS_DIR=$(REPORTS_DIR) $(OPENROAD) -no_init -no_splash -exit tests/check_floorplan.tcl \
+	    REPORTS_DIR=$(REPORTS_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) -no_init -no_splash -exit tests/check_floorplan.tcl \
 	    > $(REPORTS_DIR)/check_m7_damaged.txt 2>&1
 	@grep -q '^FAIL m7_reserved' $(REPORTS_DIR)/check_m7_damaged.txt
 	@echo "check-routed-bad: the copy with a signal wire on a reserved M7 track fails m7_reserved, as it must"

@@ -583,3 +583,86 @@ matcher's paths, so the setup repair up-sizes and buffers far more of them,
 and the allowance is set at 1.7 times 1.0's growth, about a fifth of the
 standard-cell area after scan. A routed grade above 53.3% is a finding of its
 run record, not a reason to move the bound.
+
+Spare cells
+-----------
+
+From A0 on, the grade's layout carries spare cells in its base layers, so that
+a later fix can be made in metal only. 1.0 and 1.1 carry none and do not
+change. The plan below is the grade's settings file (spare cells), and the
+flow's spare step reads it.
+
+Each group holds what a small metal fix in this design needs: the inverse or
+the gating of a control bit, a reset value, a select, or one more register
+stage. The library has no multiplexer, so an AOI22 with a spare inverter
+serves as one.
+
+============  =====  =====================================================
+cell          count  use
+============  =====  =====================================================
+INVx1         4      polarity, and the select of the AOI22 multiplexer
+NAND2x1       2      gating with an active-low term
+NOR2x1        2      gating with an active-high term
+AOI21x1       1      and-or terms
+OAI21x1       1      or-and terms
+AOI22x1       1      two-input multiplexer, inverted
+XOR2x1        1      compare or parity
+BUFx2         1      repeater on a longer rewired net
+SDFHx1        1      one register bit, the design's own scan flop
+TIEHIx1       1      a constant 1
+TIELOx1       1      the group's tie, and a constant 0
+============  =====  =====================================================
+
+All cells are RVT. A group is 16 cells in one row, 110 sites (5.94 um) wide,
+and 1.60 um2. Its cells stand side by side in the order of the table.
+
+Placement
+~~~~~~~~~
+
+The spares are placed in the scan-stitch stage, after global placement and
+ahead of the stitch. The standard-cell area is cut into bins of 21.6 um (80
+rows) from the core's south-west corner. Each bin that holds placed logic gets
+one group at its centre, and a bin whose cell area is above 1.5 times the mean
+of those bins gets two, at its quarter points, so that dense logic has more
+spares nearby. A group goes on the free row run nearest to its target within
+its bin, clear of taps and the macros' halos, and is placed FIRM, so that the
+legalizer places the logic around it. From a bin's centre no corner of the bin
+lies more than 21.6 um away (Manhattan), and the hand-off's spare list gives
+the largest distance from any placed cell to its nearest group.
+
+The grid of the grade's global placement gives 147 bins at a 16.2 um pitch,
+which is 236 um2 of spares, 2.9% of the grade's 8,014 um2 of standard cells.
+That is above the 1 to 2% that a block of this kind carries, so the pitch is
+21.6 um. At about 75 groups the spares take some 120 um2, 1.5% of the cell
+area, and add about 0.42 points to the routed utilization, 51.45% on G4's
+51.03%, against the grade's bound of 53.3%.
+
+Connections
+~~~~~~~~~~~
+
+- Every spare sits on the power grid through the flow's global connection.
+- Every input, the flop's clock aside, is tied to its group's TIELO. Outputs
+  stay open, and the TIEHI output too.
+- The combinational spares, both ties and the tie nets are dont_touch.
+- The flop's clock pin goes on ``clk`` before the clock tree, so the tree
+  builder gives it the leaf nearest to it, and the spare list names that leaf.
+  The flop is not dont_touch, because a dont_touch sink stops the tree builder.
+- The flop has no reset pin, since no scan flop of the library has one and
+  every reset of the design is synchronous. A metal change builds a reset
+  into its D input with a spare NAND2 or NOR2 on the nearest net of the core
+  reset tree.
+
+Spare flops are on no scan chain: the stitch leaves them out by name, and the
+floorplan and scan check lists each by name as a spare. Their scan input,
+scan enable and data input are tied low. A spare flop that a metal change
+brings into use stays off the chains, so its logic is not covered by scan.
+
+The spare flops are sinks of the ``clk`` tree from the start, so bringing one
+into use costs no skew and no clock wire, only the data wiring. In A0 they
+cost the tree about one sink in a hundred.
+
+The repairs have moved and resized dont_touch cells before, so every stage
+from the scan stitch on holds each spare to the list that placed it before it
+writes its database. A spare that is missing, moved, resized or wired other
+than the list says stops the flow, and dont_touch and the FIRM status are set
+again where a stage dropped them.

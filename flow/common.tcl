@@ -32,6 +32,16 @@ foreach {corner tag} {slow SS fast FF} {
 if {[info exists stage_input]} {
     read_db $results_dir/$stage_input
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+} elseif {[info exists stage_def]} {
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt $vt_libraries {
+        set tag [string map {VT ""} $vt]
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach macro [list $request_sram $scoreboard_sram] {
+        read_lef $platform_dir/lef/$macro.lef
+    }
+    read_def $stage_def
 } else {
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
     foreach vt $vt_libraries {
@@ -56,6 +66,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
 set_dont_use $dont_use_cells
 
 # SHARED PROCEDURES
+source [file join [file dirname [info script]] spares.tcl]
+
 proc block {} {
     return [ord::get_db_block]
 }
@@ -68,7 +80,11 @@ proc dbu {value} {
     return [ord::microns_to_dbu $value]
 }
 
+# From the stage that places the spare cells on, every stage holds them to their list first.
 proc write_stage {name} {
+    if {[odb::dbBoolProperty_find [block] spares_placed] ne "NULL"} {
+        check_spares $name
+    }
     write_db $::results_dir/$name.odb
     write_def $::results_dir/$name.def
 }

@@ -1,6 +1,12 @@
 set stage_input 3_global_place.odb
 source [file join [file dirname [info script]] common.tcl]
 
+# SPARE CELLS
+# Placed here, once the logic has its global placement, and left out of the chains below.
+if {[spare_groups_planned]} {
+    place_spare_groups
+}
+
 # CLOCK OF EACH SCAN FLOP
 # A flop's clock is found by walking from its CLK pin back through clock gates and buffers to a
 # port.
@@ -33,7 +39,7 @@ proc clock_port {net} {
 set domains [dict create clk {} reg_clk {}]
 set clock_of_net [dict create]
 foreach inst [[block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set net [[$inst findITerm CLK] getNet]

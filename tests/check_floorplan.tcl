@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
 
 set failures 0
 proc check {name passed detail} {
@@ -533,9 +536,28 @@ if {$spread > $chain_spread} {
 check scan_chains [expr {[llength $chain_faults] == 0 && [llength $lengths] == $chain_count}] \
     [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] ", "] : "[llength $lengths] chains, lengths $lengths"}]
 
+# Spare flops stay off the chains by the spare plan, and are named here one by one.
+set spare_flop_kinds {}
+if {[info exists spare_group]} {
+    foreach {kind cell} $spare_group {
+        if {[string match SDFH* $cell]} {
+            lappend spare_flop_kinds $kind
+        }
+    }
+}
+proc is_spare_flop {name} {
+    foreach kind $::spare_flop_kinds {
+        if {[regexp "^spare_\[0-9\]+_$kind\$" $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set plain_flops {}
 set off_chain {}
 set wrong_enable {}
+set spare_flops {}
 set flops 0
 set sync_flops 0
 foreach inst [$block getInsts] {
@@ -544,6 +566,15 @@ foreach inst [$block getInsts] {
     }
     incr flops
     set name [$inst getName]
+    if {[is_spare_flop $name]} {
+        if {[dict exists $on_chain $name]} {
+            lappend off_chain "[plain $name] (spare) on chain [dict get $on_chain $name]"
+        } else {
+            lappend spare_flops $name
+            puts "     spare flop $name is off the chains by the spare plan"
+        }
+        continue
+    }
     if {[is_sync $name]} {
         incr sync_flops
         if {[dict exists $on_chain $name]} {
@@ -564,7 +595,7 @@ foreach inst [$block getInsts] {
     }
 }
 check scan_flops [expr {[llength $plain_flops] == 0 && [llength $off_chain] == 0 && [llength $wrong_enable] == 0}] \
-    "$flops flops, $sync_flops in [llength $sync_prefixes] synchronizers left out, [llength $plain_flops] plain flops, [llength $off_chain] off the chains, [llength $wrong_enable] without scan_en on SE"
+    "$flops flops, $sync_flops in [llength $sync_prefixes] synchronizers and [llength $spare_flops] spare flops left out, [llength $plain_flops] plain flops, [llength $off_chain] off the chains, [llength $wrong_enable] without scan_en on SE"
 
 if {$failures} {
     puts "floorplan check: $failures failed"
