@@ -240,11 +240,12 @@ signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final
 # the checks look at that stage. A step that needs a flow that failed counts as failed. The ECO's
 # patches must apply to a clean checkout, its sources pass the same checks as 1.0's, and its
 # pause run must fail on each damaged copy, at 1.111 ns and at the grade's 1.000 ns, since the grade
-# runs the same patches. Of the 1.0 GHz grade, CI checks the configuration and the bench.
+# runs the same patches. Of the 1.0 GHz grade and its revision A1, CI checks the configuration and
+# the bench, and A1's patches must apply and its core reset run fail on each damaged copy.
 # The steps run in four lanes side by side once the ECO's patches are applied: 1.0's sign-off
-# checks; the ECO's; the ECO's damaged copies and the grade's checks; and the flow with the checks
-# on its placed stage. Each lane writes its own log, printed whole in lane order at the end, and
-# each step its result to a list that the summary counts. A sign-off lane uses CI_JOBS cores. The
+# checks; the ECO's; the ECO's damaged copies, the grade's checks and A1's; and the flow with the
+# checks on its placed stage. Each lane writes its own log, printed whole in lane order at the end,
+# and each step its result to a list that the summary counts. A sign-off lane uses CI_JOBS cores. The
 # early sign-off runs beside the other checks of the placed stage, so it calls the sign-off on the
 # placed DEF directly: two makes on one build folder would both refresh its stamps.
 CI_TARGET := place
@@ -254,7 +255,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_GRADE_CHECKS := lock,design,bench
 CI_JOBS ?= 4
 CI_LOGS := build/ci
-CI_STEPS := 12
+CI_STEPS := 15
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); \
@@ -271,7 +272,10 @@ ci:
 	    ) > $(CI_LOGS)/2_eco.log 2>&1 & \
 	( step eco-faults $(MAKE) --no-print-directory eco-faults || true; \
 	  step eco-faults-1g $(MAKE) --no-print-directory eco-faults TB_PERIOD=1.000 ECO_FAULT_DIR=$(ECO_BUILD)/faults_1g || true; \
-	  step grade-signoff $(SIGNOFF) run signoff/$(GRADE).toml --only $(CI_GRADE_CHECKS) -j $(CI_JOBS) --out build/signoff/$(GRADE) || true \
+	  step grade-signoff $(SIGNOFF) run signoff/$(GRADE).toml --only $(CI_GRADE_CHECKS) -j $(CI_JOBS) --out build/signoff/$(GRADE) || true; \
+	  step a1-patches $(MAKE) --no-print-directory a1-src || true; \
+	  step a1-signoff $(SIGNOFF) run signoff/$(A1).toml --only $(CI_GRADE_CHECKS) -j $(CI_JOBS) --out build/signoff/$(A1) || true; \
+	  step a1-faults $(MAKE) --no-print-directory a1-faults || true \
 	    ) > $(CI_LOGS)/3_faults_grade.log 2>&1 & \
 	( if step flow $(MAKE) --no-print-directory $(CI_TARGET); then \
 	      ( step early $(EARLY_RUN) -j $(CI_JOBS) || true ) > $(CI_LOGS)/5_early.log 2>&1 & \
@@ -315,6 +319,7 @@ include flow/reports.mk
 include flow/handoff.mk
 include eco/eco.mk
 include grades/rsch_1g.mk
+include grades/rsch_1g_a1.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -282,19 +282,25 @@ anew, and test patterns must be generated for it. Its SRAM power for power and
 drop analysis is given in the specification (Speed grades, SRAM power).
 
 The bank timing registers count ``clk`` cycles (interface note, Command
-timing), so each default stands for a shorter time at 1.0 GHz:
+timing). The defaults of 1.0, 1.1 and 1.2 were chosen at 900 MHz, and in the
+1.0 GHz grade each stands for a shorter time. All three releases keep them.
+Revision A1 of the grade (``rsch_1g_a1``) changes only these seven reset
+values, to 1.0's times at 1.000 ns rounded up to whole cycles, so that each
+A1 default stands for at least the time of 1.0's at 900 MHz:
 
-=============  ======  ==========  ==========
-register       cycles  900 MHz     1.0 GHz
-=============  ======  ==========  ==========
-``T_RC``       43      47.77 ns    43.00 ns
-``T_RCD``      13      14.44 ns    13.00 ns
-``T_RPRE``     17      18.89 ns    17.00 ns
-``T_RRD_S``    2       2.22 ns     2.00 ns
-``T_RRD_L``    4       4.44 ns     4.00 ns
-``T_FAW``      15      16.67 ns    15.00 ns
-``T_CCD_L``    2       2.22 ns     2.00 ns
-=============  ======  ==========  ==========
+=============  ======  ===========  ===========  ======  ===========
+\              1.0, 1.1 and 1.2                  A1
+-------------  --------------------------------  -------------------
+register       cycles  at 1.111 ns  at 1.000 ns  cycles  at 1.000 ns
+=============  ======  ===========  ===========  ======  ===========
+``T_RC``       43      47.77 ns     43.00 ns     48      48.00 ns
+``T_RCD``      13      14.44 ns     13.00 ns     15      15.00 ns
+``T_RPRE``     17      18.89 ns     17.00 ns     19      19.00 ns
+``T_RRD_S``    2       2.22 ns      2.00 ns      3       3.00 ns
+``T_RRD_L``    4       4.44 ns      4.00 ns      5       5.00 ns
+``T_FAW``      15      16.67 ns     15.00 ns     17      17.00 ns
+``T_CCD_L``    2       2.22 ns      2.00 ns      3       3.00 ns
+=============  ======  ===========  ===========  ======  ===========
 
 The defaults are reset values, not the timing of any memory device, and are
 not a safe memory timing at either grade by themselves. Software must write
@@ -304,3 +310,9 @@ grade's ``clk`` and rounding up. The registers take a write only while
 ``CONTROL.enable`` is 0 and ``STATUS.idle`` is 1. Any other write is refused
 and sets ``STATUS.timing_refused``. A core reset returns them to the defaults,
 so they must be written again after it, before the scheduler is enabled.
+
+A1's defaults do not give the grade's full rate. ``T_FAW`` of 17 cycles
+limits the reads to 30.1 GB/s, and ``T_RRD_L`` and ``T_CCD_L`` lie above the
+full-rate bounds (specification, Speed grades, Timing defaults of revision
+A1). The grade's 32.0 GB/s needs ``T_FAW`` programmed to 16 cycles (16 ns),
+and the chip must confirm that the memory allows it.

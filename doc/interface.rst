@@ -181,19 +181,37 @@ addr     name                  access  reset      fields
 0x03     ``PENALTY``           RW      0x0010     bits 7:0 turnaround penalty
 0x04     ``QUEUE_PAUSE_LO``    RW      0x0000     bit q pauses queue q, q = 0 to 15 (ECO build)
 0x05     ``QUEUE_PAUSE_HI``    RW      0x0000     bit q-16 pauses queue q, q = 16 to 31 (ECO build)
-0x10     ``T_RC``              RW      43         bits 6:0
-0x11     ``T_RCD``             RW      13         bits 5:0
-0x12     ``T_RPRE``            RW      17         bits 6:0
-0x13     ``T_RRD_S``           RW      2          bits 3:0
-0x14     ``T_RRD_L``           RW      4          bits 3:0
-0x15     ``T_FAW``             RW      15         bits 5:0
-0x16     ``T_CCD_L``           RW      2          bits 2:0
+0x10     ``T_RC``              RW      by build   bits 6:0
+0x11     ``T_RCD``             RW      by build   bits 5:0
+0x12     ``T_RPRE``            RW      by build   bits 6:0
+0x13     ``T_RRD_S``           RW      by build   bits 3:0
+0x14     ``T_RRD_L``           RW      by build   bits 3:0
+0x15     ``T_FAW``             RW      by build   bits 5:0
+0x16     ``T_CCD_L``           RW      by build   bits 2:0
 0x20     ``RELEASES``          RO      0          bits 15:0 bundles released, wrapping
 =======  ====================  ======  =========  ====================================================
 
 Rows marked (ECO build) exist only in the build with the queue pause change,
 release 1.1, which is described under Pausing a queue. In release 1.0 both
 addresses are unmapped.
+
+The timing registers count ``clk`` cycles. Releases 1.0, 1.1 and 1.2 reset
+them to values chosen at 900 MHz, so in release 1.2, the 1.0 GHz grade, each
+stands for a shorter time. Revision A1 of the grade (``rsch_1g_a1``) resets
+them to 1.0's times at its 1.000 ns ``clk``, each rounded up to whole cycles.
+Nothing else in the register map differs.
+
+=============  =============  ===========  ======  ===========
+register       1.0, 1.1, 1.2  at 1.111 ns  A1      at 1.000 ns
+=============  =============  ===========  ======  ===========
+``T_RC``       43             47.77 ns     48      48.00 ns
+``T_RCD``      13             14.44 ns     15      15.00 ns
+``T_RPRE``     17             18.89 ns     19      19.00 ns
+``T_RRD_S``    2              2.22 ns      3       3.00 ns
+``T_RRD_L``    4              4.44 ns      5       5.00 ns
+``T_FAW``      15             16.67 ns     17      17.00 ns
+``T_CCD_L``    2              2.22 ns      3       3.00 ns
+=============  =============  ===========  ======  ===========
 
 Bits of ``STATUS``:
 

@@ -549,6 +549,52 @@ The grade's figure of 32.0 GB/s holds with ``T_FAW`` programmed to 16 cycles
 the memory device, so its tFAW, tRRD and tCCD_L at the grade's 8.0 Gb/s pin
 rate are for the chip to confirm.
 
+Timing defaults of revision A1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision A1 of the grade (``rsch_1g_a1``) resets the seven timing registers
+to release 1.0's times at 1.000 ns, each rounded up to whole cycles (the
+interface note, Registers, gives both sets). Nothing else in the function
+changes. Its patches are kept in ``grades/a1/``, and ``make a1-src`` applies
+them on top of the grade's sources in a copy of their own.
+
+At A1's defaults the formula above gives 32.0 x 16 / 17 = 30.1 GB/s, paced by
+``T_FAW``. ``T_RRD_S`` of 3 lies within its bound. Two defaults lie outside
+the full-rate bounds:
+
+- ``T_RRD_L`` of 5 is above 4. It applies only when the waiting reservations
+  leave the builder a single group, and four-read bundles in one group are
+  then spaced by their reads, one bundle every 12 cycles at ``T_CCD_L`` of 3
+  (10.7 GB/s). The formula's 4 / 5 (25.6 GB/s) does not bind for them.
+- ``T_CCD_L`` of 3 is above 2. A group then takes at most one read in three
+  cycles, so the column bus stays full only while bundles of three or more
+  groups are reading at once. With two groups it carries at most two reads
+  in three cycles (21.3 GB/s). This cost depends on the traffic and the
+  formula leaves it out.
+
+The defaults of 1.2 lie within every bound, but stand for shorter times than
+1.0's. A1's keep 1.0's times and do not give the grade's full rate. In
+either revision the grade's 32.0 GB/s needs the timing programmed, ``T_FAW``
+to 16 cycles (16 ns) in particular.
+
+The testbench writes all seven timing registers before it enables the
+scheduler in every run that prints a figure (``workload``, ``latency`` and
+``pause``), so none of its figures rests on the defaults. Two runs schedule
+at the defaults after a core reset and check only function there. The
+``core_reset`` run serves one request after its first core reset, and the
+``reg_phase`` run sends 400 cycles of traffic after its last.
+
+The reference model and the testbench take the defaults from the same
+package constants as the RTL, so a wrong default would pass them. A1's
+testbench patch therefore reads the seven registers back and compares them
+with values written out in the bench. The ``core_reset`` run does so after
+the power-on reset and after each of its two core resets, and the
+``reg_reset`` run after the power-on reset and after a register port reset
+alone. ``make a1-faults`` runs ``core_reset`` at 1.000 ns on seven damaged
+copies, each with one bit of one default flipped, and on the grade's sources
+without A1's RTL patch. Every one of them must fail and the patched sources
+must pass.
+
 SRAM power
 ~~~~~~~~~~
 

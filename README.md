@@ -210,12 +210,13 @@ runs each step. `make model` also needs the Debian package rumur.
 |---|---|
 | `make grade-TARGET` | any target above on the 1.0 GHz grade's build `build/rsch_1g` (`make grade-final`, `make grade-check`, ...) |
 | `make timing-classes`, `make final-classes` | worst setup slack by class of path on a stage (`CLASS_STAGE`) or on the final views |
-| `make ci` | the test command: bench, coverage and mutants in sign-off for both builds (the ECO's patches must apply), the pause run on the ECO's damaged copies, lock, design and bench of the 1.0 GHz grade, the flow through detailed placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the scan shift and reset runs on the placed netlist; the steps run in four lanes side by side, each sign-off lane on `CI_JOBS` cores (4) |
+| `make ci` | the test command: bench, coverage and mutants in sign-off for both builds (the ECO's patches must apply), the pause run on the ECO's damaged copies, lock, design and bench of the 1.0 GHz grade and of its revision A1 (whose patches must apply), the core reset run on A1's damaged copies, the flow through detailed placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the scan shift and reset runs on the placed netlist; the steps run in four lanes side by side, each sign-off lane on `CI_JOBS` cores (4) |
 | `make sim`, `make sim-verilator` | the twelve testbench runs in the simulator or in Verilator; `TB_PERIOD`, `TB_DESIGN` (`eco/rsch_pause.json` for the ECO), `TB_BUILD` and `TB_RUNS` set the clock period, the build, the folder and the runs |
 | `make eco-faults` | the pause run on each damaged copy of the ECO's RTL in `eco/faults` and on 1.0's RTL, each of which must fail, and on the patched sources, which must pass |
 | `make place`, `make final` | the flow to placement, or to the final DEF, netlist, SPEF and GDS in `build/rsch/final/` |
 | `make eco` | a repair ECO stage on 1.0's routed database, with its own extraction |
 | `make eco-src`, `make eco-synth` | the `eco/` patches applied to a copy of the sources in `build/rsch_pause/src`, and its synthesis with 1.0's settings |
+| `make a1-src`, `make a1-faults` | the `grades/a1/` patches of revision A1 (the grade's timing defaults) applied on top of the grade's sources in `build/rsch_1g_a1/src`; the core reset run at 1.000 ns on each damaged copy in `grades/a1/faults` and on the grade's sources, each of which must fail, and on the patched sources, which must pass |
 | `make eco-final` | the queue pause ECO on 1.0's routed database: the cone finder, the netlist, repair, route and last-repair stages, the final views and GDS in `build/rsch_pause/final/` |
 | `make eco-except` | rewrites the list of the cells that the ECO's sweep removed, which the ECO's configuration includes |
 | `make signoff` | rebuilds 1.0, the ECO and the 1.0 GHz grade from a clean checkout to GDS, runs the whole sign-off and every own check on each build's final views; fails unless all three verdicts are SIGNOFF PASS and every check passes (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
