@@ -712,3 +712,56 @@ from the scan stitch on holds each spare to the list that placed it before it
 writes its database. A spare that is missing, moved, resized or wired other
 than the list says stops the flow, and dont_touch and the FIRM status are set
 again where a stage dropped them.
+
+Metal revisions
+~~~~~~~~~~~~~~~
+
+A metal revision changes only the wiring of A0. It keeps every cell, its
+place, size and name, and the fill, and it reroutes only the nets whose pins
+change. Revision A1 is the first (see Timing defaults of revision A1).
+
+The netlist change comes from the patched sources. They are synthesized with
+the grade's settings, and the registers of both netlists are matched by their
+RTL name without synthesis's suffix for kind and reset value
+(``$_SDFFE_PP1P_``), which a new reset value changes. The stage stops unless
+the registers are the same and differ in their reset values only. Random
+simulation of both netlists over 8,192 patterns must then show that the
+changed register inputs are exactly the D pins of the changed bits, and that
+each new D is the old D with the new reset value applied:
+
+- a bit that now resets to 1 takes ``old D or rst``,
+- a bit that now resets to 0 takes ``old D and not rst``.
+
+A1 changes 13 bits of ``rsch_config``. Each takes a spare two-input gate and
+a spare inverter from the nearest group that has both, and a tap on the net of
+the core reset tree nearest to that group. A tap carrying ``rst`` takes a
+NOR2 and one carrying its inverse a NAND2. The D pin of the changed flop moves
+to the new gate's output, and the old D net now drives the spare. No cell is
+added, removed, moved or resized, and the flops keep A0's names.
+
+Masks
+~~~~~
+
+A1 may change the masks of M1, V1, M2, V2, M3, V3 and M4, and no other.
+
+- The nets that the change takes up were routed on M4 and below in A0, so
+  their old wires lie on these masks, and the new wires must reach the
+  spares' M1 pins through V1, whose enclosures are drawn on M1.
+- A reset net is taken as a tap only if A0 routed it on M4 and below, since a
+  tap is routed again whole. That keeps 234 of the tree's 451 nets.
+- The changed nets are routed on M2 to M4. Every other net is held as special
+  wiring in the routing session, so no other wire moves.
+
+V4 and every layer above it stay as in A0: M5 and M6 with the power grid, M7
+with its free tracks for the top level, and M8 and M9. The sign-off's frozen
+table holds these masks, the base layers, the pins and the outline.
+
+Rerouted nets
+~~~~~~~~~~~~~
+
+The netlist stage on A0 takes up 52 nets: the 26 new nets of the 13 bits, the
+13 old D nets, which now end on a spare, 7 tie nets that lose the inputs of
+the spares used, and 6 reset taps. The bound of ``nets_rerouted`` is 60, the
+52 and an allowance of 8 for nets that the router has to take up again where
+a pin has no access point. ``cells_added``, ``cells_removed``, ``cells_moved``
+and ``cells_resized`` are bounded at 0.
