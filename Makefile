@@ -320,6 +320,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include grades/rsch_1g.mk
 include grades/rsch_1g_a1.mk
+include grades/rsch_1g_a1_layout.mk
 
 clean:
 	rm -rf $(BUILD)
