@@ -8,18 +8,26 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_DB := $(RESULTS_DIR)/$(SIGNOFF_STAGE).odb
 HANDOFF_NETLIST := $(FINAL_DIR)/$(DESIGN).v
 MODEL_SDC := $(HANDOFF_WORK)/$(DESIGN)_func_model.sdc
-# Only 1.0's run writes the committed pin table. The ECO and the grade write theirs beside their
-# pin list, so that neither replaces 1.0's table with its own budgets.
+# Only 1.0's run writes the committed pin table. The other builds write theirs beside their pin
+# list, so that none replaces 1.0's table with its own budgets.
 PIN_DOC = $(if $(filter $(abspath $(BASE_BUILD)),$(abspath $(BUILD))),doc/integration_pins.rst,$(HANDOFF_DIR)/$(DESIGN)_pins.rst)
 VIEW_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) HANDOFF_DB=$(HANDOFF_DB)
+
+# Only a build whose final DEF holds spare cells has a spare list. The list and its check read the
+# cells' pin directions and sizes from the kit's LEF.
+SPARE_LIST = $(HANDOFF_DIR)/$(DESIGN)_spares.csv
+SPARES_IN_DEF = grep -q '^ *- spare_[0-9]*_' $(FINAL_DEF)
+CELL_LEF = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # The views are only read and timed, so they take four threads whatever the flow's count.
 handoff-views handoff-check handoff-check-bad: THREADS = 4
 
-# The views of the queue pause ECO and of the 1.0 GHz grade are written and checked in the same way,
-# each in its own build folder, and compared with 1.0's. The grade's database is always its final
-# stage, so a SIGNOFF_STAGE given for 1.0 is not passed on to it.
-handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final
+# The views of the queue pause ECO, of the 1.0 GHz grade and of its metal revision A1 are written and
+# checked in the same way, each in its own build folder, and compared with 1.0's, but for A1's
+# Liberty models, which are compared with the grade's, so A1 comes last. The grade's database is
+# always its final stage, so a SIGNOFF_STAGE given for 1.0 is not passed on to it.
+handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final a1-final
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory handoff-check
 	@$(MAKE) --no-print-directory handoff-check-bad
@@ -33,10 +41,16 @@ handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final
 	@$(MAKE) --no-print-directory handoff-compare $(GRADE_VARS) SIGNOFF_STAGE=final
 	@$(MAKE) --no-print-directory handoff-check-bad $(GRADE_VARS) SIGNOFF_STAGE=final
 	@$(MAKE) --no-print-directory handoff-compare-bad $(GRADE_VARS) SIGNOFF_STAGE=final
+	@$(MAKE) --no-print-directory handoff-views $(A1_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-check $(A1_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-compare $(A1_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-check-bad $(A1_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-compare-bad $(A1_HANDOFF_VARS)
 
-# $(1) is the view, $(2) the name of its log, $(3) the command
+# $(1) is the view, $(2) the name of its log, $(3) the command, and $(4), where given, a test that
+# the build has the view, with $(5) saying why it has not
 define handoff_step
-	@start=$$SECONDS; status=0; $(3) > $(HANDOFF_WORK)/$(2).log 2>&1 || status=$$?; \
+	@$(if $(4),if ! $(4); then echo "handoff: $(1) skipped: $(5)"; exit 0; fi; )start=$$SECONDS; status=0; $(3) > $(HANDOFF_WORK)/$(2).log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ]; then tail -20 $(HANDOFF_WORK)/$(2).log; echo "handoff: $(1) failed, log $(HANDOFF_WORK)/$(2).log"; exit 1; fi; \
 	echo "handoff: $(1), $$((SECONDS - start)) s" | tee -a $(HANDOFF_WORK)/times.txt
 endef
@@ -71,6 +85,9 @@ handoff-views:
 	$(call handoff_step,clock report,clock_report,env DEF=$(FINAL_DEF) SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    REPORTS_DIR=$(HANDOFF_DIR) SPEF_SLOW=$(HANDOFF_DIR)/$(DESIGN)_slow.spef SPEF_FAST=$(HANDOFF_DIR)/$(DESIGN)_fast.spef \
 	    $(OPENROAD) -no_init -no_splash -exit tests/clock_report.tcl)
+	$(call handoff_step,spare list,spares,$(PYTHON) flow/views/spare_list.py --def $(FINAL_DEF) --lef $(CELL_LEF) \
+	    --csv $(SPARE_LIST),$(SPARES_IN_DEF),$(FINAL_DEF) holds no spare cells)
+	@if [ -s $(HANDOFF_WORK)/spares.log ]; then grep -h '^spare list: .* groups' $(HANDOFF_WORK)/spares.log; fi
 	@ls $(HANDOFF_DIR)
 
 # CHECKS ON THE VIEWS
@@ -82,7 +99,7 @@ CHECK_DIR := $(HANDOFF_WORK)/checks
 BAD_DIR := $(HANDOFF_WORK)/damaged
 
 # $(1) is the netlist, $(2) the LEF, $(3) the Liberty models, $(4) the SPEF files, $(5) the SDC
-# files, $(6) the pin list, $(7) the folder of the logs
+# files, $(6) the pin list, $(7) the folder of the logs, $(8) the spare list
 define view_checks
 	env PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(1) $(STA_RUN) tests/views/check_netlist.tcl > $(7)/netlist.log 2>&1 \
 	    || echo netlist >> $(7)/failed; \
@@ -103,7 +120,11 @@ define view_checks
 	    done; \
 	done; \
 	$(PYTHON) tests/views/check_pins.py --csv $(6) --netlist $(HANDOFF_DIR)/$(DESIGN).v > $(7)/pins.log 2>&1 \
-	    || echo pins >> $(7)/failed
+	    || echo pins >> $(7)/failed; \
+	if $(SPARES_IN_DEF); then \
+	    $(PYTHON) tests/views/check_spares.py --csv $(8) --def $(FINAL_DEF) --lef $(CELL_LEF) > $(7)/spares.log 2>&1 \
+	        || echo spares >> $(7)/failed; \
+	else echo "spare list: not checked, $(FINAL_DEF) holds no spare cells"; fi
 endef
 
 HANDOFF_SPEF = $(foreach corner,slow fast,$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
@@ -113,7 +134,7 @@ HANDOFF_SDC = $(foreach mode,func shift,$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 handoff-check:
 	@rm -rf $(CHECK_DIR) && mkdir -p $(CHECK_DIR) && touch $(CHECK_DIR)/failed
 	@start=$$SECONDS; \
-	$(call view_checks,$(HANDOFF_DIR)/$(DESIGN).v,$(HANDOFF_DIR)/$(DESIGN).lef,$(HANDOFF_LIBERTY),$(HANDOFF_SPEF),$(HANDOFF_SDC),$(HANDOFF_DIR)/$(DESIGN)_pins.csv,$(CHECK_DIR)); \
+	$(call view_checks,$(HANDOFF_DIR)/$(DESIGN).v,$(HANDOFF_DIR)/$(DESIGN).lef,$(HANDOFF_LIBERTY),$(HANDOFF_SPEF),$(HANDOFF_SDC),$(HANDOFF_DIR)/$(DESIGN)_pins.csv,$(CHECK_DIR),$(SPARE_LIST)); \
 	cd $(CHECK_DIR) && grep -H -E '^(PASS|FAIL) |Error' *.log | sed 's/\.log:/: /'; \
 	echo "handoff-check: $$((SECONDS - start)) s, logs in $(CHECK_DIR)"; \
 	if [ -s failed ]; then echo "handoff-check: failed: $$(tr '\n' ' ' < failed)"; exit 1; fi
@@ -127,12 +148,14 @@ handoff-check-bad:
 	$(PYTHON) tests/views/damage.py spef $(HANDOFF_DIR)/$(DESIGN)_fast.spef -o $(BAD_DIR)/$(DESIGN)_fast.spef
 	$(PYTHON) tests/views/damage.py sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc -o $(BAD_DIR)/$(DESIGN)_func.sdc
 	$(PYTHON) tests/views/damage.py pins $(HANDOFF_DIR)/$(DESIGN)_pins.csv -o $(BAD_DIR)/$(DESIGN)_pins.csv
-	@$(call view_checks,$(BAD_DIR)/$(DESIGN).v,$(BAD_DIR)/$(DESIGN).lef,$(BAD_DIR)/$(DESIGN)_slow.lib,$(BAD_DIR)/$(DESIGN)_fast.spef,$(BAD_DIR)/$(DESIGN)_func.sdc,$(BAD_DIR)/$(DESIGN)_pins.csv,$(BAD_DIR)/logs)
+	if $(SPARES_IN_DEF); then $(PYTHON) tests/views/damage.py spares $(SPARE_LIST) -o $(BAD_DIR)/$(DESIGN)_spares.csv; fi
+	@$(call view_checks,$(BAD_DIR)/$(DESIGN).v,$(BAD_DIR)/$(DESIGN).lef,$(BAD_DIR)/$(DESIGN)_slow.lib,$(BAD_DIR)/$(DESIGN)_fast.spef,$(BAD_DIR)/$(DESIGN)_func.sdc,$(BAD_DIR)/$(DESIGN)_pins.csv,$(BAD_DIR)/logs,$(BAD_DIR)/$(DESIGN)_spares.csv)
 	@cd $(BAD_DIR)/logs && grep -H '^FAIL ' *.log | sed 's/\.log:/: /'
 	@missed=""; \
 	for expected in netlist:ports_connected netlist:scan_ports lef:lef_pins lef:pins_reachable lef:m7_open liberty:ports_rsch_slow.lib \
 	        spef_fast:annotated_rsch_fast.spef sdc_func_slow:plain_rsch_func.sdc sdc_func_slow:reads_rsch_func.sdc \
-	        sdc_func_fast:reads_rsch_func.sdc pins:ports_once; do \
+	        sdc_func_fast:reads_rsch_func.sdc pins:ports_once \
+	        $$(if $(SPARES_IN_DEF); then echo spares:spare_cells spares:tied_inputs; fi); do \
 	    log=$${expected%%:*}; check=$${expected#*:}; \
 	    grep -qx "$$log" $(BAD_DIR)/logs/failed && grep -q "^FAIL $$check " $(BAD_DIR)/logs/$$log.log \
 	        || missed="$$missed $$expected"; \
@@ -140,21 +163,25 @@ handoff-check-bad:
 	if [ -n "$$missed" ]; then echo "handoff-check-bad: these checks passed a damaged copy or did not run:$$missed"; exit 1; fi; \
 	echo "handoff-check-bad: every check fails on its damaged copy, as it must"
 
-# COMPARISON WITH 1.0
-# The models of the ECO or the grade are compared arc by arc with 1.0's at each corner. Pins and
-# arcs must be the same, and every timing difference is listed in the report beside the log. The
-# LEF abstract must keep 1.0's outline and every pin's name, direction, use and shapes, supply pins
-# included, so that it drops into 1.0's slot.
+# COMPARISON WITH THE BUILD BEFORE
+# The models of the ECO or the grade are compared arc by arc with 1.0's at each corner, and A1's
+# with the grade's, which it replaces; LIBERTY_BASE names the folder of the models to compare with.
+# Pins and arcs must be the same, and every timing difference is listed in the report beside the
+# log. The LEF abstract of every build must keep 1.0's outline and every pin's name, direction, use
+# and shapes, supply pins included, so that it drops into 1.0's slot.
 BASE_HANDOFF = $(BASE_BUILD)/handoff
+LIBERTY_BASE ?= $(BASE_HANDOFF)
 COMPARE_DIR := $(HANDOFF_WORK)/compare
 COMPARE_BAD_DIR := $(HANDOFF_WORK)/compare_damaged
 
 # $(1) is the target
 define compare_inputs
 	@if [ "$$(realpath -m $(BUILD))" = "$$(realpath -m $(BASE_BUILD))" ]; then \
-	    echo "$(1): 1.0 is the base of the comparison, run it with the ECO's or the grade's variables"; exit 1; fi
-	@for view in $(foreach folder,$(BASE_HANDOFF) $(HANDOFF_DIR),$(folder)/$(DESIGN).lef \
-	        $(foreach corner,slow fast,$(folder)/$(DESIGN)_$(corner).lib)); do \
+	    echo "$(1): 1.0 is the base of the comparison, run it with the variables of the ECO, the grade or A1"; exit 1; fi
+	@if [ "$$(realpath -m $(LIBERTY_BASE))" = "$$(realpath -m $(HANDOFF_DIR))" ]; then \
+	    echo "$(1): the Liberty models of $(BUILD) would be compared with themselves"; exit 1; fi
+	@for view in $(foreach folder,$(BASE_HANDOFF) $(HANDOFF_DIR),$(folder)/$(DESIGN).lef) \
+	        $(foreach folder,$(LIBERTY_BASE) $(HANDOFF_DIR),$(foreach corner,slow fast,$(folder)/$(DESIGN)_$(corner).lib)); do \
 	    test -s $$view || { echo "$(1): $$view is missing, run make handoff"; exit 1; }; done
 endef
 
@@ -162,14 +189,14 @@ handoff-compare:
 	$(call compare_inputs,$@)
 	@rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR) && touch $(COMPARE_DIR)/failed
 	@for corner in slow fast; do \
-	    $(PYTHON) tests/views/compare_liberty.py --base $(BASE_HANDOFF)/$(DESIGN)_$$corner.lib \
+	    $(PYTHON) tests/views/compare_liberty.py --base $(LIBERTY_BASE)/$(DESIGN)_$$corner.lib \
 	        --model $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib --report $(COMPARE_DIR)/liberty_$$corner.txt \
 	        > $(COMPARE_DIR)/liberty_$$corner.log 2>&1 || echo liberty_$$corner >> $(COMPARE_DIR)/failed; \
 	done; \
 	$(PYTHON) tests/views/compare_lef_pins.py --base $(BASE_HANDOFF)/$(DESIGN).lef --model $(HANDOFF_DIR)/$(DESIGN).lef \
 	    > $(COMPARE_DIR)/lef_pins.log 2>&1 || echo lef_pins >> $(COMPARE_DIR)/failed; \
 	cd $(COMPARE_DIR) && { grep -H -E '^(PASS|FAIL|summary:|capacitance:) |Error' *.log | sed 's/\.log:/: /' || true; }; \
-	echo "handoff-compare: reports in $(COMPARE_DIR)"; \
+	echo "handoff-compare: Liberty against $(LIBERTY_BASE), LEF pins against $(BASE_HANDOFF), reports in $(COMPARE_DIR)"; \
 	if [ -s failed ]; then echo "handoff-compare: failed: $$(tr '\n' ' ' < failed)"; exit 1; fi
 
 # The damaged copy of the slow model lacks the setup arc of reg_write and names scan_en
@@ -189,7 +216,7 @@ handoff-compare-bad:
 	        missed="$$missed $$1 (exit $$status)"; fi; \
 	}; \
 	status=0; \
-	$(PYTHON) tests/views/compare_liberty.py --base $(BASE_HANDOFF)/$(DESIGN)_slow.lib \
+	$(PYTHON) tests/views/compare_liberty.py --base $(LIBERTY_BASE)/$(DESIGN)_slow.lib \
 	    --model $(COMPARE_BAD_DIR)/$(DESIGN)_slow.lib --report $(COMPARE_BAD_DIR)/liberty_slow.txt \
 	    > $(COMPARE_BAD_DIR)/liberty_slow.log 2>&1 || status=$$?; \
 	verdict liberty_slow $$status $$'FAIL pins missing scan_en (input)\nFAIL pins extra scan_en_spare (input)\nFAIL arcs missing reg_write from reg_clk setup_rising'; \

@@ -7,8 +7,9 @@ check reads_$label [expr {![regexp {Warning|Error} $messages]}] \
 
 # ANNOTATION
 # A driver whose net has no load, or an output pin left without a net (the unused carry of a full
-# adder), has no wire in the layout and none in the file, so such drivers are counted apart. Every
-# other driver must be annotated in full.
+# adder, a spare cell's output), has no wire in the layout and none in the file, so such drivers are
+# counted apart. Every other driver must be annotated in full. The timer gives NULL, not an empty
+# list, for the net of a pin that has none.
 set report [captured {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
         || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
@@ -24,7 +25,7 @@ foreach line [split $report \n] {
     }
     set pin [get_pins -quiet $name]
     set net [expr {$pin eq {} ? {} : [get_nets -quiet -of_objects $pin]}]
-    if {$pin ne {} && ($net eq {} || ([llength [get_pins -quiet -of_objects $net]] == 1
+    if {$pin ne {} && ($net in {{} NULL} || ([llength [get_pins -quiet -of_objects $net]] == 1
             && [llength [get_ports -quiet -of_objects $net]] == 0))} {
         incr loadless
     } else {

@@ -1,9 +1,12 @@
 import argparse
+import csv
+import io
 import re
 import sys
 
 parser = argparse.ArgumentParser(description="Write a damaged copy of one hand-off view, for its check to fail on.")
-parser.add_argument("view", choices=["lef", "lef_pins", "liberty", "liberty_arcs", "spef", "sdc", "pins", "netlist"])
+parser.add_argument("view", choices=["lef", "lef_pins", "liberty", "liberty_arcs", "spef", "sdc", "pins", "netlist",
+                                        "spares"])
 parser.add_argument("input")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
@@ -111,6 +114,27 @@ elif args.view == "pins":
 # The last stage of chain 5 no longer reaches its port.
 elif args.view == "netlist":
     text = replace_once(text, "assign scan_out[5] = scan_out_net_5;\n", "", "scan_out[5] assignment")
+
+# SPARE LIST
+# The first spare is listed one site east of its place, and the first tied input of another spare
+# on the net of the port rq_valid.
+elif args.view == "spares":
+    rows = list(csv.DictReader(io.StringIO(text)))
+    if not rows or "x_um" not in rows[0]:
+        sys.exit(f"damage: no spare rows in {args.input}")
+    moved = rows[0]["instance"]
+    for row in rows:
+        if row["instance"] == moved:
+            row["x_um"] = f"{float(row['x_um']) + 0.054:.3f}"
+    tied = next((row for row in rows if row["state"] == "tied" and row["instance"] != moved), None)
+    if tied is None:
+        sys.exit(f"damage: no tied input in {args.input}")
+    tied["net"] = "rq_valid"
+    table = io.StringIO()
+    writer = csv.DictWriter(table, fieldnames=list(rows[0]))
+    writer.writeheader()
+    writer.writerows(rows)
+    text = table.getvalue()
 
 with open(args.output, "w") as copy:
     copy.write(text)
