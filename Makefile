@@ -170,8 +170,8 @@ check: $(RESULTS_DIR)/$(CHECK_STAGE).def
 	    FLOW_SETTINGS=$(FLOW_SETTINGS) $(OPENROAD) -no_init -no_splash -exit tests/check_floorplan.tcl > $(REPORTS_DIR)/check_damaged.txt 2>&1
 	@grep -q '^FAIL request_rows' $(REPORTS_DIR)/check_damaged.txt
 	@echo "check: the copy with a mirrored macro turned R0 fails request_rows, as it must"
-	@if grep -q '^- spare_[0-9]*_' $<; then \
-	    ! env DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
+	@if grep -q '^ *- spare_[0-9]*_' $<; then \
+	    ! env DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) FLOW_SETTINGS= \
 	        $(OPENROAD) -no_init -no_splash -exit tests/check_floorplan.tcl > $(REPORTS_DIR)/check_no_spare_plan.txt 2>&1 \
 	    && grep -q '^FAIL scan_flops' $(REPORTS_DIR)/check_no_spare_plan.txt \
 	    && echo "check: without the spare plan the spare flops fail scan_flops, as they must" \
@@ -203,37 +203,54 @@ cell_mix:
 
 # SIGN-OFF
 # The sign-off command judges the final views of each build, release 1.0, the queue pause ECO on
-# 1.0's routed database and the 1.0 GHz grade, and the own checks then run on the same views: the scan shift and
-# reset simulations on the final netlist and the floorplan and scan check on the routed DEF, each
-# beside its damaged copy, then the clock report, the cell mix, the SRAM paths with the assumed
-# latency and the hold margin. Every step runs even after a failure, and the target fails if any
-# step failed or a verdict is not SIGNOFF PASS. After a repair ECO of 1.0, SIGNOFF_STAGE=10_eco.
+# 1.0's routed database, the 1.0 GHz grade with its spare cells (A0) and its metal revision A1, and
+# the own checks then run on the same views: the scan shift and reset simulations on the final
+# netlist and the floorplan and scan check on the routed DEF, each beside its damaged copy, then the
+# clock report, the cell mix, the SRAM paths with the assumed latency and the hold margin. Every
+# step runs even after a failure, and the target fails if any step failed or a verdict is not
+# SIGNOFF PASS. After a repair ECO of 1.0, SIGNOFF_STAGE=10_eco.
 SIGNOFF_STAGE ?= final
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad reset-x-netlist-bad check check-routed-bad clock_report \
               cell_mix sram-paths-bad hold-margin
 
+# Once every build is made, two sign-offs run side by side, each on SIGNOFF_JOBS cores.
+SIGNOFF_JOBS ?= 7
+
 # $(1) is the configuration, $(2) the log, $(3) the stage of the own checks, $(4) the variables of
-# the build for the own checks
+# the build for the own checks. The own checks take no share of the parallel make's slots.
 define signoff_build
 	@mkdir -p $(dir $(2))
-	@status=0; $(SIGNOFF) run $(1) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(2) || status=$$?; \
+	@status=0; $(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(2) || status=$$?; \
 	if [ $$status -ne 0 ] || ! tail -1 $(2) | grep -q '^SIGNOFF PASS'; then echo " $(1)" >> $(SIGNOFF_FAILED); fi
 	@for target in $(OWN_CHECKS); do \
 	    echo "=== $$target on $(3) ($(1))"; \
-	    $(MAKE) --no-print-directory $$target TEST_STAGE=final CHECK_STAGE=$(3) $(4) || echo " $(1):$$target" >> $(SIGNOFF_FAILED); \
+	    $(MAKE) -j1 --no-print-directory $$target TEST_STAGE=final CHECK_STAGE=$(3) $(4) || echo " $(1):$$target" >> $(SIGNOFF_FAILED); \
 	done
 endef
 
 SIGNOFF_FAILED := build/signoff_failed.txt
 
-signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final
-	@mkdir -p build && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+signoff-base:
 	$(call signoff_build,signoff/$(DESIGN).toml,$(LOG_DIR)/signoff.log,$(SIGNOFF_STAGE),)
+
+signoff-eco:
 	$(call signoff_build,signoff/$(ECO).toml,$(ECO_LOGS)/signoff.log,$(ECO_STAGE),$(ECO_VARS))
+
+signoff-grade:
 	$(call signoff_build,signoff/$(GRADE).toml,$(GRADE_BUILD)/logs/signoff.log,final,$(GRADE_VARS))
+
+signoff-a1:
+	$(call signoff_build,signoff/$(A1).toml,$(A1_LOGS)/signoff.log,$(A1_STAGE),$(A1_VARS))
+
+signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final a1-final
+	@mkdir -p build && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -j2 --output-sync=target signoff-base signoff-eco
+	@$(MAKE) --no-print-directory -j2 --output-sync=target signoff-grade signoff-a1
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:$$(tr -d '\n' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: SIGNOFF PASS for 1.0, the ECO and the 1.0 GHz grade, and every own check passed on each"
+	@echo "signoff: SIGNOFF PASS for 1.0, the ECO, the 1.0 GHz grade and its revision A1, and every own check passed on each"
+
+.PHONY: signoff-base signoff-eco signoff-grade signoff-a1
 
 # CI
 # The flow runs through detailed placement, which legalizes the global placement in seconds, and

@@ -108,11 +108,16 @@ a1-final:
 
 .PHONY: a1-synth a1-change a1-final
 
-# 1.0 GHZ GRADE, REVISION A1, HAND-OFF
-# The hand-off targets take A1's views from its metal-final database and compare its Liberty models
-# with A0's, the grade's; its LEF pins are compared with 1.0's like every build's. BUILD is an
-# absolute path because the flow's own rules for a build's stamps, netlist and GDS would otherwise
-# name the same files as A1's rules above, and make would warn of each.
+# OWN CHECKS AND HAND-OFF OF A1
+# make a1-TARGET runs TARGET of the checks or the hand-off on A1's build, as grade-TARGET does on the
+# grade's. The chains are A0's, which A1 leaves as they are, and A1's Liberty models are compared
+# with A0's. BUILD is an absolute path because the flow's own rules for a build's stamps, netlist
+# and GDS would otherwise name the same files as A1's rules above, and make would warn of each.
+A1_STAGE := 13_metal_final
 A1_VARS := BUILD=$(abspath $(A1_BUILD)) RESULTS_DIR=$(A1_RESULTS) RTL_FILES="$(A1_RTL_FILES)" FUNC_SDC=$(GRADE_SDC) \
     FLOW_SETTINGS=$(GRADE_SETTINGS) SIGNOFF_CONFIG=signoff/$(A1).toml UTILIZATION_MAX=$(GRADE_UTILIZATION_MAX) \
-    SIGNOFF_STAGE=13_metal_final LIBERTY_BASE=$(GRADE_BUILD)/handoff
+    CHAIN_LIST=$(GRADE_BUILD)/reports/scan_chains.tsv
+A1_HANDOFF_VARS := $(A1_VARS) SIGNOFF_STAGE=$(A1_STAGE) LIBERTY_BASE=$(GRADE_BUILD)/handoff
+
+a1-%: $(A1_SRC)/patched
+	@$(MAKE) --no-print-directory $* $(A1_VARS)

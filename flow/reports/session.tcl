@@ -44,9 +44,26 @@ read_def $::env(DEF)
 read_spef $::env(SPEF)
 
 # A SPEF that belongs to another layout leaves most drivers unannotated, and the session stops.
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# Outputs that drive no net, such as open spare outputs, have nothing to annotate and are not counted.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     error "could not read the parasitic annotation report"
+}
+set unannotated 0
+set in_list 0
+foreach line [split $annotation \n] {
+    if {[string match "Found *" $line]} {
+        set in_list [string match "Found * unannotated drivers*" $line]
+        continue
+    }
+    set pin [get_pins -quiet [string trim $line]]
+    if {!$in_list || $pin eq ""} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && $net ne "NULL"} {
+        incr unannotated
+    }
 }
 set net_count [llength [[ord::get_db_block] getNets]]
 if {$unannotated > 0.01 * $net_count} {
