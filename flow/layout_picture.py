@@ -103,6 +103,14 @@ if missing:
     sys.exit(f"layout picture: no LEF size for {', '.join(missing[:5])}")
 
 
+# Spare groups, where the layout has them, come first among the units and get a frame each, since
+# a group is only a few sites tall.
+spare_name = re.compile(r"^spare_(\d+)_")
+if any(spare_name.match(name) for name, *_ in components):
+    units.insert(0, ("spare groups", spare_name.pattern, "#000000"))
+    unit_patterns = [(index, re.compile(pattern)) for index, (_, pattern, _) in enumerate(units)]
+
+
 def outline(master, x, y, orient):
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
@@ -119,6 +127,7 @@ die_layer = layout.layer(2, 0)
 macro_layer = layout.layer(3, 0)
 label_layer = layout.layer(4, 0)
 unit_layers = [layout.layer(10 + index, 0) for index in range(len(units))]
+spare_frame_layer = layout.layer(5, 0)
 pin_layers = [layout.layer(30 + index, 0) for index in range(len(pin_groups))]
 
 
@@ -158,6 +167,15 @@ for name, master, x, y, orient in components:
     unit = next(index for index, pattern in unit_patterns if pattern.match(name))
     cell_counts[unit] += 1
     shapes(unit_layers[unit]).insert(box)
+
+groups = {}
+for name, master, x, y, orient in components:
+    found = spare_name.match(name)
+    if found:
+        box = outline(master, x, y, orient)
+        groups[found.group(1)] = groups[found.group(1)] + box if found.group(1) in groups else box
+for box in groups.values():
+    shapes(spare_frame_layer).insert(box.enlarged(1.0, 1.6))
 
 draw_die(top)
 shapes(core_layer).insert(die)
@@ -243,6 +261,7 @@ def style(layer, fill, frame=None, dither=0, width=0, transparent=False):
 style(core_layer, "#f2f2f2")
 for layer, (_, _, color) in zip(unit_layers, units):
     style(layer, color)
+style(spare_frame_layer, "#000000", "#000000", dither=1, width=2)
 style(macro_layer, "#e0e0e0", "#303030", width=1)
 for layer, (_, _, color) in zip(pin_layers, pin_groups):
     style(layer, color)
@@ -253,7 +272,8 @@ view.max_hier()
 frame = db.DBox(die.left - mark - 2.0, legend_bottom - 2.0, die.right + mark + 2.0, die.top + mark + 2.0)
 height = int(round(args.width * frame.height() / frame.width()))
 view.save_image_with_options(args.png, args.width, height, 0, 2, 0, frame, False)
-print(f"layout picture: {len(macros)} macros, {sum(cell_counts)} cells, {sum(pin_counts)} pins, {args.png}")
+print(f"layout picture: {len(macros)} macros, {sum(cell_counts)} cells, {len(groups)} spare groups, "
+      f"{sum(pin_counts)} pins, {args.png}")
 
 # DENSITY
 # Cell area in bins of 4 um square, against the bin's area outside the macros and their halos.
