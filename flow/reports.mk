@@ -123,3 +123,13 @@ path-compare:
 	    --command "make path-compare COMPARE_PATHS=$(COMPARE_PATHS)" --out $(COMPARE_DIR)/path_compare.txt
 
 .PHONY: path-compare
+
+# POWER FOR THE CHIP'S BUDGET
+# The sign-off's total counts the SRAMs twice, by their models and at the assumed figures. The split
+# reads each build's last whole sign-off.
+POWER_BUILDS := rsch rsch_pause rsch_1g rsch_1g_a1
+
+power-split:
+	$(PYTHON) flow/power_split.py $(foreach build,$(POWER_BUILDS),$(build)=signoff/$(build).toml=build/signoff/$(build))
+
+.PHONY: power-split
