@@ -121,3 +121,19 @@ A1_HANDOFF_VARS := $(A1_VARS) SIGNOFF_STAGE=$(A1_STAGE) LIBERTY_BASE=$(GRADE_BUI
 
 a1-%: $(A1_SRC)/patched
 	@$(MAKE) --no-print-directory $* $(A1_VARS)
+
+# TIMING OF THE CHANGED BITS
+# Setup and hold at the D pin of each changed bit, on A0's final views and on A1's.
+a1-bit-timing: $(A1_CHANGE)
+	@for build in $(GRADE_BUILD) $(A1_BUILD); do \
+	    for corner in slow fast; do \
+	        env DEF=$$build/final/$(DESIGN).def SPEF=$$build/final/$(DESIGN).spef SDC=$(GRADE_SDC) MODE=func \
+	            CORNER=$$corner CHANGE=$(A1_CHANGE) PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$$build/reports \
+	            FLOW_SETTINGS=$(GRADE_SETTINGS) $(PNR) -no_init -no_splash -exit -threads 4 flow/reports/changed_bits.tcl \
+	            > $$build/reports/changed_bits_$$corner.log 2>&1 || { tail -5 $$build/reports/changed_bits_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	@paste $(GRADE_BUILD)/reports/changed_bits_slow.txt $(A1_BUILD)/reports/changed_bits_slow.txt \
+	    $(GRADE_BUILD)/reports/changed_bits_fast.txt $(A1_BUILD)/reports/changed_bits_fast.txt | cut -f 1,2,5,8,11
+
+.PHONY: a1-bit-timing
