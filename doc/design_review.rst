@@ -87,3 +87,35 @@ G5     32.0 GB/s holds only with T_FAW programmed as 16 cycles,     medium    th
        16 ns at 1.0 GHz; a memory that keeps 17.8 ns gives                    specification; the README and the run record
        28.4 GB/s                                                              give the figure with its condition
 =====  ===========================================================  ========  ================================================  ===========================================
+
+Spare cells and metal revision
+------------------------------
+
+The plan for spare cells in the grade (A0) and its first metal revision (A1)
+was read against the flow and the change it has to carry. Runs are named by
+their record in ``runs/`` (Spare cells and revision A1).
+
+=====  ===========================================================  ========  ================================================  ===========================================
+id     failing case                                                 severity  fix                                               covered by
+=====  ===========================================================  ========  ================================================  ===========================================
+M1     a changed reset value renames the flop                       high      A1 matches registers by their RTL name without    change finder of run V1: 13 bits, changed
+       (``$_SDFFE_PP1P_``), so 1.1's cone finder would add 13                 the suffix, keeps A0's flops and names, and       sinks exactly their D pins; ``frozen`` of
+       flops and sweep the old ones, and the change would no                  rebuilds only the changed bits' D inputs from     V1: 0 cells added, removed, moved or
+       longer be metal only                                                   spares; a register that changes in any other      resized; ``equiv`` passed
+                                                                              way stops the stage
+M2     bench and model read the defaults from the package that      high      A1's bench patch compares the readback after      ``make a1-faults`` in CI (run C9): every
+       the patch changes, so a wrong default and the unpatched                each reset with the seven values written out in   damaged copy and the grade's sources fail,
+       sources both pass                                                      the bench; seven damaged copies and the           the patched sources pass
+                                                                              unpatched sources must fail
+M3     the scan stitch takes every scan flop, a tied spare flop     high      the stitch leaves spare flops out by name, their  run A0-3: 1,456 spares held after every
+       would stop the flow, a ``dont_touch`` flop stops the tree,             clock pins stay on ``clk`` and they carry no      stage; floorplan and scan check of G5 names
+       and repair has moved ``dont_touch`` cells                              ``dont_touch``; every stage after the spare       91 spare flops and fails without the plan
+                                                                              step holds each spare to its list
+M4     the ECO stages refill, legalize and route the whole design,  high      A1 routes only the changed nets in a session of   ``frozen`` and ``goals`` of run V1: base
+       so kept masks, fill and a small rerouted-net count cannot              their own with every other net held as special    layers and V4 to M9 unchanged, 52 nets
+       hold                                                                   wiring, splices their wiring back, and leaves     rerouted of at most 60
+                                                                              placement and fill alone
+M5     32.0 GB/s rests on ``T_FAW`` of 16 cycles, which A1's own    medium    the specification gives 30.1 GB/s at A1's         specification, Timing defaults of
+       defaults call too fast                                                 defaults by its formula and the condition of      revision A1
+                                                                              32.0 GB/s
+=====  ===========================================================  ========  ================================================  ===========================================

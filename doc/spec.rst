@@ -455,11 +455,10 @@ buffers add more area than the sweep frees (0.23 points on the trial build,
 51.21% in all). The ECO's build is therefore held to 52%, and its route
 finished with no router violation.
 
-The base has no spare cells, so any functional change is an all-layer ECO: new
-cells need base layers, and the sweep frees others. A metal-only change would
-have needed spare gates and flops placed and tied off in 1.0 (a few percent of
-the cells, spread over the units, flops included), with the change then made
-only by rewiring them on the metal layers.
+1.0 has no spare cells, so any functional change of 1.0 or 1.1 is an
+all-layer ECO: new cells need base layers, and the sweep frees others. The
+1.0 GHz grade carries spare cells from A0 on, and its changes are made in metal
+only (see Spare cells).
 
 Speed grades
 ------------
@@ -682,6 +681,12 @@ That is above the 1 to 2% that a block of this kind carries, so the pitch is
 21.6 um. At about 75 groups the spares take some 120 um2, 1.5% of the cell
 area, and add about 0.42 points to the routed utilization, 51.45% on G4's
 51.03%, against the grade's bound of 53.3%.
+
+The flow placed 91 groups, more than estimated because more bins hold logic
+and more are dense than the rough count gave. They take 146 um2, 1.8% of the
+cell area, and the routed grade fills 51.28% of the core. The largest distance
+from a placed cell to its nearest group is 21.2 um (run record Spare cells and
+revision A1, runs A0-3 and G5).
 
 Connections
 ~~~~~~~~~~~

@@ -97,6 +97,31 @@ C7     CI in four lanes, clean clone of 03bd723            12 passed, 0 failed, 
 C8     CI in four lanes, clean clone of 03bd723, alone     12 passed, 0 failed, 10 min 25 s
 =====  ==================================================  ==============================
 
+Spare cells and revision A1
+---------------------------
+
+Runs of the grade with spare cells (A0, ``rsch_1g``) and of its metal revision
+A1 (``rsch_1g_a1``). Timing is at SS for setup and FF for hold, from the whole
+sign-off; area is the sign-off's standard-cell area. The record is
+``spares_a1.rst``.
+
+=====  =================================  =========  =========  ========  =========  ==========  =====================================
+run    stage                              WNS ps     hold ps    overflow  DRC        area um2    result
+=====  =================================  =========  =========  ========  =========  ==========  =====================================
+A0-1   scan stitch, 16.2 um spare grid    n/a        n/a        n/a       n/a        n/a         stopped: 18 groups without a row
+A0-2   scan stitch, 21.6 um spare grid    n/a        n/a        n/a       n/a        n/a         stopped: 3 groups without a row
+G5     sign-off of A0                     +29.5      +9.4 FF    0         0          8,086       FAIL: record (G4's rows)
+G6     sign-off of A0, ``--record``       +29.5      +9.4 FF    0         0          8,086       SIGNOFF PASS
+V1     sign-off of A1                     +29.5      +9.4 FF    0         0          8,086       FAIL: record (no rows yet)
+V2     sign-off of A1, ``--record``       +29.5      +9.4 FF    0         0          8,086       SIGNOFF PASS
+=====  =================================  =========  =========  ========  =========  ==========  =====================================
+
+=====  ==================================================  ==============================
+run    what ran                                            result
+=====  ==================================================  ==============================
+C9     CI on a clean clone of b49c31f, beside G6 and V2    15 passed, 0 failed, 18 min 36 s
+=====  ==================================================  ==============================
+
 Releases
 --------
 

@@ -18,19 +18,36 @@ rsch_1g,bench_free_to_act_cycles,9
 rsch_1g,bench_pause_one_read_gbps,32
 rsch_1g,bench_pause_several_read_gbps,32
 rsch_1g,bench_read_gbps,32
-rsch_1g,cell_area_um2,8014.03
+rsch_1g,cell_area_um2,8086.07
 rsch_1g,core_area_um2,28868.9
 rsch_1g,die_area_um2,29628.4
 rsch_1g,excepted_endpoints,188
 rsch_1g,exceptions,20
-rsch_1g,hold_slack_ns,0.009992
+rsch_1g,hold_slack_ns,0.009375
 rsch_1g,max_delays_ns,11
 rsch_1g,period_ns,1
-rsch_1g,power_mw,101.998
-rsch_1g,setup_slack_ns,0.054367
+rsch_1g,power_mw,102.116
+rsch_1g,setup_slack_ns,0.02948
 rsch_1g,synth_cells,52749
 rsch_1g,timed_endpoints,30846
-rsch_1g,wire_length_um,503445
+rsch_1g,wire_length_um,500351
+rsch_1g_a1,bench_free_to_act_cycles,9
+rsch_1g_a1,bench_pause_one_read_gbps,32
+rsch_1g_a1,bench_pause_several_read_gbps,32
+rsch_1g_a1,bench_read_gbps,32
+rsch_1g_a1,cell_area_um2,8086.07
+rsch_1g_a1,core_area_um2,28868.9
+rsch_1g_a1,die_area_um2,29628.4
+rsch_1g_a1,excepted_endpoints,188
+rsch_1g_a1,exceptions,20
+rsch_1g_a1,hold_slack_ns,0.009373
+rsch_1g_a1,max_delays_ns,11
+rsch_1g_a1,period_ns,1
+rsch_1g_a1,power_mw,102.118
+rsch_1g_a1,setup_slack_ns,0.02948
+rsch_1g_a1,synth_cells,53018
+rsch_1g_a1,timed_endpoints,30846
+rsch_1g_a1,wire_length_um,500896
 rsch_pause,bench_free_to_act_cycles,9
 rsch_pause,bench_pause_one_read_gbps,28.803
 rsch_pause,bench_pause_several_read_gbps,28.803

@@ -11,7 +11,9 @@ cells and 18 SRAMs, taken from SystemVerilog to GDS with the team's own Tcl
 flow driven by make. Release 1.1 adds two registers that pause the scheduling
 of chosen queues, made as an ECO on release 1.0's routed database. A 1.0 GHz
 speed grade lays release 1.1's function out anew at a 1,000 ps clock in 1.0's
-outline, pins and power layers.
+outline, pins and power layers. At the head the grade carries spare cells in
+its base layers (A0), and its first metal revision (A1) resets the bank timing
+registers to 1.0's times at 1.0 GHz by rewiring spares only.
 
 ![Routed layout: the 18 SRAMs by bank, the standard cells coloured by unit, the pins by interface](doc/layout.png)
 
@@ -19,13 +21,14 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
 integration are [doc/integration.rst](doc/integration.rst). Run records are in
-[runs/](runs/index.rst); the ECO's is [runs/eco_pause.rst](runs/eco_pause.rst).
+[runs/](runs/index.rst); the ECO's is [runs/eco_pause.rst](runs/eco_pause.rst),
+and that of the spare cells and A1 is [runs/spares_a1.rst](runs/spares_a1.rst).
 
 ## Status
 
-Three builds come from this repository (1.0, the 1.1 ECO and the 1.0 GHz
-grade), and `make signoff` rebuilds and signs off all three from a clean
-checkout.
+Four builds come from this repository (1.0, the 1.1 ECO, the 1.0 GHz grade
+with spare cells, A0, and its metal revision A1), and `make signoff` rebuilds
+and signs off all four from a clean checkout.
 
 **Release 1.0 is commit 6dae4d7**, as run R1 shows. Its whole sign-off ran from a
 clean checkout of commit 3738755 with an empty build folder (run F3,
@@ -87,6 +90,23 @@ with no lock beside it, as in R3; on the same commit beside the lock it
 passed for all three configurations. The later commits change CI,
 documents and records only ([runs/speed_grade.rst](runs/speed_grade.rst), Release run R3).
 
+**Release 1.2 stays rebuildable from its own commit 8b40baa**, as R3 showed.
+At the head the grade's build is A0, the same function and flow with 91 groups
+of spare cells placed after global placement (specification, Spare cells). Run
+G6 on the build of f1a895c gave **SIGNOFF PASS** for `rsch_1g` (29 checks, frozen
+against 1.0 included; setup +29.5 ps at SS, hold +9.4 ps at FF) and wrote its
+rows of `runs/signoff.csv` anew, and every own check passed on its final views.
+1.0's and 1.1's final DEFs stay byte-equal to R1's and E2's with the spare step
+in the flow ([runs/spares_a1.rst](runs/spares_a1.rst)).
+
+**Revision A1** (`rsch_1g_a1`) changes 13 reset-value bits of the seven timing
+registers in metal only, on A0's routed database: 26 spares rewired, 52 nets
+routed again on M2 to M4, no cell added, removed, moved or resized, and the
+base layers and every mask from V4 up unchanged. Its RTL and bench changes are
+patches in `grades/a1/`. Run V2 gave **SIGNOFF PASS** for `rsch_1g_a1` (29 checks,
+frozen against A0 and equivalence against the resynthesized patched RTL
+included; setup +29.5 ps, hold +9.4 ps), and every own check passed.
+
 ## Targets and results
 
 A source named after a check (`slack`, `bench`) is the sign-off command's;
@@ -102,29 +122,29 @@ show, and R3 gave the grade's G4 figures again. The
 bench, coverage and mutant figures of 1.0 and 1.1 were measured again on the
 revised bench in run B2 (commit 62701e8) and did not move.
 
-| target | limit | 1.0 (F3) | 1.1 (E2) | 1.0 GHz grade (G4) | source |
-|---|---|---|---|---|---|
-| core clock at SS, 5% OCV, 35 ps setup uncertainty | 1,111 ps | setup slack +93.8 ps | +35.8 ps | +54.4 ps at 1,000 ps | `slack` |
-| hold at FF, no waiver, both modes | 0 ps | +8.8 ps | +8.8 ps | +10.0 ps | `slack` |
-| hold into the SRAMs at FF with the assumed latency | 0 ps | +16.9 / +19.2 ps (estimate) | +17.3 / +19.1 ps (estimate) | +21.0 / +26.7 ps (estimate) | own `make sram-paths` (request / scoreboard) |
-| sustained throughput (`FIGURE read_gbps`) | at least 28.8 GB/s | 28.803 GB/s | 28.803 GB/s | 32.0 GB/s against at least 32.0, `T_FAW` programmed to 16 cycles | `bench`, `test=workload` |
-| throughput of the other queues with queues paused | at least 28.8 GB/s | n/a | 28.803 GB/s with one and with four paused | 32.0 GB/s with one and with four paused | `bench`, `test=pause` |
-| bank free to activate (`FIGURE free_to_act_cycles`) | at most 12 cycles | 9 | 9 | 9 | `bench`, `test=latency` |
-| clock skew, flops and SRAM clock pins with the assumed latency | 80 ps | 39.7 ps SS, 24.8 ps FF (estimate) | 37.6 ps SS, 23.0 ps FF (estimate) | 29.3 ps SS, 19.7 ps FF (estimate) | own `make clock_report` |
-| insertion delay | 350 ps | 339.5 ps (latest flop, SS) | 337.1 ps | 308.2 ps | own `make clock_report` |
-| hold buffers | under 10% of cell area | 3.50% (3,179 cells) | 3.48% (3,190 cells) | 3.97% (3,748 cells) | own `make cell_mix` |
-| SLVT cells | at most 35% | 3.6% | 2.7% | 3.1% | own `make cell_mix` |
-| static IR drop per rail | 3% | 2.33% VDD, 1.77% VSS (estimate) | 2.33% VDD, 1.77% VSS (estimate) | 2.58% VDD, 1.97% VSS (estimate, SRAMs at 2.0 and 2.78 mW) | `ir` |
-| power on the workload | none | 92.2 mW at TT (estimate, SRAMs counted twice over) | 92.2 mW (estimate) | 102.0 mW (estimate) | `power` |
-| cells | about 50,000 | 53,033 synthesized | 53,740 synthesized | 52,749 synthesized | `size` |
-| outline | 1.6:1, frozen | die 217.728 x 136.080 um, 29,628 um2 | the same, frozen against 1.0 | the same, frozen against 1.0 | `goals`, `frozen` |
-| routed utilization | 48% at the first placement | 50.98% (own bound 51%) | 51.21% (ECO bound 52%) | 51.03% (grade bound 53.3%) | own `make check` |
-| signal layers | M1 to M7, every third M7 track free | M2 to M7, 1,134 of 3,402 M7 tracks free, none used | the same | the same | own `make check` |
-| scan | every flop but the synchronizers on a chain | 17 chains, 7,053 flops on them (8 synchronizer flops off), shift passes | 17 chains, 7,101 flops on them, shift passes | 17 chains, 7,101 flops on them, shift passes | own `make scan-shift`, `make check` |
-| reset | no control output unknown after reset | passes on the RTL and the final netlist | passes on the patched RTL and the ECO netlist | passes on the patched RTL and the grade's netlist | own `make reset-x` |
-| line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% | `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | `mutants` |
-| DRC, LVS, routing | clean | 0 violations (stock markers aside), LVS clean | the same | the same | `drc`, `lvs`, `routing` |
+| target | limit | 1.0 (F3) | 1.1 (E2) | 1.0 GHz grade with spares, A0 (G6) | A1 (V2) | source |
+|---|---|---|---|---|---|---|
+| core clock at SS, 5% OCV, 35 ps setup uncertainty | 1,111 ps | setup slack +93.8 ps | +35.8 ps | +29.5 ps at 1,000 ps | +29.5 ps at 1,000 ps | `slack` |
+| hold at FF, no waiver, both modes | 0 ps | +8.8 ps | +8.8 ps | +9.4 ps | +9.4 ps | `slack` |
+| hold into the SRAMs at FF with the assumed latency | 0 ps | +16.9 / +19.2 ps (estimate) | +17.3 / +19.1 ps (estimate) | +21.5 / +25.2 ps (estimate) | the same, A0's clock tree (estimate) | own `make sram-paths` (request / scoreboard) |
+| sustained throughput (`FIGURE read_gbps`) | at least 28.8 GB/s | 28.803 GB/s | 28.803 GB/s | 32.0 GB/s against at least 32.0, `T_FAW` programmed to 16 cycles | the same; 30.1 GB/s by the formula at A1's defaults | `bench`, `test=workload` |
+| throughput of the other queues with queues paused | at least 28.8 GB/s | n/a | 28.803 GB/s with one and with four paused | 32.0 GB/s with one and with four paused | the same | `bench`, `test=pause` |
+| bank free to activate (`FIGURE free_to_act_cycles`) | at most 12 cycles | 9 | 9 | 9 | 9 | `bench`, `test=latency` |
+| clock skew, flops and SRAM clock pins with the assumed latency | 80 ps | 39.7 ps SS, 24.8 ps FF (estimate) | 37.6 ps SS, 23.0 ps FF (estimate) | 31.8 ps SS, 18.8 ps FF (estimate) | the same (estimate) | own `make clock_report` |
+| insertion delay | 350 ps | 339.5 ps (latest flop, SS) | 337.1 ps | 313.1 ps | 313.1 ps | own `make clock_report` |
+| hold buffers | under 10% of cell area | 3.50% (3,179 cells) | 3.48% (3,190 cells) | 3.53% (3,248 cells) | the same | own `make cell_mix` |
+| SLVT cells | at most 35% | 3.6% | 2.7% | 5.6% | 5.6% | own `make cell_mix` |
+| static IR drop per rail | 3% | 2.33% VDD, 1.77% VSS (estimate) | 2.33% VDD, 1.77% VSS (estimate) | 2.58% VDD, 1.96% VSS (estimate, SRAMs at 2.0 and 2.78 mW) | the same (estimate) | `ir` |
+| power on the workload | none | 92.2 mW at TT (estimate, SRAMs counted twice over) | 92.2 mW (estimate) | 102.1 mW (estimate, SRAMs counted twice over) | 102.1 mW (estimate) | `power` |
+| cells | about 50,000 | 53,033 synthesized | 53,740 synthesized | 52,749 synthesized, 1,456 spares placed | 53,018 resynthesized; A0's cells, none added | `size` |
+| outline | 1.6:1, frozen | die 217.728 x 136.080 um, 29,628 um2 | the same, frozen against 1.0 | the same, frozen against 1.0 | the same, frozen against A0 | `goals`, `frozen` |
+| routed utilization | 48% at the first placement | 50.98% (own bound 51%) | 51.21% (ECO bound 52%) | 51.28% (grade bound 53.3%) | 51.28% | own `make check` |
+| signal layers | M1 to M7, every third M7 track free | M2 to M7, 1,134 of 3,402 M7 tracks free, none used | the same | the same | the same; A1 changes M1 to M4 and V1 to V3 only | own `make check` |
+| scan | every flop but the synchronizers on a chain | 17 chains, 7,053 flops on them (8 synchronizer flops off), shift passes | 17 chains, 7,101 flops on them, shift passes | 17 chains, 7,101 flops on them, 91 spare flops off by the plan, shift passes | the same | own `make scan-shift`, `make check` |
+| reset | no control output unknown after reset | passes on the RTL and the final netlist | passes on the patched RTL and the ECO netlist | passes on the patched RTL and the grade's netlist | passes on A1's RTL and netlist | own `make reset-x` |
+| line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | `mutants` |
+| DRC, LVS, routing | clean | 0 violations (stock markers aside), LVS clean | the same | the same | the same | `drc`, `lvs`, `routing` |
 
 The ECO's own targets, derived in the specification (Engineering changes),
 stand as goals in its configuration:
@@ -138,9 +158,20 @@ stand as goals in its configuration:
 | cells of 1.0 resized | recorded | 2,535 in place with the same width (2,521 threshold voltage swaps, 14 between BUFx4f and BUFx5) | `frozen` |
 | ports, pins, pin order, outline, M8/M9 and V7/V8 | unchanged | unchanged | `frozen` |
 
+A1's targets, derived in the specification (Metal revisions), stand as goals
+and a frozen table against A0 in its configuration:
+
+| A1 target | bound | V2 | source |
+|---|---|---|---|
+| nets rerouted | at most 60 | 52 | `frozen`, `goals` |
+| cells added, removed, moved, resized | 0 | 0 each | `frozen`, `goals` |
+| base layers, and V4, M5, V5, M6, V6, M7, V7, M8, V8, M9 | unchanged | unchanged | `frozen` |
+| ports, pins, pin order, outline | unchanged | unchanged | `frozen` |
+| equivalence with the resynthesized patched RTL | proved | proved | `equiv` |
+
 ## Open items and known weaknesses
 
-The list of open items against the limits, `tb/pending`, is empty for all three
+The list of open items against the limits, `tb/pending`, is empty for all four
 builds. Still open or resting on assumptions:
 
 - Every figure that involves the SRAMs is an estimate. Their views are typical
@@ -160,8 +191,10 @@ builds. Still open or resting on assumptions:
   on the port net); the integration notes say so.
 - The ECO's build is held to 52% routed utilization, one point above 1.0's
   bound, because the frozen outline cannot grow.
-- Any functional change to this base is an all-layer ECO: 1.0 has no spare
-  cells.
+- 1.0 and 1.1 have no spare cells, so a functional change of either is an
+  all-layer ECO. The grade's spare flops stay off the scan chains, and A1's 26
+  used spares are not covered by scan. A1's change finder handles changes of
+  reset values only.
 - The Liberty models of `make handoff` leave out the max-delay exceptions
   between `clk` and `reg_clk`. The ECO's models are compared arc by arc with
   1.0's (same pins and arcs, each change listed), but no bound is set on a
@@ -176,13 +209,16 @@ builds. Still open or resting on assumptions:
   phase in time.
 - The 1.0 GHz grade's 32.0 GB/s needs T_FAW of at most 16 cycles (16 ns);
   a memory that keeps 17.8 ns gives 28.4 GB/s (specification, Speed grades).
-  Its hold margin is +10.0 ps at FF on scan paths, and its power and IR drop
-  rest on SRAM figures of 2.0 and 2.78 mW that are estimates.
+  At A1's defaults the formula gives 30.1 GB/s. A0's and A1's hold margin is
+  +9.4 ps at FF on scan and port paths, their setup margin +29.5 ps (G4 had
+  +54.4 ps), and their power and IR drop rest on SRAM figures of 2.0 and
+  2.78 mW that are estimates.
 - The Liberty comparison of the grade with 1.0 lists every arc's change (up to
   292.7 ps on the release port's clock-to-output at SS) but sets no bound.
-- CI runs its steps in four lanes side by side and took 10 min 25 s alone on
-  this machine (run C8), within its 20-minute aim; on a machine with fewer
-  cores the lanes share them, and no such run was timed.
+- CI runs its steps in four lanes side by side. With A1's three steps it took
+  18 min 36 s on this machine beside two whole sign-offs (run C9), within its
+  20-minute aim; the twelve steps before took 10 min 25 s alone (run C8). On a
+  machine with fewer cores the lanes share them, and no such run was timed.
 - The Murphi models of the release protocol run outside CI (`make model`,
   `make model-bad`); see [doc/models.rst](doc/models.rst).
 
@@ -208,7 +244,11 @@ runs each step. `make model` also needs the Debian package rumur.
 
 | command | what it does |
 |---|---|
-| `make grade-TARGET` | any target above on the 1.0 GHz grade's build `build/rsch_1g` (`make grade-final`, `make grade-check`, ...) |
+| `make grade-TARGET` | any target above on the 1.0 GHz grade's build `build/rsch_1g` (`make grade-final`, `make grade-check`, ...); the grade's settings place the spare cells |
+| `make a1-final` | revision A1 on A0's routed database: synthesis of the patched sources, the change finder, the netlist stage on spares, the route of the changed nets with every other net held, the final views and GDS in `build/rsch_1g_a1/final/` |
+| `make a1-TARGET` | an own check or hand-off target on A1's build (`make a1-check CHECK_STAGE=13_metal_final`, ...) |
+| `make a1-bit-timing` | setup and hold at the D pin of each changed bit on A0's and A1's final views |
+| `make power-split` | the sign-off's power of each build split into standard cells, SRAMs by their models and SRAMs at the assumed figures, with the figure for the chip's budget |
 | `make timing-classes`, `make final-classes` | worst setup slack by class of path on a stage (`CLASS_STAGE`) or on the final views |
 | `make ci` | the test command: bench, coverage and mutants in sign-off for both builds (the ECO's patches must apply), the pause run on the ECO's damaged copies, lock, design and bench of the 1.0 GHz grade and of its revision A1 (whose patches must apply), the core reset run on A1's damaged copies, the flow through detailed placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the scan shift and reset runs on the placed netlist; the steps run in four lanes side by side, each sign-off lane on `CI_JOBS` cores (4) |
 | `make sim`, `make sim-verilator` | the twelve testbench runs in the simulator or in Verilator; `TB_PERIOD`, `TB_DESIGN` (`eco/rsch_pause.json` for the ECO), `TB_BUILD` and `TB_RUNS` set the clock period, the build, the folder and the runs |
@@ -219,8 +259,8 @@ runs each step. `make model` also needs the Debian package rumur.
 | `make a1-src`, `make a1-faults` | the `grades/a1/` patches of revision A1 (the grade's timing defaults) applied on top of the grade's sources in `build/rsch_1g_a1/src`; the core reset run at 1.000 ns on each damaged copy in `grades/a1/faults` and on the grade's sources, each of which must fail, and on the patched sources, which must pass |
 | `make eco-final` | the queue pause ECO on 1.0's routed database: the cone finder, the netlist, repair, route and last-repair stages, the final views and GDS in `build/rsch_pause/final/` |
 | `make eco-except` | rewrites the list of the cells that the ECO's sweep removed, which the ECO's configuration includes |
-| `make signoff` | rebuilds 1.0, the ECO and the 1.0 GHz grade from a clean checkout to GDS, runs the whole sign-off and every own check on each build's final views; fails unless all three verdicts are SIGNOFF PASS and every check passes (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
-| `make handoff` | writes every hand-off view of each build into `build/rsch/handoff/`, `build/rsch_pause/handoff/` and `build/rsch_1g/handoff/` and checks each, beside its damaged copy, then compares the ECO's and the grade's Liberty models with 1.0's arc by arc, and the grade's LEF pins with 1.0's (`make handoff-compare`, `make grade-handoff-compare`) |
+| `make signoff` | rebuilds 1.0, the ECO, the 1.0 GHz grade (A0) and A1 from a clean checkout to GDS, runs the whole sign-off and every own check on each build's final views, two builds side by side on `SIGNOFF_JOBS` cores (7) each; fails unless all four verdicts are SIGNOFF PASS and every check passes (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
+| `make handoff` | writes every hand-off view of each build into `build/rsch/handoff/`, `build/rsch_pause/handoff/`, `build/rsch_1g/handoff/` and `build/rsch_1g_a1/handoff/` and checks each, beside its damaged copy, then compares the ECO's and the grade's Liberty models with 1.0's and A1's with A0's arc by arc, and the LEF pins of each with 1.0's; the grade and A1 also get the spare list and its check |
 | `make path-compare` | the worst grant paths of the ECO beside the same paths of 1.0, point by point, with the sign-off's SPEF (`COMPARE_SIGNOFF` names the sign-off output of both builds) |
 | `make scan-shift`, `make reset-x`, `make check` | scan shift through every chain, the four-state reset run, the floorplan and scan check, each on `TEST_STAGE` or `CHECK_STAGE` |
 | `make clock_report`, `make cell_mix` | skew and insertion with the SRAM latency; hold buffers and Vt mix |
