@@ -203,7 +203,15 @@ view                   contents                                        check
                        clock and budget
 ``clock_report.txt``   arrival at every SRAM clock pin and at the      the report's own skew and insertion checks
                        flops that drive and capture it, SS and FF
+``rsch_spares.csv``    the grade and A1 only: every spare cell with    each spare present as listed, each tied input on
+                       its place, the tie or net of each pin and the   its group's tie, outputs open, used spares on
+                       clock leaf of its flop                          their listed nets
 =====================  ==============================================  ==================================================
+
+The grade's views are written to ``build/rsch_1g/handoff/`` and A1's to
+``build/rsch_1g_a1/handoff/``. A1's Liberty models are compared arc by arc with
+the grade's, and its LEF pins with 1.0's. A1 changes only M1 to M4 and V1 to V3
+of the grade's layout, so a top level that has the grade's abstract keeps it.
 
 Some limits of these views:
 

@@ -120,6 +120,9 @@ V2     sign-off of A1, ``--record``       +29.5      +9.4 FF    0         0     
 run    what ran                                            result
 =====  ==================================================  ==============================
 C9     CI on a clean clone of b49c31f, beside G6 and V2    15 passed, 0 failed, 18 min 36 s
+R4     release run: ``make signoff SIGNOFF_ARGS=--release``  SIGNOFF PASS under the release
+       and ``make handoff`` on a clean clone of d2683af     bars for all four; DEFs
+                                                           byte-equal to R1, E2, G6, V2
 =====  ==================================================  ==============================
 
 Releases
@@ -135,4 +138,7 @@ release  commit   run  configurations                record
 1.1      1bde060  R2   ``rsch`` and ``rsch_pause``   ``eco_pause.rst``
 1.2      8b40baa  R3   ``rsch``, ``rsch_pause``,     ``speed_grade.rst``
                        ``rsch_1g``
+1.3      d2683af  R4   ``rsch``, ``rsch_pause``,     ``spares_a1.rst``
+                       ``rsch_1g`` (A0),
+                       ``rsch_1g_a1``
 =======  =======  ===  ============================  ==========================

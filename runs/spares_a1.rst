@@ -205,6 +205,60 @@ again. The clock report, cell mix and SRAM paths equal A0's. The hold margin
 has 935 endpoints under 20 ps against A0's 940, worst 9.5 ps in both, since
 the changed bits gained hold slack.
 
+Power for the chip's budget
+---------------------------
+
+The sign-off's power adds the assumed SRAM figures of each configuration to
+the power that the SRAM models give themselves, so its total counts the SRAMs
+twice. ``make power-split`` sums the sign-off's own instance report
+(``power/instances.tsv``) of each build and checks that the parts add up to
+its total; it stops on a mismatch, as with 1.0's SRAM figures read against the
+grade's report. All figures are estimates, at TT on the workload run:
+
+==============  ==========  ========  ===========  ============  ==========
+build (run)     sign-off    cells     SRAM models  SRAM assumed  budget
+==============  ==========  ========  ===========  ============  ==========
+1.0 (R4)        92.2 mW     7.6 mW    50.8 mW      33.8 mW       41.4 mW
+1.1 (R4)        92.2 mW     7.6 mW    50.8 mW      33.8 mW       41.4 mW
+A0 (G6)         102.1 mW    8.4 mW    56.2 mW      37.6 mW       46.0 mW
+A1 (V2)         102.1 mW    8.4 mW    56.2 mW      37.6 mW       46.0 mW
+==============  ==========  ========  ===========  ============  ==========
+
+The cells include the clock tree. The budget is the cells and the SRAMs at the
+assumed figures (1.8 and 2.5 mW each at 900 MHz, 2.0 and 2.78 mW at 1.0 GHz).
+The static IR drop of the sign-off rests on the larger total and was not
+analyzed again at the budget's power, so it overstates the drop.
+
+Release run R4
+--------------
+
+Release 1.3 is commit d2683af. R4 ran on a clean clone of it with an empty
+build folder, on this machine:
+
+- ``make signoff SIGNOFF_ARGS=--release THREADS=8`` rebuilt all four builds
+  and took 1 h 57 min 26 s, two sign-offs side by side at seven cores each
+  once the builds were made. The rebuilt final DEFs are byte-equal to R1's
+  (1.0, c63cf2a2...), E2's (1.1, c49fa18e...), G6's (A0, d5b76583...) and
+  V2's (A1, 6fd1bdd7...).
+- SIGNOFF PASS under the release bars for ``rsch`` (28 checks), ``rsch_pause``
+  (29), ``rsch_1g`` (29) and ``rsch_1g_a1`` (29). The record check passed
+  17, 19, 19 and 19 items, frozen 10 of 10 for 1.1, 8 of 8 for A0 and 15 of
+  15 for A1. Every own check passed on each build, each damaged copy failing
+  as it must, and on A0 and A1 the spare flops failed ``scan_flops`` without
+  the spare plan.
+- ``make handoff THREADS=8`` then wrote and checked every view of the four
+  builds in 39 min 35 s, each check failing on its damaged copy. The spare
+  list of A0 gives 91 groups, 1,456 spares and 146 um2, and that of A1 the
+  26 used spares, each on its listed nets. A1's Liberty models have A0's 235
+  pins and 468 arcs; 295 arcs changed at the slow corner (delay +2.00 /
+  -0.09 ps) and 274 at the fast corner (+0.83 / -0.09 ps). The LEF pins of
+  the ECO, A0 and A1 equal 1.0's.
+- The lock check does not apply in a clone with no lock beside it. A clone of
+  d2683af beside the lock passed ``signoff run CONFIG --only lock`` for all
+  four configurations.
+
+No tracked file changed in R4's clone. No tag was made.
+
 What was not run or stays open
 ------------------------------
 

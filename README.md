@@ -87,7 +87,7 @@ each, and `make handoff` built and checked every view of all three. The
 rebuilt final DEFs equal R1's, E2's and G4's byte for byte, and every
 recorded figure came out equal. The lock check does not apply in a checkout
 with no lock beside it, as in R3; on the same commit beside the lock it
-passed for all three configurations. The later commits change CI,
+passed for all three configurations. The commits after it up to 5d5a38d change CI,
 documents and records only ([runs/speed_grade.rst](runs/speed_grade.rst), Release run R3).
 
 **Release 1.2 stays rebuildable from its own commit 8b40baa**, as R3 showed.
@@ -107,6 +107,15 @@ patches in `grades/a1/`. Run V2 gave **SIGNOFF PASS** for `rsch_1g_a1` (29 check
 frozen against A0 and equivalence against the resynthesized patched RTL
 included; setup +29.5 ps, hold +9.4 ps), and every own check passed.
 
+**Release 1.3 is commit d2683af**, as run R4 shows: from a clean checkout of
+it with an empty build folder, `make signoff SIGNOFF_ARGS=--release` rebuilt
+all four builds (1 h 57 min) and gave SIGNOFF PASS under the release bars for
+1.0, 1.1, A0 and A1, with every own check passing on each, and `make handoff`
+built and checked every view of all four. The rebuilt final DEFs equal R1's,
+E2's, G6's and V2's byte for byte. Beside the lock the same commit passed the
+lock check for all four configurations. The later commits change documents
+and records only ([runs/spares_a1.rst](runs/spares_a1.rst), Release run R4).
+
 ## Targets and results
 
 A source named after a check (`slack`, `bench`) is the sign-off command's;
@@ -114,11 +123,11 @@ A source named after a check (`slack`, `bench`) is the sign-off command's;
 Figures marked as estimates rest on the SRAMs' typical-only views or assumed
 latency and power. 1.0's figures come from run F3 (a clean checkout of
 3738755), 1.1's from run E2 (the ECO build of 3439344) and the own checks on
-its build, and the 1.0 GHz grade's from run G4 (the grade's build of b6c0313)
-and the own checks on that build. The grade's limits are 1.0's but for the
-clock (1,000 ps), the throughput (32.0 GB/s) and its own utilization bound.
-The layouts of 1.0 and 1.1 are unchanged since, as R1, R2, B1, B3 and R3
-show, and R3 gave the grade's G4 figures again. The
+its build, and those of the 1.0 GHz grade with spares (A0) and of A1 from runs
+G6 and V2 and the own checks on those builds. The grade's limits are 1.0's but
+for the clock (1,000 ps), the throughput (32.0 GB/s) and its own utilization
+bound. The layouts of 1.0 and 1.1 are unchanged since, as R1, R2, B1, B3, R3
+and R4 show, and R4 gave A0's and A1's figures again. The
 bench, coverage and mutant figures of 1.0 and 1.1 were measured again on the
 revised bench in run B2 (commit 62701e8) and did not move.
 
@@ -134,8 +143,9 @@ revised bench in run B2 (commit 62701e8) and did not move.
 | insertion delay | 350 ps | 339.5 ps (latest flop, SS) | 337.1 ps | 313.1 ps | 313.1 ps | own `make clock_report` |
 | hold buffers | under 10% of cell area | 3.50% (3,179 cells) | 3.48% (3,190 cells) | 3.53% (3,248 cells) | the same | own `make cell_mix` |
 | SLVT cells | at most 35% | 3.6% | 2.7% | 5.6% | 5.6% | own `make cell_mix` |
-| static IR drop per rail | 3% | 2.33% VDD, 1.77% VSS (estimate) | 2.33% VDD, 1.77% VSS (estimate) | 2.58% VDD, 1.96% VSS (estimate, SRAMs at 2.0 and 2.78 mW) | the same (estimate) | `ir` |
-| power on the workload | none | 92.2 mW at TT (estimate, SRAMs counted twice over) | 92.2 mW (estimate) | 102.1 mW (estimate, SRAMs counted twice over) | 102.1 mW (estimate) | `power` |
+| static IR drop per rail | 3% | 2.33% VDD, 1.77% VSS (estimate) | 2.33% VDD, 1.77% VSS (estimate) | 2.58% VDD, 1.96% VSS (estimate, SRAMs at 2.0 and 2.78 mW) | the same (estimate) | `ir`, on the sign-off's power, which counts the SRAMs twice |
+| power on the workload | none | 92.2 mW at TT (estimate, SRAMs counted twice: 50.8 mW by their models and 33.8 mW assumed) | 92.2 mW (estimate) | 102.1 mW (estimate, SRAMs counted twice: 56.2 and 37.6 mW) | 102.1 mW (estimate) | `power` |
+| power for the chip's budget: cells with the clock tree, SRAMs at the assumed figures | none | 41.4 mW at TT (estimate; cells 7.6, SRAMs 33.8) | 41.4 mW (estimate) | 46.0 mW (estimate; cells 8.4, SRAMs 37.6) | 46.0 mW (estimate) | `power`'s instance report, `make power-split` |
 | cells | about 50,000 | 53,033 synthesized | 53,740 synthesized | 52,749 synthesized, 1,456 spares placed | 53,018 resynthesized; A0's cells, none added | `size` |
 | outline | 1.6:1, frozen | die 217.728 x 136.080 um, 29,628 um2 | the same, frozen against 1.0 | the same, frozen against 1.0 | the same, frozen against A0 | `goals`, `frozen` |
 | routed utilization | 48% at the first placement | 50.98% (own bound 51%) | 51.21% (ECO bound 52%) | 51.28% (grade bound 53.3%) | 51.28% | own `make check` |
@@ -177,7 +187,12 @@ builds. Still open or resting on assumptions:
 - Every figure that involves the SRAMs is an estimate. Their views are typical
   only, state no internal clock latency (100 ps at SS and 50 ps at FF are
   assumed), and give power that the sign-off adds to the assumed 1.8 and
-  2.5 mW, so power and IR drop count the SRAMs twice over.
+  2.5 mW (2.0 and 2.78 mW in the grade), so the sign-off's power and the IR
+  drop that rests on it count the SRAMs twice. The figure for the chip's
+  budget takes the standard cells and the assumed SRAM power only: 41.4 mW
+  for 1.0 and 1.1 and 46.0 mW for A0 and A1, against the sign-off's 92.2 and
+  102.1 mW (`make power-split`, runs R4, G6 and V2). The IR drop was not
+  analyzed again at the lower power, so its rows stay on the larger total.
 - Margins are thin: hold +8.8 ps at FF (scan and register-port paths) in both
   builds, insertion 337.1 of 350 ps in 1.1, cells added 1,511 of the ECO's
   1,600.
