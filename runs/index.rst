@@ -120,6 +120,7 @@ V2     sign-off of A1, ``--record``       +29.5      +9.4 FF    0         0     
 run    what ran                                            result
 =====  ==================================================  ==============================
 C9     CI on a clean clone of b49c31f, beside G6 and V2    15 passed, 0 failed, 18 min 36 s
+C10    CI on a clean clone of 0d61b73, alone              15 passed, 0 failed, 11 min 31 s
 R4     release run: ``make signoff SIGNOFF_ARGS=--release``  SIGNOFF PASS under the release
        and ``make handoff`` on a clean clone of d2683af     bars for all four; DEFs
                                                            byte-equal to R1, E2, G6, V2
