@@ -69,7 +69,7 @@ PNR_SETTINGS = $(PNR_VERSION) threads $(THREADS)
 FLOORPLAN_INPUTS ?=
 
 $(STAMP_DIR)/1_floorplan.sum: $(NETLIST) $(FLOORPLAN_INPUTS) FORCE
-	$(call stamp,$(PNR_SETTINGS),$(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl $(FLOORPLAN_INPUTS))
+	$(call stamp,$(PNR_SETTINGS),$(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/bumps.tcl $(FLOORPLAN_INPUTS))
 
 $(RESULTS_DIR)/1_floorplan.odb $(RESULTS_DIR)/1_floorplan.def &: $(STAMP_DIR)/1_floorplan.sum
 	$(call run_stage,floorplan,1_floorplan)
@@ -349,6 +349,8 @@ clean:
 
 # SIGN-OFF FEED POINTS
 # The sign-off configuration includes a committed copy of the floorplan's feed points.
+SOURCES_COPY := $(shell sed -n 's/^set power_sources_copy \([^ ]*\).*/\1/p' flow/settings.tcl $(FLOW_SETTINGS) | tail -1)
+
 sources: $(RESULTS_DIR)/1_floorplan.def
-	cp $(REPORTS_DIR)/power_sources.toml signoff/power_sources.toml
+	cp $(REPORTS_DIR)/power_sources.toml $(SOURCES_COPY)
 .PHONY: sources

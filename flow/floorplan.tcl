@@ -78,7 +78,8 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 # The scoreboard pair faces across its own channel at the east end of the middle band, between the
-# completion pins to the south and the release pins to the north.
+# completion pins to the south and the release pins to the north (facing), or stands one over the
+# other on the east edge (stacked).
 set scoreboard [lsort [lmap cell [get_cells -filter "ref_name == $scoreboard_sram" *] {get_full_name $cell}]]
 if {[llength $scoreboard] != 2} {
     error "expected 2 scoreboard SRAMs, found [llength $scoreboard]"
@@ -88,9 +89,20 @@ set scoreboard_y [snap [expr {($core_y0 + $core_y1 - $scoreboard_height) / 2}] 0
 # The east macro is placed 0.046 um past an M5 track, as the mirrored one is, so that its pin column
 # clears its own M4 supply pins when the router drops vias onto it.
 set east_x [snap_down [expr {$core_x1 - $east_margin - $scoreboard_width}] $m5_pin_offset $m4_pitch]
-set west_x [snap_down [expr {$east_x - $scoreboard_channel - $scoreboard_width}] $core_x0 $site_width]
-place_macro -macro_name [lindex $scoreboard 0] -location [list $west_x $scoreboard_y] -orientation MY -exact
-place_macro -macro_name [lindex $scoreboard 1] -location [list $east_x $scoreboard_y] -orientation R0 -exact
+if {$scoreboard_arrangement eq "facing"} {
+    set west_x [snap_down [expr {$east_x - $scoreboard_channel - $scoreboard_width}] $core_x0 $site_width]
+    place_macro -macro_name [lindex $scoreboard 0] -location [list $west_x $scoreboard_y] -orientation MY -exact
+    place_macro -macro_name [lindex $scoreboard 1] -location [list $east_x $scoreboard_y] -orientation R0 -exact
+} elseif {$scoreboard_arrangement eq "stacked"} {
+    # A narrower die stands the pair one over the other on the east edge, both pins facing west
+    # to the scoreboard logic, the first macro to the south near the completion pins.
+    set south_y [snap_down [expr {($core_y0 + $core_y1) / 2 - $scoreboard_height - $scoreboard_gap / 2}] 0.0 $m4_pitch]
+    set north_y [snap_up [expr {$south_y + $scoreboard_height + $scoreboard_gap}] 0.0 $m4_pitch]
+    place_macro -macro_name [lindex $scoreboard 0] -location [list $east_x $south_y] -orientation R0 -exact
+    place_macro -macro_name [lindex $scoreboard 1] -location [list $east_x $north_y] -orientation R0 -exact
+} else {
+    error "scoreboard_arrangement is $scoreboard_arrangement, not facing or stacked"
+}
 
 # Each macro must lie inside the core, on the manufacturing grid and clear of the others.
 set core [[block] getCoreArea]
@@ -171,6 +183,129 @@ if {$pin_source_def ne ""} {
         error "copied $copied pins from $pin_source_def for $signal_ports signal ports"
     }
     puts "pins: $copied copied from $pin_source_def"
+} elseif {$pin_scale_def ne ""} {
+    # A smaller outline keeps every signal pin on the edge and in the order of that build's routed
+    # DEF. Pins that stand within pin_run_gap of each other form a run, which keeps its own spacing;
+    # the centre of each run is scaled with the edge and snapped to the pin layer's tracks. A run
+    # that would come closer to the one before it than the closest pins of the source is pushed on.
+    set source [open $pin_scale_def]
+    set text [read $source]
+    close $source
+    if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units] || $units != [[block] getDbUnitsPerMicron]} {
+        error "the units of $pin_scale_def are not this database's"
+    }
+    if {![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> source_width source_height]} {
+        error "no DIEAREA from the origin in $pin_scale_def"
+    }
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text]} {
+        error "no PINS section in $pin_scale_def"
+    }
+    set die [[block] getDieArea]
+    set width [$die xMax]
+    set height [$die yMax]
+    set edges [dict create]
+    foreach entry [regexp -all -inline {\n\s*- [^\n]*(?:\n\s*\+[^\n]*)*} $pins_text] {
+        if {![regexp {^\s*- (\S+) \+ NET} $entry -> name] || [regexp {USE (POWER|GROUND)} $entry]} {
+            continue
+        }
+        if {![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $entry -> status origin_x origin_y]} {
+            error "pin $name of $pin_scale_def has no placement in orientation N"
+        }
+        set shapes [regexp -all -inline {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry]
+        if {![llength $shapes]} {
+            error "pin $name of $pin_scale_def has no shape"
+        }
+        set gaps [list $origin_y bottom [expr {$source_height - $origin_y}] top $origin_x left \
+            [expr {$source_width - $origin_x}] right]
+        set edge [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+        set along [expr {$edge in {top bottom} ? $origin_x : $origin_y}]
+        dict lappend edges $edge [list $along $name $status $origin_x $origin_y $shapes]
+    }
+    set placed 0
+    foreach edge [lsort [dict keys $edges]] {
+        set pins [lsort -integer -index 0 [dict get $edges $edge]]
+        if {$edge in {top bottom}} {
+            set scale [expr {double($width) / $source_width}]
+            set length $width
+            set layer $vertical_pin_layer
+        } else {
+            set scale [expr {double($height) / $source_height}]
+            set length $height
+            set layer $horizontal_pin_layer
+        }
+        set grid [[block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+        set track_pitch [expr {$edge in {top bottom} ? [lindex [$grid getGridPatternX 0] 2] : [lindex [$grid getGridPatternY 0] 2]}]
+        set track_origin [expr {$edge in {top bottom} ? [lindex [$grid getGridPatternX 0] 0] : [lindex [$grid getGridPatternY 0] 0]}]
+        # closest pins of the source on this edge, and its runs
+        set closest {}
+        set runs {}
+        set run {}
+        set previous {}
+        foreach pin $pins {
+            set along [lindex $pin 0]
+            if {$previous ne {}} {
+                set gap [expr {$along - $previous}]
+                if {$closest eq {} || $gap < $closest} {
+                    set closest $gap
+                }
+                if {$gap > [dbu $pin_run_gap]} {
+                    lappend runs $run
+                    set run {}
+                }
+            }
+            lappend run $pin
+            set previous $along
+        }
+        lappend runs $run
+        if {$closest ne {} && ($closest <= 0 || $closest % $track_pitch)} {
+            error "pins on the $edge edge of $pin_scale_def stand $closest apart, not on whole $layer tracks"
+        }
+        set last_end {}
+        foreach run $runs {
+            set first [lindex $run 0 0]
+            set span [expr {[lindex $run end 0] - $first}]
+            set start [expr {round(($first + $span / 2.0) * $scale - $span / 2.0)}]
+            set start [expr {$track_origin + round(double($start - $track_origin) / $track_pitch) * $track_pitch}]
+            if {$last_end ne {} && $start < $last_end + $closest} {
+                set start [expr {$last_end + $closest}]
+                puts "pins: the run from [lindex $run 0 1] on the $edge edge is pushed to [microns $start] um"
+            }
+            foreach pin $run {
+                lassign $pin along name status origin_x origin_y shapes
+                set new_along [expr {$start + $along - $first}]
+                switch $edge {
+                    bottom { set x $new_along; set y $origin_y }
+                    top { set x $new_along; set y [expr {$height - ($source_height - $origin_y)}] }
+                    left { set x $origin_x; set y $new_along }
+                    right { set x [expr {$width - ($source_width - $origin_x)}]; set y $new_along }
+                }
+                set bterm [[block] findBTerm $name]
+                if {$bterm eq "NULL"} {
+                    error "pin $name of $pin_scale_def is not a port of this design"
+                }
+                foreach bpin [$bterm getBPins] {
+                    odb::dbBPin_destroy $bpin
+                }
+                set bpin [odb::dbBPin_create $bterm]
+                foreach {match shape_layer x0 y0 x1 y1} $shapes {
+                    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $shape_layer] [expr {$x + $x0}] \
+                        [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+                }
+                $bpin setPlacementStatus [string map {PLACED PLACED FIXED FIRM} $status]
+                incr placed
+            }
+            set last_end [expr {$start + $span}]
+            if {$start < 0 || $last_end > $length} {
+                error "pins on the $edge edge run past the die from [lindex $run 0 1]"
+            }
+        }
+        puts [format "pins: %d on the %s edge in %d runs, scaled by %.4f" [llength $pins] $edge [llength $runs] $scale]
+    }
+    set signal_ports [llength [lsearch -all -inline -not -regexp [lmap bterm [[block] getBTerms] {$bterm getSigType}] \
+        {POWER|GROUND}]]
+    if {$placed != $signal_ports} {
+        error "scaled $placed pins from $pin_scale_def for $signal_ports signal ports"
+    }
 } else {
     set scan_slots [list 0 1 2 3 4 5 6 7 16 8 9 10 11 12 13 14 15]
     lassign $scan_pin_span scan_low scan_high
@@ -301,55 +436,18 @@ foreach net_name {VDD VSS} {
 }
 
 # BUMP FEEDS
-# Each pad feeds its net along the M9 straps of that net that run under it, one point every
-# bump_feed_step. The points serve the drop analysis here and the sign-off configuration.
-set feed_half [expr {$bump_pad / 2}]
-set sources [open $reports_dir/power_sources.toml w]
-puts $sources "# Feed points at the bump pads, written by flow/floorplan.tcl from the power grid."
-puts $sources "# signoff/power_sources.toml is a copy of this file, renewed by make sources."
-puts $sources "\[power\]"
+# The points serve the drop analysis here and the sign-off configuration.
+source [file join [file dirname [info script]] bumps.tcl]
+set feeds [dict create]
 foreach {net_name origin voltage} [list VDD $bump_vdd_origin $ir_voltage VSS $bump_vss_origin 0.0] {
-    set straps {}
-    foreach swire [[[block] findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-                lappend straps [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                    [microns [$box yMin]] [microns [$box yMax]]]
-            }
-        }
-    }
-    lassign $origin x0 y0
-    set first_x [expr {$x0 - $bump_pitch * floor(($x0 + $feed_half) / $bump_pitch)}]
-    set first_y [expr {$y0 - $bump_pitch * floor(($y0 + $feed_half) / $bump_pitch)}]
-    set points {}
-    for {set pad_x $first_x} {$pad_x - $feed_half < $die_width} {set pad_x [expr {$pad_x + $bump_pitch}]} {
-        for {set pad_y $first_y} {$pad_y - $feed_half < $die_height} {set pad_y [expr {$pad_y + $bump_pitch}]} {
-            foreach strap [lsort -unique $straps] {
-                lassign $strap x low high
-                if {abs($x - $pad_x) > $feed_half} {
-                    continue
-                }
-                for {set y [expr {$pad_y - $feed_half}]} {$y <= $pad_y + $feed_half} {set y [expr {$y + $bump_feed_step}]} {
-                    if {$y >= $low && $y <= $high} {
-                        lappend points [list $x $y]
-                    }
-                }
-            }
-        }
-    }
-    set feeds [open $results_dir/bump_feeds_$net_name.csv w]
-    foreach point $points {
-        puts $feeds [format "%.3f, %.3f, %.3f, %.3f" {*}$point $m9_width $voltage]
-    }
-    close $feeds
-    puts $sources "sources.$net_name = \["
-    foreach point $points {
-        puts $sources [format "    \[\"M9\", %.3f, %.3f\]," {*}$point]
-    }
-    puts $sources "\]"
+    set points [bump_feeds $net_name $origin]
+    write_bump_feeds $results_dir/bump_feeds_$net_name.csv $points $voltage
+    dict set feeds $net_name $points
     puts "bump feeds: $net_name [llength $points] points"
 }
-close $sources
+write_power_sources $reports_dir/power_sources.toml [list \
+    "Feed points at the bump pads, written by flow/floorplan.tcl from the power grid." \
+    "$power_sources_copy is a copy of this file, renewed by make sources."] $feeds
 
 # CHECKS
 foreach net_name {VDD VSS} {

@@ -22,6 +22,8 @@ set scoreboard_sram fakeregfile_128x64
 set bank_pattern {g_bank\\?\[([0-9]+)\\?\]} ;# bank number in the macro's instance path
 set request_channel 22.0             ;# between the faces of a request pair
 set scoreboard_channel 20.0          ;# between the faces of the scoreboard pair
+set scoreboard_arrangement facing   ;# facing across the channel, or stacked on the east edge
+set scoreboard_gap 0.24              ;# between a stacked pair, clear of the spacing between obstructions
 set pair_gap 0.216                   ;# back to back, clear of the spacing between the macros' obstructions
 set west_zone 14.0                   ;# register port and scan, west of the request rows
 set east_margin 0.0                  ;# the east scoreboard macro stands on the core edge, with no sliver of rows
@@ -47,6 +49,8 @@ set horizontal_pin_layer M4
 set vertical_pin_layer M5
 set scan_pin_span {0.05 0.95}        ;# scan_in and scan_out pairs along the west edge
 set pin_source_def ""                ;# routed DEF whose pins a build in the same slot copies
+set pin_scale_def ""                 ;# routed DEF whose pins, edges and order a smaller outline scales
+set pin_run_gap 1.0                  ;# um; pins closer than this keep their spacing when scaled
 
 # ROUTING
 set min_routing_layer M2
@@ -87,6 +91,7 @@ set bump_pad 16.0
 set bump_vdd_origin {25.0 25.0}
 set bump_vss_origin {0.0 0.0}
 set bump_feed_step 2.0               ;# feed points along each strap under a pad
+set power_sources_copy signoff/power_sources.toml ;# the sign-off's copy of the feed points, renewed by make sources
 set ir_voltage 0.63                  ;# slow corner, where the drop is analyzed
 set request_sram_mw 1.8
 set scoreboard_sram_mw 2.5

@@ -30,6 +30,88 @@ proc spare_bin_area {pitch} {
     return $bins
 }
 
+# The rule that gives each bin its groups: by bin (one wherever logic is), or by logic area
+proc spare_rule {} {
+    return [expr {[info exists ::spare_rule] ? $::spare_rule : "bin"}]
+}
+
+# Area-weighted centroid of the placed cells of each bin, of the whole bin and of its west and east
+# halves, as {x y} in database units under the keys all, west and east
+proc spare_bin_centroids {pitch} {
+    set core [[block] getCoreArea]
+    set pitch [dbu $pitch]
+    set sums [dict create]
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set column [expr {int(([$box xCenter] - [$core xMin]) / $pitch)}]
+        set row [expr {int(([$box yCenter] - [$core yMin]) / $pitch)}]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set half [expr {[$box xCenter] < [$core xMin] + ($column + 0.5) * $pitch ? "west" : "east"}]
+
+        foreach part [list all $half] {
+            set key [list $column $row $part]
+            set sum [expr {[dict exists $sums $key] ? [dict get $sums $key] : {0.0 0.0 0.0}}]
+            lassign $sum a sx sy
+            dict set sums $key [list [expr {$a + $area}] [expr {$sx + $area * [$box xCenter]}] \
+                [expr {$sy + $area * [$box yCenter]}]]
+        }
+    }
+    set centroids [dict create]
+    dict for {key sum} $sums {
+        lassign $key column row part
+        lassign $sum a sx sy
+        dict set centroids "$column $row" $part [list [expr {round($sx / $a)}] [expr {round($sy / $a)}]]
+    }
+    # A half with no cells takes the centroid of the whole bin.
+    dict for {bin parts} $centroids {
+        foreach part {west east} {
+            if {![dict exists $parts $part]} {
+                dict set centroids $bin $part [dict get $parts all]
+            }
+        }
+    }
+    return $centroids
+}
+
+# Largest Manhattan distance, in um, from the centre of any placed logic cell to the centre of its
+# nearest spare group
+proc spare_reach {} {
+    set centres {}
+    foreach inst [[block] getInsts] {
+        if {[string match spare_*_tie_lo [$inst getName]]} {
+            set box [$inst getBBox]
+            lappend centres [list [$box xCenter] [$box yCenter]]
+        }
+    }
+    set worst 0
+    set worst_name {}
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+        set nearest {}
+        foreach centre $centres {
+            set d [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+            if {$nearest eq {} || $d < $nearest} {
+                set nearest $d
+            }
+        }
+        if {$nearest ne {} && $nearest > $worst} {
+            set worst $nearest
+            set worst_name [$inst getName]
+        }
+    }
+    return [list [microns $worst] $worst_name]
+}
+
 # Sites taken by fixed cells, as intervals in database units under each row's y
 proc spare_row_obstacles {} {
     set taken [dict create]
@@ -106,15 +188,87 @@ proc place_spare_groups {} {
     }
     set mean [expr {double($total) / [dict size $bins]}]
     set targets {}
-    foreach bin [lsort -dictionary [dict keys $bins]] {
-        lassign $bin column row
-        set x0 [expr {[$core xMin] + $column * [dbu $spare_pitch]}]
-        set y0 [expr {[$core yMin] + $row * [dbu $spare_pitch]}]
-        set area [dict get $bins $bin]
-        if {$area > $spare_dense_ratio * $mean} {
-            lappend targets [list $x0 $y0 0.25 0.25] [list $x0 $y0 0.75 0.75]
-        } else {
-            lappend targets [list $x0 $y0 0.5 0.5]
+    if {[spare_rule] eq "area"} {
+        # By logic area: a bin under spare_sparse_ratio of the mean gets no group, since its few
+        # cells lie within reach of a neighbour's, and each group aims at the centroid of its bin's
+        # cells, a dense bin's two at the centroids of its west and east halves.
+        set centroids [spare_bin_centroids $spare_pitch]
+        foreach bin [lsort -dictionary [dict keys $bins]] {
+            lassign $bin column row
+            set x0 [expr {[$core xMin] + $column * [dbu $spare_pitch]}]
+            set y0 [expr {[$core yMin] + $row * [dbu $spare_pitch]}]
+            set area [dict get $bins $bin]
+            if {$area < $::spare_sparse_ratio * $mean} {
+                continue
+            }
+            if {$area > $spare_dense_ratio * $mean} {
+                set halves [list [dict get $centroids $bin west] [dict get $centroids $bin east]]
+            } else {
+                set halves [list [dict get $centroids $bin all]]
+            }
+            foreach point $halves {
+                lassign $point cx cy
+                lappend targets [list $x0 $y0 [expr {double($cx - $x0) / [dbu $spare_pitch]}] \
+                    [expr {double($cy - $y0) / [dbu $spare_pitch]}]]
+            }
+        }
+        # Any logic cell still beyond spare_reach_max of every target, less spare_reach_slack for the
+        # group's shift to a free row, gets a group aimed at itself, the farthest first, so that the
+        # reach holds by construction.
+        set reach [dbu [expr {$::spare_reach_max - $::spare_reach_slack}]]
+        set cells {}
+        foreach inst [[block] getInsts] {
+            set master [$inst getMaster]
+            if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+                set box [$inst getBBox]
+                lappend cells [list [$box xCenter] [$box yCenter]]
+            }
+        }
+        while {1} {
+            set points [lmap target $targets {
+                lassign $target tx0 ty0 fx fy
+                list [expr {$tx0 + $fx * [dbu $spare_pitch]}] [expr {$ty0 + $fy * [dbu $spare_pitch]}]
+            }]
+            set far 0
+            set far_cell {}
+            foreach cell $cells {
+                lassign $cell x y
+                set nearest {}
+                foreach point $points {
+                    set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+                    if {$nearest eq {} || $d < $nearest} {
+                        set nearest $d
+                    }
+                }
+                if {$nearest > $far} {
+                    set far $nearest
+                    set far_cell $cell
+                }
+            }
+            if {$far <= $reach} {
+                break
+            }
+            lassign $far_cell x y
+            set column [expr {int(($x - [$core xMin]) / [dbu $spare_pitch])}]
+            set row [expr {int(($y - [$core yMin]) / [dbu $spare_pitch])}]
+            set x0 [expr {[$core xMin] + $column * [dbu $spare_pitch]}]
+            set y0 [expr {[$core yMin] + $row * [dbu $spare_pitch]}]
+            lappend targets [list $x0 $y0 [expr {double($x - $x0) / [dbu $spare_pitch]}] \
+                [expr {double($y - $y0) / [dbu $spare_pitch]}]]
+            puts [format "spare cells: bin %d %d gets one more group, a cell there lies %.1f um from the others" \
+                $column $row [microns [expr {round($far)}]]]
+        }
+    } else {
+        foreach bin [lsort -dictionary [dict keys $bins]] {
+            lassign $bin column row
+            set x0 [expr {[$core xMin] + $column * [dbu $spare_pitch]}]
+            set y0 [expr {[$core yMin] + $row * [dbu $spare_pitch]}]
+            set area [dict get $bins $bin]
+            if {$area > $spare_dense_ratio * $mean} {
+                lappend targets [list $x0 $y0 0.25 0.25] [list $x0 $y0 0.75 0.75]
+            } else {
+                lappend targets [list $x0 $y0 0.5 0.5]
+            }
         }
     }
 
@@ -200,6 +354,13 @@ proc place_spare_groups {} {
     mark_spares
     write_spare_list
     puts "spare cells: $group groups of [expr {[llength $spare_group] / 2}] cells, [format %.1f [microns $width]] um each"
+    if {[spare_rule] eq "area"} {
+        lassign [spare_reach] reach farthest
+        puts [format "spare cells: the farthest logic cell, %s, is %.1f um from a group" $farthest $reach]
+        if {$reach > $::spare_reach_max} {
+            error [format "spare cells: %s is %.1f um from a group, beyond %.1f um" $farthest $reach $::spare_reach_max]
+        }
+    }
 }
 
 # dont_touch on the combinational spares, the ties and their nets, never on the flop

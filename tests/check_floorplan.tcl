@@ -177,6 +177,25 @@ check request_rows [expr {[llength $row_faults] == 0 && [llength $channels] == 8
 set board_faults {}
 if {[llength $scoreboard] != 2} {
     lappend board_faults "[llength $scoreboard] scoreboard SRAMs"
+} elseif {$scoreboard_arrangement eq "stacked"} {
+    # One over the other on the east edge, both R0 with their pins facing west
+    lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $scoreboard] south north
+    foreach macro [list $south $north] {
+        set box [$macro getBBox]
+        if {[$macro getOrient] ne "R0"} {
+            lappend board_faults "[plain [$macro getName]] [$macro getOrient], not R0"
+        }
+        if {[$box xMin] < [[[dict get $banks 7] getBBox] xMax] || [$box xMin] < [[[dict get $banks 15] getBBox] xMax]} {
+            lappend board_faults "[plain [$macro getName]] west of the request rows' east end"
+        }
+        if {[$core xMax] - [$box xMax] >= round($row_height * [$tech getDbUnitsPerMicron])} {
+            lappend board_faults "[plain [$macro getName]] off the east edge"
+        }
+    }
+    if {[[$south getBBox] xMin] != [[$north getBBox] xMin] || [[$south getBBox] yMax] > [[$north getBBox] yMin]} {
+        lappend board_faults "not stacked in one column"
+    }
+    set channel [um [expr {[[$north getBBox] yMin] - [[$south getBBox] yMax]}]]
 } else {
     lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $scoreboard] west east
     if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
@@ -198,8 +217,13 @@ if {[llength $scoreboard] != 2} {
         lappend board_faults "channel [format %.2f $channel] um"
     }
 }
+if {$scoreboard_arrangement eq "stacked"} {
+    set board_summary "R0 pair stacked [format %.2f $channel] um apart on the east edge, pins facing west"
+} else {
+    set board_summary "MY and R0 facing across [format %.2f $channel] um at the east end of the middle band"
+}
 check scoreboard_pair [expr {[llength $board_faults] == 0}] \
-    [expr {[llength $board_faults] ? [join $board_faults ", "] : "MY and R0 facing across [format %.2f $channel] um at the east end of the middle band"}]
+    [expr {[llength $board_faults] ? [join $board_faults ", "] : $board_summary}]
 
 # PINS
 proc edge_of {bterm} {
