@@ -133,3 +133,64 @@ power-split:
 	$(PYTHON) flow/power_split.py $(foreach build,$(POWER_BUILDS),$(build)=signoff/$(build).toml=build/signoff/$(build))
 
 .PHONY: power-split
+
+# STATIC DROP AGAINST THE BUMP OFFSET
+# The drop of both nets at every y offset of the bump arrays on a stage (CHECK_STAGE), at the
+# default activity or with a sign-off's power table (POWER_TSV). A stage before placement gets a
+# quick placement in memory. The stage is read as it stands and never rebuilt here.
+POWER_TSV ?=
+IR_STAGE_DB = $(RESULTS_DIR)/$(CHECK_STAGE).odb
+
+ir-offsets ir-offsets-bad: THREADS = 4
+
+# $(1) is the reports folder, $(2) the settings
+define run_ir_offsets
+env STAGE_DB=$(IR_STAGE_DB) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(1) \
+	    SDC=$(FUNC_SDC) THREADS=$(THREADS) FLOW_SETTINGS=$(2) POWER_TSV=$(POWER_TSV) \
+	    $(PNR) $(PNR_FLAGS) flow/reports/ir_offsets.tcl > $(1)/ir_offsets.log 2>&1
+endef
+
+ir-offsets:
+	@test -s $(IR_STAGE_DB) || { echo "ir-offsets: no $(CHECK_STAGE) database"; exit 1; }
+	@mkdir -p $(REPORTS_DIR)
+	@$(call run_ir_offsets,$(REPORTS_DIR),$(FLOW_SETTINGS)) \
+	    || { tail -20 $(REPORTS_DIR)/ir_offsets.log; echo "ir-offsets: failed, log $(REPORTS_DIR)/ir_offsets.log"; exit 1; }
+	@if grep -E '$(SDC_LOG_FAULTS)' $(REPORTS_DIR)/ir_offsets.log; then \
+	    echo "ir-offsets: the constraints name objects that are missing"; exit 1; fi
+	@cat $(REPORTS_DIR)/ir_offsets.txt
+
+# A bump pitch of 400 um leaves one pad of each net on the block (of VSS only the quarter over the
+# south-west corner), and offset 0 must then fail the limit on VDD.
+IR_BAD_DIR = $(REPORTS_DIR)/ir_offsets_bad
+
+ir-offsets-bad:
+	@test -s $(IR_STAGE_DB) || { echo "ir-offsets-bad: no $(CHECK_STAGE) database"; exit 1; }
+	@rm -rf $(IR_BAD_DIR) && mkdir -p $(IR_BAD_DIR)
+	@{ $(if $(FLOW_SETTINGS),echo 'source $(FLOW_SETTINGS)';) echo 'set bump_pitch 400.0'; echo 'set bump_offsets_y 0'; } \
+	    > $(IR_BAD_DIR)/settings.tcl
+	! $(call run_ir_offsets,$(IR_BAD_DIR),$(IR_BAD_DIR)/settings.tcl)
+	@grep -q '^FAIL dy 0 um: VDD drops .* over the .* limit' $(IR_BAD_DIR)/ir_offsets.txt \
+	    || { tail -20 $(IR_BAD_DIR)/ir_offsets.log; echo "ir-offsets-bad: no drop fault on VDD"; exit 1; }
+	@grep '^FAIL' $(IR_BAD_DIR)/ir_offsets.txt
+	@echo "ir-offsets-bad: one pad of each net fails the drop limit, as it must"
+
+.PHONY: ir-offsets ir-offsets-bad
+
+# CONGESTION MAP
+# Usage of the global routes by layer and by region of the floorplan, with a heat map, on a stage
+# from 7_global_route on. The stage is read as it stands and never rebuilt here.
+CONGESTION_PREFIX = $(REPORTS_DIR)/congestion_$(CHECK_STAGE)
+
+congestion-map:
+	@test -s $(RESULTS_DIR)/$(CHECK_STAGE).odb || { echo "congestion-map: no $(CHECK_STAGE) database"; exit 1; }
+	@mkdir -p $(REPORTS_DIR)
+	@env STAGE_DB=$(RESULTS_DIR)/$(CHECK_STAGE).odb PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(REPORTS_DIR) \
+	    FLOW_SETTINGS=$(FLOW_SETTINGS) THREADS=$(THREADS) \
+	    $(PNR) $(PNR_FLAGS) flow/reports/congestion_map.tcl > $(CONGESTION_PREFIX).log 2>&1 \
+	    || { tail -5 $(CONGESTION_PREFIX).log; echo "congestion-map: failed, log $(CONGESTION_PREFIX).log"; exit 1; }
+	$(PYTHON) flow/congestion_map.py --geometry $(CONGESTION_PREFIX).geometry --segments $(CONGESTION_PREFIX).segments \
+	    --report $(CONGESTION_PREFIX).txt --table $(CONGESTION_PREFIX).tsv --png $(CONGESTION_PREFIX).png \
+	    --layers-png $(CONGESTION_PREFIX)_layers.png
+	@sed -n '/^DERATED USAGE BY REGION/,/^GCELLS AT/{/^GCELLS AT/!p}' $(CONGESTION_PREFIX).txt
+
+.PHONY: congestion-map
