@@ -338,6 +338,7 @@ include eco/eco.mk
 include grades/rsch_1g.mk
 include grades/rsch_1g_a1.mk
 include grades/rsch_1g_a1_layout.mk
+include grades/rsch_compact.mk
 
 clean:
 	rm -rf $(BUILD)

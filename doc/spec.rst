@@ -770,3 +770,278 @@ the spares used, and 6 reset taps. The bound of ``nets_rerouted`` is 60, the
 52 and an allowance of 8 for nets that the router has to take up again where
 a pin has no access point. ``cells_added``, ``cells_removed``, ``cells_moved``
 and ``cells_resized`` are bounded at 0.
+
+Compact derivative
+------------------
+
+The chip carries 64 copies of this block, so we lay release 1.1's function
+out again in a smaller outline for the next chip. The derivative
+(``rsch_compact``) is release 1.1's RTL (1.0's with the ``eco/`` patches) at
+a 1,111 ps ``clk``, with 1.0's constraints, ports, pin order and power layers.
+It runs 1.0's flow scripts on its own build folder with a settings file that
+holds only what differs from 1.0's, and it carries spare cells from its first
+layout. Its die may take at most 85% of the block's 29,628 um2, which is
+25,184 um2. Releases 1.0 to 1.3 and the 1.0 GHz grade do not change.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the derivative's sources at 1,111 ps gave 53,758 cells,
+7,109 of them flops, and 13,096 um2 by Liberty area, macros included. Before
+the first placement this comes to:
+
+==========================================  ==========  ==========================================
+item                                        um2         source
+==========================================  ==========  ==========================================
+cells and macros at synthesis               13,096      Liberty areas
+macros by their LEF outlines                +165        as for 1.0
+scan flops                                  +498        about 0.07 um2 over each of 7,109 flops
+taps                                        +136        4,646 taps in the derivative's rows
+spare cells                                 +90         about 56 groups of 1.60 um2 (Spare cells below)
+at the first placement                      13,985      57.1% of the 24,480 um2 core
+repair allowance                            +1,190      1.4 times 1.0's growth of 849 um2
+bound                                       15,175      62.0% of the core
+==========================================  ==========  ==========================================
+
+The clock and constraints are 1.0's, and 1.0 grew by 849 um2 from synthesis to
+routing, most of it hold buffers, the clock tree and port buffers. The
+derivative's rows are fuller, so the legalizer finds room for a repair buffer
+further from its driver and the repair needs more of them. The allowance is
+therefore 1.4 times 1.0's growth, and the floorplan check holds the routed
+derivative to 62.0% of its core.
+
+The derivative does not keep the block's 48% start. At the area ceiling the
+core is 24,480 um2, and 48% of it is 11,750 um2, less than the cells and
+macros alone. The queue count is already at its floor of 24, so no smaller
+netlist is to be had. We start at 57.1% and expect about 61% routed, and the
+routing evidence for that is the derivative's global route against 1.1's
+(Why this outline, below). The 900 MHz block and releases 1.0 to 1.3 keep
+their 48% start, whose reason, the wire-bound matcher, still holds for them.
+
+Outline
+~~~~~~~
+
+===============  ========================  ===================================
+item             size                      reason
+===============  ========================  ===================================
+die              200.556 x 125.55 um       1.597:1, 25,179.8 um2
+core             198.40 x 123.39 um        3,674 sites, 457 rows
+core margin      1.08 um                   20 sites, 4 rows, as for 1.0
+request rows     42 um each                the macros' height
+middle band      39.36 um                  matcher, weights, builder
+request channel  22 um                     as for 1.0
+west zone        14 um                     register port and scan, as for 1.0
+east strip       15.73 um                  scoreboard logic, between bank 7 and the scoreboard column
+===============  ========================  ===================================
+
+This is the largest die of whole sites and rows at 1.6:1 that the ceiling
+allows. One more site column with the ratio kept exact would take 3,720
+sites and 25,220 um2, over the ceiling. The die area is a goal of its own in
+the derivative's sign-off configuration, between 25,179 and 25,180 um2.
+
+Why this outline
+~~~~~~~~~~~~~~~~
+
+We read the global routes of 1.1's layout, which are 1.0's (the ECO
+reroutes only its own nets), with ``make congestion-map`` on 1.0's
+``7_global_route`` stage. The figures are routed tracks against the router's
+derated capacity:
+
+=================================  =====  =====  =====  =====  =====  =====
+region of 1.0                      M2     M3     M4     M5     M6     M7
+=================================  =====  =====  =====  =====  =====  =====
+middle band, centre third          65.9%  62.3%  74.4%  57.6%  75.7%  32.0%
+middle band, east third            34.5%  47.0%  51.0%  47.1%  51.8%  19.7%
+middle band, west third            19.6%  33.4%  36.0%  26.5%  32.6%  5.3%
+bank channels, busiest to least    13-5%  36-13% 27-11% 32-12% 28-6%  10-1%
+over the request SRAMs             0-7%   0%     6-9%   5%     29-32% 1%
+whole die                          18.7%  29.1%  27.9%  22.4%  27.1%  7.3%
+=================================  =====  =====  =====  =====  =====  =====
+
+Three things bind, and the smaller outline does this to each:
+
+- The matcher's block in the centre of the middle band (x 86 to 130 um,
+  y 43 to 97 um in 1.0) is the only hot place. Its horizontal layers are the
+  fullest, M4 at 74% and M6 at 76%, 785 of its gcells are over 90% on M4, and
+  the only 8 gcells of the die over capacity are on M2 there. The derivative's
+  band is 39.36 um tall against 49.92, so its horizontal tracks fall by 21%.
+  Its width falls by 8% too, which shortens the matcher's horizontal wires a
+  little. At the same demand the centre's M4 and M6 would reach about 90%.
+  M6 over the request rows is only 29 to 32% full, and the router can take
+  horizontal wires there, over the SRAMs, where M4 is blocked. This is the
+  reason that the band is not cut further.
+- The bank channels keep their 22 um, and their busiest layer is M3 at 36%.
+  They do not bind, and a narrower channel would push more of each slice out
+  of it, so they stay as they are.
+- The M7 reservation takes every third M7 track over the whole die, and M7 is
+  7% full on what is left, 32% at most in any region. With 8% fewer M7 tracks
+  it still has far more room than the layers below, and does not bind.
+
+Since only the centre of the band is near its limit, we take the largest die
+that the ceiling allows rather than a smaller one. A band 10% lower again
+would bring the centre's M4 and M6 to 100% with no room over the SRAMs left
+to relieve them, and the area saved would be some 1,200 um2 a copy.
+
+Width and height
+~~~~~~~~~~~~~~~~
+
+1.0's arrangement needs 211 um of core width, against 198.40 um here. The
+request rows keep their pairs and channels, because the bank slices already
+overflow the 22 um channels into the middle band and a narrower channel
+would push more of each slice away from its SRAM. The scoreboard pair leaves
+the middle band instead and stands one macro over the other on the east
+edge, both in R0 with their pins facing west to the scoreboard logic, the
+even macro to the south near the completion pins and the odd one to the
+north near the release pins. Completions still enter from the south-east and
+releases leave to the north-east, as in 1.0, and the scoreboard logic sits
+between the column and bank 7, in the strip and at the east end of the
+middle band.
+
+==============================  ==========  ==========================================
+across the core (west to east)  um          note
+==============================  ==========  ==========================================
+west zone                       14.00       register port and scan pins, as for 1.0
+four request pairs              160.24      2 x 8.93 + 22.00 per pair, 0.216 between pairs, on sites
+east strip                      15.73       11.73 um of rows inside the macro halos
+scoreboard column               8.36        flush with the core's east edge
+core width                      198.40      3,674 sites
+==============================  ==========  ==========================================
+
+==============================  ==========  ==========================================
+up the core (south to north)    um          note
+==============================  ==========  ==========================================
+south request row               42.02       banks 8 to 15, y on the 0.048 um pin grid
+middle band                     39.36       35.36 um of rows inside the halos
+north request row               42.02       banks 0 to 7
+core height                     123.39      457 rows
+scoreboard column               67.44       two macros 0.24 um apart, centred on the core
+==============================  ==========  ==========================================
+
+Moving the register port and scan logic into the west end of the middle band
+instead would free the 14 um west zone, but the scoreboard pair would then
+need 36.72 um plus halos at the east end and still overrun the width by
+about 0.4 um, and the scan pins would lie along the macros of banks 0 and 8.
+
+Pins
+~~~~
+
+Every signal pin keeps 1.0's edge and order. The floorplan reads 1.0's routed
+DEF, gathers the pins of each edge into runs (pins within 1 um of each other),
+scales the centre of each run with its edge (0.9211 north and south, 0.9226
+east and west) and snaps it to the pin layer's tracks, and each run keeps its
+own spacing. The pins therefore stand over the same units as in 1.0, whose
+order along each edge the derivative keeps, and ``clk`` enters at the south
+edge. The derivative's sign-off configuration holds ports and pin order to
+1.0's routed DEF.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid rules are 1.0's: M1 and M2 rails, M5 and M6 strap pairs (M5 closer
+over the SRAMs), and M8 and M9 straps of 1.6 um. With the die 125.55 um tall
+the north row of VDD pads at the block's own offset straddles the north edge
+and feeds only part of its points, and the columns of the east edge lose a
+strap. The derivative therefore has its own feed points, from the pads that
+the chip's bump arrays put over its die at each offset of its lattice, and
+the released builds keep theirs.
+
+On the lattice the arrays stand at one of 25 offsets in y. ``make
+ir-offsets`` analyses the static drop at each of them on a stage's database,
+with the SRAMs at 1.8 and 2.5 mW and the cells at the default activity, or
+with a sign-off's own power per instance. On the floorplan, before the first
+placement, it placed the cells in memory only and gave:
+
+==================  ===========  ===========  ========================================
+offset in y         VDD          VSS          place of the worst VDD drop
+==================  ===========  ===========  ========================================
+0 um (own origin)   1.35%        0.92%        (195.3, 46.0) um, south scoreboard macro
+40 um, the worst    1.35%        1.00%        the same
+range over 25       1.30-1.35%   0.85-1.02%
+==================  ===========  ===========  ========================================
+
+VDD feeds range from 144 to 216 points with the offset, and VSS feeds the
+same. The worst VDD drop is always over the south scoreboard macro, whose
+column on the east edge lies 20 um east of the nearest column of VDD pads
+(x = 175 um). With the SRAMs at the figures of their power models in a
+sign-off (about 2.8 and 5.5 mW), the worst offset still passed at 2.92%. No
+offset needs more straps, so the grid stays as 1.0's. The sign-off feeds the
+derivative at the worst offset, 40 um, from its own copy of the feed points
+(``make compact-sources``).
+
+Placement on the chip
+~~~~~~~~~~~~~~~~~~~~~
+
+The integration notes place the released block at X multiples of 600 um and
+Y multiples of 150 um, because its drop was analysed at one bump offset only.
+On that lattice a copy 125.55 um tall still takes one 150 um step, so a cut in
+height alone would free no chip area. The derivative's drop is analysed at
+every bump offset that a finer lattice gives (Power grid and bumps, below),
+and its lattice is:
+
+- X a multiple of 600 um, as for the block, so that the bump offset in x stays
+  0 and the free M7 tracks keep their phase,
+- Y a multiple of 6 um, which keeps the east and west pins on the M4 tracks
+  (a multiple of 0.048 um) and gives 25 bump offsets in y, 0 to 48 um in steps
+  of 2 um.
+
+We assume that the copies stand in columns, one over the other at the
+smallest step of the lattice that holds a copy, with the columns on the 600 um
+grid and the chip's other logic between them. A copy then takes its die width
+times its step in a column:
+
+==================  ==============  ========  ===================  ==============
+build               die             Y step    area in its column   64 copies
+==================  ==============  ========  ===================  ==============
+block (1.0 to 1.3)  217.73 x 136.08  150 um   32,659 um2           2.090 mm2
+derivative          200.56 x 125.55  126 um   25,270 um2           1.617 mm2
+saving                                        7,389 um2            0.473 mm2
+==================  ==============  ========  ===================  ==============
+
+The die alone saves 4,448 um2 a copy, 0.285 mm2 for 64. The rest comes from
+the finer lattice, which wastes 0.45 um of height a copy against the block's
+13.92 um. On the block's own lattice the derivative would save only its
+17.17 um of width along each column, 0.165 mm2 for 64 copies.
+
+Clock
+~~~~~
+
+The clock targets are the block's: 80 ps of skew across all flops and SRAM
+clock pins with the assumed SRAM latency, 350 ps of insertion delay and hold
+buffers under 10% of the cells. The tree spans 8% less width and height than
+1.0's, so we expect a little less insertion than 1.0's. The SRAM clock pins
+hang on the register tree as in 1.0. The scoreboard pair now stands at the
+east edge, about 100 um from the clock pin at the south edge, against about
+120 um in 1.0, so its arrival moves closer to the flops' mean.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries the grade's spare group (see Spare cells) on the same
+21.6 um grid, placed in the scan-stitch stage as in A0. The stage follows
+global placement because the groups are given out by the logic's area, which
+only a placement shows, and it comes before the stitch so that the chains
+leave the spare flops out by name. Each group is placed FIRM and the
+legalizer then places the logic around it.
+
+A0 gives a group to every bin that holds any logic, so groups stand in bins
+with a few stray cells. The derivative weighs each bin by its logic area
+instead:
+
+- a bin under a quarter of the mean cell area of the bins that hold logic gets
+  no group,
+- a bin over 1.5 times the mean gets two, one at the centroid of the cells of
+  each of its west and east halves,
+- every other bin gets one, at the centroid of its cells,
+- a bin left without a group gets one after all where a corner of the outline
+  of its cells lies more than 30 um from every other group's target.
+
+The spare step then measures the largest distance from any logic cell to the
+nearest group and stops the flow above 30 um. The hand-off's spare list
+gives the same figure.
+
+A0 lost 24.9 ps of setup against the run without spares, but the two runs were
+compared only at placement, where timing differs from sign-off's by up to
+40 ps within a class. For the derivative, one record run without spares
+(``make compact-bare-final``) takes the same netlist and settings to the final
+views, and the worst path of each class is compared point by point with the
+sign-off's parasitics of both, so that the cost of the spares is measured.
