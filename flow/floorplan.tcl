@@ -95,7 +95,24 @@ if {$scoreboard_arrangement eq "facing"} {
     place_macro -macro_name [lindex $scoreboard 1] -location [list $east_x $scoreboard_y] -orientation R0 -exact
 } elseif {$scoreboard_arrangement eq "stacked"} {
     # A narrower die stands the pair one over the other on the east edge, both pins facing west
-    # to the scoreboard logic, the first macro to the south near the completion pins.
+    # to the scoreboard logic, the first macro to the south near the completion pins. A core M5
+    # strap pair half a micron west of the pin column left the router no room to drop vias onto
+    # the pins (420 shorts on M4), so the column steps west until no core strap lies within the
+    # clearance of it on either side.
+    while {1} {
+        set blocked 0
+        foreach strap_x [list [expr {$core_x0 + $m5_offset}] [expr {$core_x0 + $m5_offset + $m5_width + $m5_spacing}]] {
+            set offset [expr {fmod(fmod($east_x - $strap_x, $m5_pitch) + $m5_pitch, $m5_pitch)}]
+            set margin [expr {$scoreboard_strap_clearance + $m5_width / 2}]
+            if {$offset < $margin || $m5_pitch - $offset < $margin} {
+                set blocked 1
+            }
+        }
+        if {!$blocked} {
+            break
+        }
+        set east_x [expr {$east_x - $m4_pitch}]
+    }
     set south_y [snap_down [expr {($core_y0 + $core_y1) / 2 - $scoreboard_height - $scoreboard_gap / 2}] 0.0 $m4_pitch]
     set north_y [snap_up [expr {$south_y + $scoreboard_height + $scoreboard_gap}] 0.0 $m4_pitch]
     place_macro -macro_name [lindex $scoreboard 0] -location [list $east_x $south_y] -orientation R0 -exact

@@ -24,6 +24,7 @@ set request_channel 22.0             ;# between the faces of a request pair
 set scoreboard_channel 20.0          ;# between the faces of the scoreboard pair
 set scoreboard_arrangement facing   ;# facing across the channel, or stacked on the east edge
 set scoreboard_gap 0.24              ;# between a stacked pair, clear of the spacing between obstructions
+set scoreboard_strap_clearance 1.0  ;# um from a stacked pair's pin column to the nearest core M5 strap
 set pair_gap 0.216                   ;# back to back, clear of the spacing between the macros' obstructions
 set west_zone 14.0                   ;# register port and scan, west of the request rows
 set east_margin 0.0                  ;# the east scoreboard macro stands on the core edge, with no sliver of rows
