@@ -203,8 +203,8 @@ cell_mix:
 
 # SIGN-OFF
 # The sign-off command judges the final views of each build, release 1.0, the queue pause ECO on
-# 1.0's routed database, the 1.0 GHz grade with its spare cells (A0) and its metal revision A1, and
-# the own checks then run on the same views: the scan shift and reset simulations on the final
+# 1.0's routed database, the 1.0 GHz grade with its spare cells (A0), its metal revision A1 and the
+# compact derivative, and the own checks then run on the same views: the scan shift and reset simulations on the final
 # netlist and the floorplan and scan check on the routed DEF, each beside its damaged copy, then the
 # clock report, the cell mix, the SRAM paths with the assumed latency and the hold margin. Every
 # step runs even after a failure, and the target fails if any step failed or a verdict is not
@@ -243,25 +243,31 @@ signoff-grade:
 signoff-a1:
 	$(call signoff_build,signoff/$(A1).toml,$(A1_LOGS)/signoff.log,$(A1_STAGE),$(A1_VARS))
 
-signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final a1-final
+signoff-compact:
+	$(call signoff_build,signoff/$(COMPACT).toml,$(COMPACT_BUILD)/logs/signoff.log,final,$(COMPACT_VARS))
+
+# The compact derivative's sign-off runs alone last, on the cores of both.
+signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final a1-final compact-final
 	@mkdir -p build && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -j2 --output-sync=target signoff-base signoff-eco
 	@$(MAKE) --no-print-directory -j2 --output-sync=target signoff-grade signoff-a1
+	@$(MAKE) --no-print-directory signoff-compact SIGNOFF_JOBS=$$(( 2 * $(SIGNOFF_JOBS) ))
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:$$(tr -d '\n' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: SIGNOFF PASS for 1.0, the ECO, the 1.0 GHz grade and its revision A1, and every own check passed on each"
+	@echo "signoff: SIGNOFF PASS for 1.0, the ECO, the 1.0 GHz grade, its revision A1 and the compact derivative, and every own check passed on each"
 
-.PHONY: signoff-base signoff-eco signoff-grade signoff-a1
+.PHONY: signoff-base signoff-eco signoff-grade signoff-a1 signoff-compact
 
 # CI
 # The flow runs through detailed placement, which legalizes the global placement in seconds, and
 # the checks look at that stage. A step that needs a flow that failed counts as failed. The ECO's
 # patches must apply to a clean checkout, its sources pass the same checks as 1.0's, and its
 # pause run must fail on each damaged copy, at 1.111 ns and at the grade's 1.000 ns, since the grade
-# runs the same patches. Of the 1.0 GHz grade and its revision A1, CI checks the configuration and
-# the bench, and A1's patches must apply and its core reset run fail on each damaged copy.
+# runs the same patches. Of the 1.0 GHz grade, its revision A1 and the compact derivative, CI checks
+# the configuration and the bench, and A1's patches must apply and its core reset run fail on each
+# damaged copy.
 # The steps run in four lanes side by side once the ECO's patches are applied: 1.0's sign-off
-# checks; the ECO's; the ECO's damaged copies, the grade's checks and A1's; and the flow with the
-# checks on its placed stage. Each lane writes its own log, printed whole in lane order at the end,
+# checks; the ECO's and the derivative's; the ECO's damaged copies, the grade's checks and A1's; and
+# the flow with the checks on its placed stage. Each lane writes its own log, printed whole in lane order at the end,
 # and each step its result to a list that the summary counts. A sign-off lane uses CI_JOBS cores. The
 # early sign-off runs beside the other checks of the placed stage, so it calls the sign-off on the
 # placed DEF directly: two makes on one build folder would both refresh its stamps.
@@ -272,7 +278,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_GRADE_CHECKS := lock,design,bench
 CI_JOBS ?= 4
 CI_LOGS := build/ci
-CI_STEPS := 15
+CI_STEPS := 16
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); \
@@ -285,7 +291,8 @@ ci:
 	step eco-patches $(MAKE) --no-print-directory eco-src || true; \
 	( step signoff $(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_JOBS) || true \
 	    ) > $(CI_LOGS)/1_signoff.log 2>&1 & \
-	( step eco-signoff $(SIGNOFF) run signoff/$(ECO).toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_JOBS) --out build/signoff/$(ECO) || true \
+	( step eco-signoff $(SIGNOFF) run signoff/$(ECO).toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_JOBS) --out build/signoff/$(ECO) || true; \
+	  step compact-signoff $(SIGNOFF) run signoff/$(COMPACT).toml --only $(CI_GRADE_CHECKS) -j $(CI_JOBS) --out build/signoff/$(COMPACT) || true \
 	    ) > $(CI_LOGS)/2_eco.log 2>&1 & \
 	( step eco-faults $(MAKE) --no-print-directory eco-faults || true; \
 	  step eco-faults-1g $(MAKE) --no-print-directory eco-faults TB_PERIOD=1.000 ECO_FAULT_DIR=$(ECO_BUILD)/faults_1g || true; \

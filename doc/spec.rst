@@ -882,6 +882,15 @@ that the ceiling allows rather than a smaller one. A band 10% lower again
 would bring the centre's M4 and M6 to 100% with no room over the SRAMs left
 to relieve them, and the area saved would be some 1,200 um2 a copy.
 
+The first placement and global route at this die (run K1 of the
+derivative's run record) confirmed it, so the die did not move. The
+centre third of the band reads M4 76.3% and M6 78.7%, against 74.4% and 75.7%
+in 1.0, well under the 90% that the plan allowed for, because the shorter
+band spreads the matcher's horizontal wires over M6 of the SRAM rows (32 to
+41% full, against 29 to 32% in 1.0). M7 rises from 32.0% to 45.1% there. The
+router left 11 gcell edges over its derated capacity after the repair, all
+with free tracks, where 1.0 left 101.
+
 Width and height
 ~~~~~~~~~~~~~~~~
 
