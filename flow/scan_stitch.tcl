@@ -89,6 +89,46 @@ for {set band 0} {$band < $scan_chains} {incr band} {
 }
 dict set chains $scan_chains [list reg_clk [snake [dict get $domains reg_clk]]]
 
+# CHAIN ENDS
+# A chain that ends on a flop whose output also reaches a port through buffers or inverters makes
+# that port and the scan output one signal, which the timing model then declares. Where the
+# settings ask for it, the last flop that drives no port moves to the end instead.
+proc reaches_port {net depth} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    if {$depth == 0} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && ([string match INV* $master] || [string match BUF* $master])} {
+            set output [[$iterm getInst] findITerm Y]
+            if {[$output getNet] ne "NULL" && [reaches_port [$output getNet] [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+if {$scan_end_clear_of_ports} {
+    foreach chain [lsort -integer [dict keys $chains]] {
+        lassign [dict get $chains $chain] clock flops
+        for {set index [expr {[llength $flops] - 1}]} {$index > 0} {incr index -1} {
+            set net [[[lindex $flops $index 0] findITerm QN] getNet]
+            if {$net eq "NULL" || ![reaches_port $net 3]} {
+                break
+            }
+        }
+        if {$index < [llength $flops] - 1} {
+            puts "scan chains: chain $chain ends on [[lindex $flops $index 0] getName], not on a flop that drives a port"
+            set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+            dict set chains $chain [list $clock $flops]
+        }
+    }
+}
+
 # STITCH
 # SDFH has only QN, so every stage inverts the shifted data. The scan outputs are tied low in the
 # netlist, and their drivers give way to the last flop of each chain.

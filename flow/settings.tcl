@@ -101,4 +101,5 @@ set scoreboard_sram_mw 2.5
 set place_density 0.58
 set scan_chains 16                   ;# on clk; the reg_clk flops form one more chain
 set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_end_clear_of_ports 0        ;# 1 keeps every chain from ending on a flop that drives a port
 set sync_stage_name first_stage      ;# register of rsch_sync and rsch_reset_sync

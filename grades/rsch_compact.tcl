@@ -22,6 +22,11 @@ set bump_vss_origin {0.0 10.0}
 set bump_vdd_origin {25.0 35.0}
 set power_sources_copy signoff/rsch_compact_power.toml
 
+# SCAN
+# Chain 16 ended on the register port's acknowledge flop, so scan_out[16] was the inverse of reg_ack
+# in the timing model, where 1.1's has no such attribute.
+set scan_end_clear_of_ports 1
+
 # SPARE CELLS
 # The grade's group (specification, Spare cells) on the same 21.6 um grid, given to bins by their
 # logic area: none under a quarter of the mean, two over 1.5 times it, each aimed at its cells.
