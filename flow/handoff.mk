@@ -25,9 +25,11 @@ handoff-views handoff-check handoff-check-bad: THREADS = 4
 
 # The views of the queue pause ECO, of the 1.0 GHz grade and of its metal revision A1 are written and
 # checked in the same way, each in its own build folder, and compared with 1.0's, but for A1's
-# Liberty models, which are compared with the grade's, so A1 comes last. The grade's database is
-# always its final stage, so a SIGNOFF_STAGE given for 1.0 is not passed on to it.
-handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final a1-final
+# Liberty models, which are compared with the grade's. The compact derivative follows A1, since its
+# models are compared with the ECO's, whose function it has, and its LEF pins with 1.0's by edge,
+# order and track, since its outline is smaller. The grade's and the derivative's databases are
+# always their final stage, so a SIGNOFF_STAGE given for 1.0 is not passed on to them.
+handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final a1-final compact-final
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory handoff-check
 	@$(MAKE) --no-print-directory handoff-check-bad
@@ -46,6 +48,11 @@ handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final 
 	@$(MAKE) --no-print-directory handoff-compare $(A1_HANDOFF_VARS)
 	@$(MAKE) --no-print-directory handoff-check-bad $(A1_HANDOFF_VARS)
 	@$(MAKE) --no-print-directory handoff-compare-bad $(A1_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-views $(COMPACT_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-check $(COMPACT_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-compare $(COMPACT_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-check-bad $(COMPACT_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-compare-bad $(COMPACT_HANDOFF_VARS)
 
 # $(1) is the view, $(2) the name of its log, $(3) the command, and $(4), where given, a test that
 # the build has the view, with $(5) saying why it has not
@@ -168,9 +175,13 @@ handoff-check-bad:
 # with the grade's, which it replaces; LIBERTY_BASE names the folder of the models to compare with.
 # Pins and arcs must be the same, and every timing difference is listed in the report beside the
 # log. The LEF abstract of every build must keep 1.0's outline and every pin's name, direction, use
-# and shapes, supply pins included, so that it drops into 1.0's slot.
+# and shapes, supply pins included, so that it drops into 1.0's slot. A build in a new outline sets
+# LEF_PIN_MODE=order instead: its pins must keep 1.0's names, direction, use, edges, order along each
+# edge, layers and shape sizes, and stand on the M5 and M4 pin tracks.
 BASE_HANDOFF = $(BASE_BUILD)/handoff
 LIBERTY_BASE ?= $(BASE_HANDOFF)
+LEF_PIN_MODE ?= shapes
+LEF_PIN_ARGS = $(if $(filter order,$(LEF_PIN_MODE)),--order)
 COMPARE_DIR := $(HANDOFF_WORK)/compare
 COMPARE_BAD_DIR := $(HANDOFF_WORK)/compare_damaged
 
@@ -194,19 +205,26 @@ handoff-compare:
 	        > $(COMPARE_DIR)/liberty_$$corner.log 2>&1 || echo liberty_$$corner >> $(COMPARE_DIR)/failed; \
 	done; \
 	$(PYTHON) tests/views/compare_lef_pins.py --base $(BASE_HANDOFF)/$(DESIGN).lef --model $(HANDOFF_DIR)/$(DESIGN).lef \
-	    > $(COMPARE_DIR)/lef_pins.log 2>&1 || echo lef_pins >> $(COMPARE_DIR)/failed; \
+	    $(LEF_PIN_ARGS) > $(COMPARE_DIR)/lef_pins.log 2>&1 || echo lef_pins >> $(COMPARE_DIR)/failed; \
 	cd $(COMPARE_DIR) && { grep -H -E '^(PASS|FAIL|summary:|capacitance:) |Error' *.log | sed 's/\.log:/: /' || true; }; \
-	echo "handoff-compare: Liberty against $(LIBERTY_BASE), LEF pins against $(BASE_HANDOFF), reports in $(COMPARE_DIR)"; \
+	echo "handoff-compare: Liberty against $(LIBERTY_BASE), LEF pins$(if $(LEF_PIN_ARGS), by edge and order) against $(BASE_HANDOFF), reports in $(COMPARE_DIR)"; \
 	if [ -s failed ]; then echo "handoff-compare: failed: $$(tr '\n' ' ' < failed)"; exit 1; fi
 
 # The damaged copy of the slow model lacks the setup arc of reg_write and names scan_en
 # scan_en_spare. In the damaged abstract the pin of rq_valid is one M5 track east and scan_en is
-# renamed in the same way. Each comparison must fail on its copy with exactly these faults named.
+# renamed in the same way. In order mode the damaged abstract instead has the two westmost pins of
+# the north edge, cr_count[0] and cr_count[2], exchanged. Each comparison must fail on its copy with
+# exactly these faults named.
+LEF_SHAPE_FAULTS := FAIL pins missing scan_en (INPUT SIGNAL)\nFAIL pins extra scan_en_spare (INPUT SIGNAL)\nFAIL shapes rq_valid moved by +0.048 +0.000 um
+LEF_ORDER_FAULTS := FAIL order north edge, cr_count[0] and cr_count[2] exchanged
+LEF_DAMAGE = $(if $(filter order,$(LEF_PIN_MODE)),lef_order,lef_pins)
+LEF_DAMAGE_FAULTS = $(if $(filter order,$(LEF_PIN_MODE)),$(LEF_ORDER_FAULTS),$(LEF_SHAPE_FAULTS))
+
 handoff-compare-bad:
 	$(call compare_inputs,$@)
 	@rm -rf $(COMPARE_BAD_DIR) && mkdir -p $(COMPARE_BAD_DIR)
 	$(PYTHON) tests/views/damage.py liberty_arcs $(HANDOFF_DIR)/$(DESIGN)_slow.lib -o $(COMPARE_BAD_DIR)/$(DESIGN)_slow.lib
-	$(PYTHON) tests/views/damage.py lef_pins $(HANDOFF_DIR)/$(DESIGN).lef -o $(COMPARE_BAD_DIR)/$(DESIGN).lef
+	$(PYTHON) tests/views/damage.py $(LEF_DAMAGE) $(HANDOFF_DIR)/$(DESIGN).lef -o $(COMPARE_BAD_DIR)/$(DESIGN).lef
 	@missed=""; \
 	verdict() { \
 	    local log=$(COMPARE_BAD_DIR)/$$1.log status=$$2 expected=$$3 faults; \
@@ -222,8 +240,8 @@ handoff-compare-bad:
 	verdict liberty_slow $$status $$'FAIL pins missing scan_en (input)\nFAIL pins extra scan_en_spare (input)\nFAIL arcs missing reg_write from reg_clk setup_rising'; \
 	status=0; \
 	$(PYTHON) tests/views/compare_lef_pins.py --base $(BASE_HANDOFF)/$(DESIGN).lef --model $(COMPARE_BAD_DIR)/$(DESIGN).lef \
-	    > $(COMPARE_BAD_DIR)/lef_pins.log 2>&1 || status=$$?; \
-	verdict lef_pins $$status $$'FAIL pins missing scan_en (INPUT SIGNAL)\nFAIL pins extra scan_en_spare (INPUT SIGNAL)\nFAIL shapes rq_valid moved by +0.048 +0.000 um'; \
+	    $(LEF_PIN_ARGS) > $(COMPARE_BAD_DIR)/lef_pins.log 2>&1 || status=$$?; \
+	verdict lef_pins $$status $$'$(LEF_DAMAGE_FAULTS)'; \
 	if [ -n "$$missed" ]; then \
 	    echo "handoff-compare-bad: these comparisons did not fail on their damaged copy with exactly its faults named:$$missed"; exit 1; fi; \
 	echo "handoff-compare-bad: the Liberty and the LEF pin comparison fail on their damaged copies, as they must"

@@ -32,3 +32,8 @@ COMPACT_BARE_VARS := BUILD=$(COMPACT_BARE_BUILD) RTL_FILES="$(ECO_RTL_FILES)" FL
 
 compact-bare-%: $(ECO_SRC)/patched $(BASE_FINAL_DEF)
 	@$(MAKE) --no-print-directory $* $(COMPACT_BARE_VARS)
+
+# HAND-OFF
+# The derivative has 1.1's function, so its Liberty models are compared with the ECO's. Its pins are
+# scaled to the smaller outline, so the LEF comparison with 1.0 takes their edges and order.
+COMPACT_HANDOFF_VARS := $(COMPACT_VARS) SIGNOFF_STAGE=final LIBERTY_BASE=$(ECO_BUILD)/handoff LEF_PIN_MODE=order

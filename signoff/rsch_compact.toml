@@ -3,10 +3,14 @@ name = "rsch_compact"
 design = "grades/rsch_compact.json"
 patience = 3
 
+# The record build without spares (build/rsch_compact_bare) is read with -D build=rsch_compact_bare.
+[vars]
+build = "rsch_compact"
+
 [files]
-synth = "build/rsch_compact/synth/rsch.v"
-def = "build/rsch_compact/final/rsch.def"
-gds = "build/rsch_compact/final/rsch.gds"
+synth = "build/$build/synth/rsch.v"
+def = "build/$build/final/rsch.def"
+gds = "build/$build/final/rsch.gds"
 
 [[macro]]
 name = "fakeram7_256x34"

@@ -6,6 +6,9 @@ from decimal import Decimal, InvalidOperation
 parser = argparse.ArgumentParser(description="Compare the pins and outline of two LEF abstracts of the block.")
 parser.add_argument("--base", required=True, help="abstract of the earlier release")
 parser.add_argument("--model", required=True, help="abstract to compare with it")
+parser.add_argument("--order", action="store_true",
+                    help="the model has a new outline: compare each pin's edge, place in the order along it, layers "
+                         "and shape sizes, check it on the pin layer's tracks, and only report the outline")
 args = parser.parse_args()
 
 faults = 0
@@ -190,10 +193,15 @@ def size_text(size):
 # OUTLINE
 if base_name != model_name:
     fail("macro", f"{base_name}, now {model_name}")
-if base["size"] != model["size"]:
-    fail("size", f"{size_text(base['size'])}, now {size_text(model['size'])}")
-if base["origin"] != model["origin"]:
-    fail("origin", f"{text(base['origin'])}, now {text(model['origin'])}")
+if args.order:
+    for path, macro in ((args.base, base), (args.model, model)):
+        if any(macro["origin"]):
+            fail("origin", f"{text(macro['origin'])} in {path}, the edges are read from an origin of 0 0")
+else:
+    if base["size"] != model["size"]:
+        fail("size", f"{size_text(base['size'])}, now {size_text(model['size'])}")
+    if base["origin"] != model["origin"]:
+        fail("origin", f"{text(base['origin'])}, now {text(model['origin'])}")
 
 
 # PINS
@@ -208,14 +216,138 @@ for name in missing:
 for name in extra:
     fail("pins", f"extra {name} ({summary(model['pins'][name])})")
 
-# A pin whose shapes all moved by one offset is reported by that offset.
-shape_count = 0
-for name in sorted(set(base["pins"]) & set(model["pins"])):
-    before, after = base["pins"][name], model["pins"][name]
+
+def compare_attributes(name, before, after):
     for key in sorted(set(before["attributes"]) | set(after["attributes"])):
         old, new = before["attributes"].get(key, ["unset"]), after["attributes"].get(key, ["unset"])
         if old != new:
             fail(key.lower(), f"{name} {', '.join(old)}, now {', '.join(new)}")
+
+
+def supply_pin(pin):
+    return pin["attributes"].get("USE") in (["POWER"], ["GROUND"])
+
+
+# NEW OUTLINE
+# Signal pins keep their edge, their place in the order along it, their layers and shape sizes, and
+# stand on the tracks of the edge's pin layer. The supply stripes span the outline, so only their
+# layers and widths are compared.
+PIN_LAYERS = {"north": ("M5", 1), "south": ("M5", 1), "east": ("M4", 2), "west": ("M4", 2)}   # layer, index of x or y
+TRACK_OFFSET = Decimal("0.012")          # um, first M4 and M5 pin track
+TRACK_PITCH = Decimal("0.048")           # um
+
+
+def edges_of(pin, macro):
+    width, height = macro["size"]
+    touched = set()
+    for _, x0, y0, x1, y1 in pin["shapes"]:
+        touched |= {edge for edge, hit in (("south", y0 == 0), ("north", y1 == height),
+                                           ("west", x0 == 0), ("east", x1 == width)) if hit}
+    return touched
+
+
+def centre(shape, edge):
+    index = PIN_LAYERS[edge][1]
+    return (shape[index] + shape[index + 2]) / 2
+
+
+def sizes(shapes):
+    return sorted((layer, x1 - x0, y1 - y0) for layer, x0, y0, x1, y1 in shapes)
+
+
+def size_list(shapes):
+    return ", ".join(f"{layer} {width:.3f} x {height:.3f}" for layer, width, height in sizes(shapes))
+
+
+def stripe_widths(shapes):
+    widths = {}
+    for layer, x0, y0, x1, y1 in shapes:
+        widths.setdefault(layer, set()).add(min(x1 - x0, y1 - y0))
+    return widths
+
+
+def width_list(widths):
+    return ", ".join(f"{layer} {' '.join(f'{width:.3f}' for width in sorted(values))}"
+                     for layer, values in sorted(widths.items()))
+
+
+def edge_places(path, macro):
+    places = {}
+    for name, pin in sorted(macro["pins"].items()):
+        if supply_pin(pin):
+            continue
+        edges = edges_of(pin, macro)
+        if len(edges) != 1:
+            fail("edge", f"{name} touches {' and '.join(sorted(edges)) or 'no edge'} in {path}")
+            continue
+        edge = edges.pop()
+        places[name] = (edge, min(centre(shape, edge) for shape in pin["shapes"]))
+    return places
+
+
+if args.order:
+    base_places, model_places = edge_places(args.base, base), edge_places(args.model, model)
+    edge_counts = dict.fromkeys(PIN_LAYERS, 0)
+    for name in sorted(set(base["pins"]) & set(model["pins"])):
+        before, after = base["pins"][name], model["pins"][name]
+        compare_attributes(name, before, after)
+        if not before["shapes"]:
+            fail("shapes", f"{name} has no port shape in {args.base}")
+        if supply_pin(before):
+            if stripe_widths(before["shapes"]) != stripe_widths(after["shapes"]):
+                fail("shapes", f"{name} stripes {width_list(stripe_widths(before['shapes']))}, "
+                               f"now {width_list(stripe_widths(after['shapes']))}")
+            continue
+        if sizes(before["shapes"]) != sizes(after["shapes"]):
+            fail("shapes", f"{name} {size_list(before['shapes'])}, now {size_list(after['shapes'])}")
+        if name not in base_places or name not in model_places:
+            continue
+        edge = model_places[name][0]
+        if base_places[name][0] != edge:
+            fail("edge", f"{name} {base_places[name][0]}, now {edge}")
+            continue
+        edge_counts[edge] += 1
+        layer, index = PIN_LAYERS[edge]
+        axis = "xy"[index - 1]
+        for shape in after["shapes"]:
+            if shape[0] != layer:
+                fail("tracks", f"{name} has a {shape[0]} shape, the pin layer of the {edge} edge is {layer}")
+            elif (centre(shape, edge) - TRACK_OFFSET) % TRACK_PITCH:
+                fail("tracks", f"{name} at {axis} = {centre(shape, edge)} um is off the {layer} tracks "
+                               f"({axis} = {TRACK_OFFSET} + {TRACK_PITCH}k um)")
+
+    # Only pins that kept their edge are ranked along it. Two pins that differ in exactly two
+    # neighbouring places are reported as exchanged.
+    for edge in PIN_LAYERS:
+        kept = [name for name, place in model_places.items()
+                if place[0] == edge and base_places.get(name, ("",))[0] == edge]
+        before = sorted(kept, key=lambda name: (base_places[name][1], name))
+        after = sorted(kept, key=lambda name: (model_places[name][1], name))
+        for first, second in zip(after, after[1:]):
+            if model_places[first][1] == model_places[second][1]:
+                fail("tracks", f"{first} and {second} share the {edge} edge's track at {model_places[first][1]} um")
+        moved = [place for place, (old, new) in enumerate(zip(before, after)) if old != new]
+        if len(moved) == 2 and moved[1] == moved[0] + 1:
+            fail("order", f"{edge} edge, {before[moved[0]]} and {before[moved[1]]} exchanged")
+        elif moved:
+            fail("order", f"{edge} edge, {len(moved)} of {len(before)} pins out of place",
+                 [f"place {place + 1}: {before[place]}, now {after[place]}" for place in moved])
+
+    if faults:
+        print(f"{faults} LEF pin fault(s) against {args.base}")
+        sys.exit(1)
+    supply = sum(1 for pin in base["pins"].values() if supply_pin(pin))
+    counts = ", ".join(f"{count} {edge}" for edge, count in edge_counts.items())
+    print(f"PASS lef_pins     {len(base['pins']) - supply} signal and {supply} supply pins, names, direction, use, "
+          f"layers and shape sizes as in the base; signal pins on its edges in its order ({counts}) and on the M5 "
+          f"and M4 tracks; outline {size_text(model['size'])}, the base's {size_text(base['size'])}, not compared")
+    sys.exit(0)
+
+# A pin whose shapes all moved by one offset is reported by that offset.
+shape_count = 0
+for name in sorted(set(base["pins"]) & set(model["pins"])):
+    before, after = base["pins"][name], model["pins"][name]
+    compare_attributes(name, before, after)
     old_shapes, new_shapes = sorted(before["shapes"]), sorted(after["shapes"])
     shape_count += len(old_shapes)
     if not old_shapes:

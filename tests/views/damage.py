@@ -5,8 +5,8 @@ import re
 import sys
 
 parser = argparse.ArgumentParser(description="Write a damaged copy of one hand-off view, for its check to fail on.")
-parser.add_argument("view", choices=["lef", "lef_pins", "liberty", "liberty_arcs", "spef", "sdc", "pins", "netlist",
-                                        "spares"])
+parser.add_argument("view", choices=["lef", "lef_pins", "lef_order", "liberty", "liberty_arcs", "spef", "sdc", "pins",
+                                        "netlist", "spares"])
 parser.add_argument("input")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
@@ -50,6 +50,30 @@ elif args.view == "lef_pins":
     text = text[:pin.start()] + moved + text[pin.end():]
     text = replace_once(text, "  PIN scan_en\n", "  PIN scan_en_spare\n", "pin scan_en")
     text = replace_once(text, "  END scan_en\n", "  END scan_en_spare\n", "end of pin scan_en")
+
+# LEF IN A NEW OUTLINE
+# The two westmost signal pins of the north edge exchange places, each keeping its own shapes.
+elif args.view == "lef_order":
+    height = float(re.search(r"SIZE \S+ BY (\S+) ;", text).group(1))
+    rect = re.compile(r"(RECT )(\S+) (\S+) (\S+) (\S+) ;")
+    north = []
+    for pin in re.finditer(r"  PIN (\S+)\n.*?\n  END \1\n", text, re.S):
+        if re.search(r"USE (POWER|GROUND) ;", pin.group(0)):
+            continue
+        shapes = [[float(value) for value in shape.group(2, 3, 4, 5)] for shape in rect.finditer(pin.group(0))]
+        if any(abs(shape[3] - height) < 0.0005 for shape in shapes):
+            north.append((min((shape[0] + shape[2]) / 2 for shape in shapes), pin.start(), pin.end()))
+    if len(north) < 2:
+        sys.exit(f"damage: fewer than two signal pins on the north edge in {args.input}")
+    first, second = sorted(north)[:2]
+    offset = second[0] - first[0]
+
+    def shifted(pin, dx):
+        return rect.sub(lambda shape: f"{shape.group(1)}{float(shape.group(2)) + dx:.3f} {shape.group(3)} "
+                                      f"{float(shape.group(4)) + dx:.3f} {shape.group(5)} ;", pin)
+
+    for (_, start, end), dx in sorted(((first, offset), (second, -offset)), key=lambda item: -item[0][1]):
+        text = text[:start] + shifted(text[start:end], dx) + text[end:]
 
 # LIBERTY
 # One input pin takes a name that the netlist does not have.
