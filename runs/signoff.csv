@@ -48,6 +48,23 @@ rsch_1g_a1,setup_slack_ns,0.02948
 rsch_1g_a1,synth_cells,53018
 rsch_1g_a1,timed_endpoints,30846
 rsch_1g_a1,wire_length_um,500896
+rsch_compact,bench_free_to_act_cycles,9
+rsch_compact,bench_pause_one_read_gbps,28.803
+rsch_compact,bench_pause_several_read_gbps,28.803
+rsch_compact,bench_read_gbps,28.803
+rsch_compact,cell_area_um2,8167.48
+rsch_compact,core_area_um2,24480.1
+rsch_compact,die_area_um2,25179.8
+rsch_compact,excepted_endpoints,188
+rsch_compact,exceptions,20
+rsch_compact,hold_slack_ns,0.009006
+rsch_compact,max_delays_ns,11.111
+rsch_compact,period_ns,1.111
+rsch_compact,power_mw,92.1995
+rsch_compact,setup_slack_ns,0.039455
+rsch_compact,synth_cells,53740
+rsch_compact,timed_endpoints,30846
+rsch_compact,wire_length_um,530900
 rsch_pause,bench_free_to_act_cycles,9
 rsch_pause,bench_pause_one_read_gbps,28.803
 rsch_pause,bench_pause_several_read_gbps,28.803

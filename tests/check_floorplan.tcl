@@ -188,7 +188,8 @@ if {[llength $scoreboard] != 2} {
         if {[$box xMin] < [[[dict get $banks 7] getBBox] xMax] || [$box xMin] < [[[dict get $banks 15] getBBox] xMax]} {
             lappend board_faults "[plain [$macro getName]] west of the request rows' east end"
         }
-        if {[$core xMax] - [$box xMax] >= round($row_height * [$tech getDbUnitsPerMicron])} {
+        # within its halo of the east edge, so that no row stands east of it
+        if {[$core xMax] - [$box xMax] >= round($halo * [$tech getDbUnitsPerMicron])} {
             lappend board_faults "[plain [$macro getName]] off the east edge"
         }
     }
@@ -217,9 +218,9 @@ if {[llength $scoreboard] != 2} {
         lappend board_faults "channel [format %.2f $channel] um"
     }
 }
-if {$scoreboard_arrangement eq "stacked"} {
-    set board_summary "R0 pair stacked [format %.2f $channel] um apart on the east edge, pins facing west"
-} else {
+if {[llength $board_faults] == 0 && $scoreboard_arrangement eq "stacked"} {
+    set board_summary "R0 pair stacked [format %.2f $channel] um apart, [format %.2f [um [expr {[$core xMax] - [[$south getBBox] xMax]}]]] um from the east edge, pins facing west"
+} elseif {[llength $board_faults] == 0} {
     set board_summary "MY and R0 facing across [format %.2f $channel] um at the east end of the middle band"
 }
 check scoreboard_pair [expr {[llength $board_faults] == 0}] \
