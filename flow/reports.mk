@@ -194,3 +194,52 @@ congestion-map:
 	@sed -n '/^DERATED USAGE BY REGION/,/^GCELLS AT/{/^GCELLS AT/!p}' $(CONGESTION_PREFIX).txt
 
 .PHONY: congestion-map
+
+# COST OF THE SPARE CELLS
+# The worst setup path of each class in the compact derivative with its spare groups and without,
+# each build timed at SS on its final DEF with its own SPEF, then the worst path of each class timed
+# again in the other build and compared point by point where the worst slacks differ by more than
+# SPARE_COST_LIMIT. OpenROAD times them, as for the grant paths above. Both builds share the global
+# placement, since the spares are placed after it, so its cells are the ones paired by name.
+SPARE_COST_SPARED_DEF ?= $(COMPACT_BUILD)/final/$(DESIGN).def
+SPARE_COST_BARE_DEF ?= $(COMPACT_BARE_BUILD)/final/$(DESIGN).def
+SPARE_COST_SPARED_SPEF ?= build/signoff/$(COMPACT)/parasitics/SS.spef
+SPARE_COST_BARE_SPEF ?= build/signoff/$(COMPACT)_bare/parasitics/SS.spef
+SPARE_COST_PLACED_DEF ?= $(COMPACT_BARE_BUILD)/pnr/3_global_place.def
+
+# The sign-off's own setup tables, to check the sessions against. Set both empty with the flow's SPEFs.
+SPARE_COST_SPARED_STA ?= build/signoff/$(COMPACT)/timing/func/SS/sta.tsv
+SPARE_COST_BARE_STA ?= build/signoff/$(COMPACT)_bare/timing/func/SS/sta.tsv
+SPARE_COST_ENDPOINTS ?= .
+SPARE_COST_LIMIT ?= 5
+SPARE_COST_DIR = $(COMPACT_BUILD)/reports/spare_cost
+SPARE_COST_SESSION = env PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(FUNC_SDC) MODE=func CORNER=slow REPORTS_DIR=$(SPARE_COST_DIR) \
+    ENDPOINT_PATTERN='$(SPARE_COST_ENDPOINTS)'
+
+# $(1) is the build, $(2) its DEF, $(3) its SPEF, $(4) the other build's dump whose pairs are timed,
+# $(5) the name of the dump
+define spare_cost_session
+	$(SPARE_COST_SESSION) CASE=$(1) DEF=$(2) SPEF=$(3) PAIRS=$(4) OUT=$(SPARE_COST_DIR)/$(5).dump \
+	    $(OPENROAD) -no_init -no_splash -threads 4 -exit flow/spare_cost.tcl > $(SPARE_COST_DIR)/$(5).log 2>&1 \
+	    || { tail -20 $(SPARE_COST_DIR)/$(5).log; echo "spare-cost: the $(5) session failed, log $(SPARE_COST_DIR)/$(5).log"; exit 1; }
+	@if grep -E '$(SDC_LOG_FAULTS)' $(SPARE_COST_DIR)/$(5).log; then echo "spare-cost: missing objects in the $(5) session"; exit 1; fi
+endef
+
+spare-cost:
+	@for input in $(SPARE_COST_SPARED_DEF) $(SPARE_COST_BARE_DEF) $(SPARE_COST_PLACED_DEF) $(SPARE_COST_SPARED_SPEF) \
+	    $(SPARE_COST_BARE_SPEF) $(SPARE_COST_SPARED_STA) $(SPARE_COST_BARE_STA); do \
+	    test -s $$input || { echo "spare-cost: $$input is missing or empty"; exit 1; }; done
+	@rm -rf $(SPARE_COST_DIR) && mkdir -p $(SPARE_COST_DIR)
+	$(call spare_cost_session,spared,$(SPARE_COST_SPARED_DEF),$(SPARE_COST_SPARED_SPEF),,spared)
+	$(call spare_cost_session,bare,$(SPARE_COST_BARE_DEF),$(SPARE_COST_BARE_SPEF),$(SPARE_COST_DIR)/spared.dump,bare)
+	$(call spare_cost_session,spared,$(SPARE_COST_SPARED_DEF),$(SPARE_COST_SPARED_SPEF),$(SPARE_COST_DIR)/bare.dump,spared_pairs)
+	$(PYTHON) flow/spare_cost.py --spared-def $(SPARE_COST_SPARED_DEF) --bare-def $(SPARE_COST_BARE_DEF) \
+	    --placed-def $(SPARE_COST_PLACED_DEF) \
+	    --spared $(SPARE_COST_DIR)/spared.dump --bare $(SPARE_COST_DIR)/bare.dump \
+	    --spared-pairs $(SPARE_COST_DIR)/spared_pairs.dump --limit $(SPARE_COST_LIMIT) \
+	    $(if $(SPARE_COST_SPARED_STA),--signoff-spared $(SPARE_COST_SPARED_STA)) \
+	    $(if $(SPARE_COST_BARE_STA),--signoff-bare $(SPARE_COST_BARE_STA)) \
+	    --command "make spare-cost SPARE_COST_SPARED_SPEF=$(SPARE_COST_SPARED_SPEF) SPARE_COST_BARE_SPEF=$(SPARE_COST_BARE_SPEF)" \
+	    --out $(COMPACT_BUILD)/reports/spare_cost.txt
+
+.PHONY: spare-cost
