@@ -119,3 +119,32 @@ M5     32.0 GB/s rests on ``T_FAW`` of 16 cycles, which A1's own    medium    th
        defaults call too fast                                                 defaults by its formula and the condition of      revision A1
                                                                               32.0 GB/s
 =====  ===========================================================  ========  ================================================  ===========================================
+
+Compact derivative
+------------------
+
+The plan that lays release 1.1's function out again at 900 MHz in at most 85%
+of the block's die (``rsch_compact``), with spare cells, was read for faults
+in ordinary operation, at limits and against its budgets. Runs are named by
+their record in ``runs/`` (Compact derivative).
+
+=====  ===========================================================  ========  ================================================  ===========================================
+id     failing case                                                 severity  fix                                               covered by
+=====  ===========================================================  ========  ================================================  ===========================================
+C1     1.0's macro arrangement needs about 211 um of core width     high      the scoreboard pair stands one over the other on  first placement and global route of run
+       against about 198 um at the ceiling                                    the east edge, pins west; the request rows keep   K1; the specification's width and height
+                                                                              their pairs and 22 um channels                    budgets
+C2     at the ceiling the derivative starts near 57% and cannot     high      the derivative states its own 57.1% start and     specification, Compact derivative; global
+       keep the block's 48%                                                   62.0% routed bound with the routing evidence;     route of K1 against 1.0's; README row
+                                                                              the block and releases 1.0 to 1.3 keep 48%
+C3     the north row of VDD pads straddles the new north edge,      high      the derivative's own feed points at each of the   ``make ir-offsets`` at the floorplan (run
+       over the densest load, and a VSS strap falls off the die               25 bump offsets of its lattice, analysed before   I1) and on the final views (run I2); the
+                                                                              the first placement; the sign-off feeds the       sign-off's ``ir`` at the worst offset
+                                                                              worst offset, 40 um
+C4     the spares' cost cannot be seen at placement                 medium    one record run without spares (N1) goes to the    spares section of the run record: N1
+                                                                              final views, and the worst path of each class is  against K2 at sign-off
+                                                                              compared with the sign-off's parasitics
+C5     on the chip's 600 x 150 um lattice a cut in height frees     medium    the derivative's lattice is 600 x 6 um, every     integration notes, Compact derivative;
+       no chip area                                                           bump offset of it analysed; the saving is given   runs I1 and I2; README row
+                                                                              on it with the arrangement it assumes
+=====  ===========================================================  ========  ================================================  ===========================================

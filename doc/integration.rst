@@ -212,6 +212,10 @@ The grade's views are written to ``build/rsch_1g/handoff/`` and A1's to
 ``build/rsch_1g_a1/handoff/``. A1's Liberty models are compared arc by arc with
 the grade's, and its LEF pins with 1.0's. A1 changes only M1 to M4 and V1 to V3
 of the grade's layout, so a top level that has the grade's abstract keeps it.
+The compact derivative's views are written to ``build/rsch_compact/handoff/``.
+Its Liberty models are compared arc by arc with 1.1's, and its LEF pins with
+1.0's by edge, order along the edge, layer, size and track, since its outline
+is smaller.
 
 Some limits of these views:
 
@@ -324,3 +328,81 @@ limits the reads to 30.1 GB/s, and ``T_RRD_L`` and ``T_CCD_L`` lie above the
 full-rate bounds (specification, Speed grades, Timing defaults of revision
 A1). The grade's 32.0 GB/s needs ``T_FAW`` programmed to 16 cycles (16 ns),
 and the chip must confirm that the memory allows it.
+
+Compact derivative
+------------------
+
+The compact derivative (``rsch_compact``) is release 1.1's function at the
+same 1.111 ns ``clk`` in a smaller block of 200.556 x 125.550 um (25,180 um2,
+85.0% of 1.1's), for a chip that takes it in place of 1.1. Its ports, their
+edges and their order along each edge are 1.0's, and its interface, port
+budgets, register map, clocks, resets, modes and SRAM power are 1.1's. The
+floorplan behind it is in the specification (Compact derivative).
+
+Placement
+~~~~~~~~~
+
+The derivative is placed in R0 at X multiples of 600 um and Y multiples of
+6 um. X keeps the free M7 tracks and the north and south pins on the chip's
+grids and the bump arrays at the same offset in x as for the block. Y keeps
+the east and west pins on the M4 tracks, and its 25 offsets against the bump
+arrays (0 to 48 um in steps of 2 um) were each analysed for static drop
+(below). Copies may therefore stand one over the other at a pitch of 126 um,
+where the block needs 150 um. In columns of copies on the 600 um grid a copy
+takes 200.556 x 126 um, 25,270 um2, against 1.1's 217.728 x 150 um,
+32,659 um2, and 64 copies save 0.473 mm2.
+
+Pins
+~~~~
+
+Every pin keeps its edge, layer and shape, and the pins of each edge keep
+1.0's order. Runs of neighbouring pins keep their own spacing, and each run
+moved with its edge, so a bus stands about 8% nearer the west or south end
+than in 1.0. The derivative's pin list (``rsch_pins.csv`` of its hand-off)
+gives every position. The groups lie at:
+
+=======  ====================================  ====================  ====================
+edge     pins                                  1.0 and 1.1, um       derivative, um
+=======  ====================================  ====================  ====================
+north    ``cr_``                               32.27 to 33.23        29.68 to 30.64
+north    ``rq_`` and ``rq_ready``              152.56 to 174.16      140.51 to 160.43
+north    ``rl_``                               176.36 to 200.46      162.44 to 184.76
+south    ``cp_bank_hold``, ``cp_act_hold``     48.30 to 60.40        44.32 to 55.64
+south    ``clk``                               85.16                 78.44
+south    ``rst_n`` and ``cmd_``                95.72 to 99.66        88.00 to 91.93
+south    ``cp_tag``, ``cp_pointer``,           189.99 to 193.07      174.88 to 177.95
+         ``cp_valid``
+east     ``ws_turn``                           87.18 to 87.47        80.41 to 80.70
+west     ``reg_``                              47.72 to 51.95        43.93 to 48.16
+west     ``scan_en``, ``scan_mode``            73.16, 84.40          67.50, 77.87
+west     ``scan_in``, ``scan_out``             9.90 to 126.16        9.13 to 116.41
+=======  ====================================  ====================  ====================
+
+Supply and drop
+~~~~~~~~~~~~~~~
+
+The grid is the block's, with the M9 straps at the same pitch and phase
+(centres at x = 3.080 + 4k um), so the bump pads stand over its straps as over
+the block's. The north row of VDD pads may straddle the north edge and the
+east column of VSS pads the east edge, and each feeds only the strap points
+over the die. The static drop was analysed at each of the 25 offsets in y
+with the sign-off's own power of each instance. The worst, at 40 um, drops
+2.33% on VDD and 1.87% on VSS, over the south scoreboard macro, within the
+block's 3% (runs K4 and I2 of the run record of the compact derivative). The sign-off
+feeds the derivative at that offset and reads 2.13%. As for the block, the
+chip's budget from its supply to the bumps comes on top. Power for the chip's
+budget is 41.4 mW, as for 1.1.
+
+What the chip changes
+~~~~~~~~~~~~~~~~~~~~~
+
+- The footprint, the placement lattice and the pin positions above. Routes to
+  the pins must follow them, in the same order.
+- The LEF abstract and the Liberty models of the derivative replace 1.1's.
+  The models have 1.1's pins and arcs, with new delays (compared arc by arc
+  in its hand-off). The free M7 tracks keep their phase on the chip's grid.
+- The scan chains are stitched anew by location, so test patterns must be
+  generated for the derivative. Its spare cells are listed in its spare list,
+  as the grade's are.
+- Power and the SRAM figures are 1.1's. The derivative's clock tree is its
+  own (its clock report is in the hand-off).

@@ -831,7 +831,7 @@ request rows     42 um each                the macros' height
 middle band      39.36 um                  matcher, weights, builder
 request channel  22 um                     as for 1.0
 west zone        14 um                     register port and scan, as for 1.0
-east strip       15.73 um                  scoreboard logic, between bank 7 and the scoreboard column
+east strip       13.95 um                  scoreboard logic, between bank 7 and the scoreboard column
 ===============  ========================  ===================================
 
 This is the largest die of whole sites and rows at 1.6:1 that the ceiling
@@ -911,10 +911,17 @@ across the core (west to east)  um          note
 ==============================  ==========  ==========================================
 west zone                       14.00       register port and scan pins, as for 1.0
 four request pairs              160.24      2 x 8.93 + 22.00 per pair, 0.216 between pairs, on sites
-east strip                      15.73       11.73 um of rows inside the macro halos
-scoreboard column               8.36        flush with the core's east edge
+east strip                      13.95       9.95 um of rows inside the macro halos
+scoreboard column               8.36        pins 1.07 um clear of the nearest core M5 strap
+east of the column              1.81        inside the column's halo, no rows
 core width                      198.40      3,674 sites
 ==============================  ==========  ==========================================
+
+The column stands 1.81 um short of the core's east edge. Flush with the edge,
+a pair of core M5 straps ran 0.45 um west of its pin column, and the router
+could not drop vias onto the pins (420 faults on M4 in run K1), so the
+floorplan steps the column west until no core M5 strap lies within 1 um of
+its pins.
 
 ==============================  ==========  ==========================================
 up the core (south to north)    um          note
@@ -1054,3 +1061,11 @@ compared only at placement, where timing differs from sign-off's by up to
 (``make compact-bare-final``) takes the same netlist and settings to the final
 views, and the worst path of each class is compared point by point with the
 sign-off's parasitics of both, so that the cost of the spares is measured.
+
+The flow placed 60 groups, 55 by area and 5 for the reach, in 96 um2, 1.2% of
+the cell area. The farthest logic cell lies 28.1 um from a group, and the
+routed derivative fills 60.73% of its core. At sign-off the spares cost
+30.1 ps of setup against the run without them, through a clock tree rebuilt
+around the spare flops and other choices of the repair, while the cells on
+the worst paths moved 2.2 um at most on average (run record of the compact
+derivative, runs K4 and N1).

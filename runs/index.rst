@@ -126,6 +126,29 @@ R4     release run: ``make signoff SIGNOFF_ARGS=--release``  SIGNOFF PASS under 
                                                            byte-equal to R1, E2, G6, V2
 =====  ==================================================  ==============================
 
+Compact derivative
+------------------
+
+Runs of the compact derivative (``rsch_compact``), release 1.1's function in a
+die of 200.556 x 125.55 um with spare cells, and of its record build without
+spares. Timing is at SS for setup and FF for hold, from the whole sign-off.
+The record is ``compact.rst``.
+
+=====  =================================  =========  =========  ========  =========  ==========  =====================================
+run    stage                              WNS ps     hold ps    overflow  DRC        area um2    result
+=====  =================================  =========  =========  ========  =========  ==========  =====================================
+I1     drop at 25 bump offsets, floorplan n/a        n/a        n/a       n/a        n/a         at most 1.35% VDD, 1.02% VSS
+K1     flow, column flush with the edge   n/a        n/a        0 (1)     420        n/a         stopped: faults at scoreboard pins
+K2     flow, column clear of M5 straps    n/a        n/a        0 (1)     0          n/a         Liberty: ``scan_out[16]`` attribute
+K3     sign-off, chains off port flops    +39.5      +9.0 FF    0 (1)     0          8,167       FAIL: record (no rows yet)
+K4     sign-off, ``--record``             +39.5      +9.0 FF    0 (1)     0          8,167       SIGNOFF PASS
+N1     no spares, slack and parasitics    +69.6      +8.5 FF    0 (1)     0          n/a         record run of the spares' cost
+I2     drop at 25 bump offsets, final     n/a        n/a        n/a       n/a        n/a         at most 2.33% VDD, 1.89% VSS
+=====  =================================  =========  =========  ========  =========  ==========  =====================================
+
+(1) Global route ends with a few gcell edges over the derated capacity, all
+with free tracks (11 in K1, 7 in K3), against 101 in 1.0.
+
 Releases
 --------
 
