@@ -34,6 +34,9 @@ N1     ``make compact-bare-final``, the same netlist    routed with no violation
        ``-D build=rsch_compact_bare``                   +8.5 ps
 I2     ``make compact-ir-offsets CHECK_STAGE=final``    every offset within 2.33% VDD and 1.89% VSS;
        with K4's power of each instance                 worst at 40 um
+H2     the derivative's hand-off views, checks and     every view passes its check and fails on its
+       comparisons (``make handoff``'s steps)           damaged copy; Liberty against 1.1 and LEF
+                                                        pins against 1.0 by order pass
 =====  ===============================================  ===============================================
 
 K3's final DEF (ae92d4ba...) came out byte-equal when its stages from global
@@ -233,6 +236,23 @@ The scan shift passed on all 17 chains, the reset run on the RTL and the
 final netlist, and each damaged copy failed as it must. The floorplan check
 first failed ``scoreboard_pair`` on K4, whose rule still wanted the column
 flush with the edge; it now wants it within its halo of the edge.
+
+Hand-off
+--------
+
+H2 wrote and checked every view of K4 in 207 s, and compared them::
+
+    lef_pins: PASS lef_pins     235 signal and 2 supply pins, names, direction, use, layers and shape sizes as in the base; signal pins on its edges in its order (64 north, 86 south, 4 east, 81 west) and on the M5 and M4 tracks; ...
+    liberty_slow: PASS arcs                 468 arcs in each model, by pin, related pin, type, sense and condition
+    liberty_slow: summary: 235 pins, 468 arcs, 468 arcs changed; delay +30.20/-168.03 ps, transition +88.89/-342.90 ps, constraint +127.78/-112.09 ps
+    liberty_fast: summary: 235 pins, 468 arcs, 468 arcs changed; delay +22.95/-75.48 ps, transition +115.28/-142.49 ps, constraint +49.94/-46.16 ps
+    spare list: 60 groups, 960 spares, 96.23 um2, 0 used; farthest cell u_matcher._17586_ is 21.46 um from spare_029, the nearest group (Manhattan, centre to centre)
+    lef_pins: FAIL order        north edge, cr_count[0] and cr_count[2] exchanged
+    handoff-compare-bad: the Liberty and the LEF pin comparison fail on their damaged copies, as they must
+
+The spare list measures to each group's centre on the final layout, and the
+spare step to its tie cell at the scan stitch, hence 21.5 against 28.1 um.
+The Liberty comparison lists every change but sets no bound on it.
 
 Not run or open
 ---------------

@@ -144,6 +144,7 @@ K3     sign-off, chains off port flops    +39.5      +9.0 FF    0 (1)     0     
 K4     sign-off, ``--record``             +39.5      +9.0 FF    0 (1)     0          8,167       SIGNOFF PASS
 N1     no spares, slack and parasitics    +69.6      +8.5 FF    0 (1)     0          n/a         record run of the spares' cost
 I2     drop at 25 bump offsets, final     n/a        n/a        n/a       n/a        n/a         at most 2.33% VDD, 1.89% VSS
+H2     hand-off views of K4               n/a        n/a        n/a       n/a        n/a         every view checked; Liberty against 1.1
 =====  =================================  =========  =========  ========  =========  ==========  =====================================
 
 (1) Global route ends with a few gcell edges over the derated capacity, all

@@ -135,7 +135,10 @@ edge and order, scaled to the shorter edges. Run K4 on the layout of commit
 d3c0d9f gave **SIGNOFF PASS** (29 checks, frozen ports and pin order against 1.0
 and the die-area goals included; setup +39.5 ps at SS, hold +9.0 ps at FF,
 28.803 GB/s) and wrote its rows of `runs/signoff.csv`, and every own check
-passed on its final views. Its drop was analysed at each of the 25 bump
+passed on its final views. Its hand-off views (run H2) pass their checks and
+fail on their damaged copies, its Liberty models have 1.1's 235 pins and 468
+arcs at both corners (every arc's delay moved, by up to -168.0 ps at SS), and
+its LEF pins keep 1.0's edges and order on the pin tracks. Its drop was analysed at each of the 25 bump
 offsets of its placement lattice (X multiples of 600 um, Y multiples of
 6 um): at most 2.33% on VDD with the sign-off's own power (run I2). On that
 lattice, copies in columns take 200.556 x 126 um each against the block's
@@ -217,7 +220,7 @@ derivative), stand as goals and a frozen table in its configuration:
 | ports and pin order | 1.0's | unchanged | `frozen` |
 | routed utilization | 62.0% (own bound) | 60.73% | own `make check` |
 | static drop at every bump offset of the lattice | 3% | at most 2.33% VDD, 1.89% VSS (run I2) | own `make ir-offsets` |
-| largest distance from a logic cell to a spare group | 30 um | 28.1 um | the spare step |
+| largest distance from a logic cell to a spare group | 30 um | 28.1 um to a group's tie cell at the spare step; 21.5 um to a group's centre on the final views | the spare step; the hand-off's spare list |
 | chip area of 64 copies in columns on the lattice | none | 1.617 mm2 against 1.1's 2.090 mm2 | specification, Placement on the chip |
 
 ## Open items and known weaknesses
