@@ -182,7 +182,7 @@ revised bench in run B2 (commit 62701e8) and did not move.
 | outline | 1.6:1, frozen | die 217.728 x 136.080 um, 29,628 um2 | the same, frozen against 1.0 | the same, frozen against 1.0 | the same, frozen against A0 | die 200.556 x 125.550 um, 25,180 um2, goal at most 25,184 um2; ports and pin order frozen against 1.0 | `goals`, `frozen` |
 | routed utilization | 48% at the first placement | 50.98% (own bound 51%) | 51.21% (ECO bound 52%) | 51.28% (grade bound 53.3%) | 51.28% | 60.73% (57.1% at the first placement, own bound 62.0%) | own `make check` |
 | signal layers | M1 to M7, every third M7 track free | M2 to M7, 1,134 of 3,402 M7 tracks free, none used | the same | the same | the same; A1 changes M1 to M4 and V1 to V3 only | M2 to M7, 1,045 of 3,134 M7 tracks free, none used | own `make check` |
-| scan | every flop but the synchronizers on a chain | 17 chains, 7,053 flops on them (8 synchronizer flops off), shift passes | 17 chains, 7,101 flops on them, shift passes | 17 chains, 7,101 flops on them, 91 spare flops off by the plan, shift passes | the same | 17 chains, 7,101 flops on them, 60 spare flops off by the plan, shift passes | own `make scan-shift`, `make check` |
+| scan | every flop but the synchronizers on a chain | 17 chains, 7,053 flops on them (8 synchronizer flops off), shift passes | 17 chains, 7,101 flops on them, shift passes | 17 chains, 7,101 flops on them, 91 spare flops off by the plan, shift passes | the same; the 26 used spares sit in the D cones of the 13 changed flops, which are on the chains, but no test patterns were generated, so their coverage is not measured | 17 chains, 7,101 flops on them, 60 spare flops off by the plan, shift passes | own `make scan-shift`, `make check` |
 | reset | no control output unknown after reset | passes on the RTL and the final netlist | passes on the patched RTL and the ECO netlist | passes on the patched RTL and the grade's netlist | passes on A1's RTL and netlist | passes on the patched RTL and the derivative's netlist | own `make reset-x` |
 | line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | `mutants` |
