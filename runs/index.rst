@@ -145,6 +145,7 @@ K4     sign-off, ``--record``             +39.5      +9.0 FF    0 (1)     0     
 N1     no spares, slack and parasitics    +69.6      +8.5 FF    0 (1)     0          n/a         record run of the spares' cost
 I2     drop at 25 bump offsets, final     n/a        n/a        n/a       n/a        n/a         at most 2.33% VDD, 1.89% VSS
 H2     hand-off views of K4               n/a        n/a        n/a       n/a        n/a         every view checked; Liberty against 1.1
+C11    CI on a clean clone of ea0acac     n/a        n/a        n/a       n/a        n/a         16 passed, 0 failed, 15 min 8 s
 =====  =================================  =========  =========  ========  =========  ==========  =====================================
 
 (1) Global route ends with a few gcell edges over the derated capacity, all

@@ -284,10 +284,12 @@ builds. Still open or resting on assumptions:
   2.78 mW that are estimates.
 - The Liberty comparison of the grade with 1.0 lists every arc's change (up to
   292.7 ps on the release port's clock-to-output at SS) but sets no bound.
-- CI runs its steps in four lanes side by side. With A1's three steps it took
-  18 min 36 s on this machine beside two whole sign-offs (run C9) and
-  11 min 31 s alone (run C10), within its 20-minute aim. On a
-  machine with fewer cores the lanes share them, and no such run was timed.
+- CI runs its steps in four lanes side by side. With the compact
+  derivative's step (16 in all) it took 15 min 8 s on this machine beside the
+  builds of a release run (run C11); with A1's three steps it had taken
+  18 min 36 s beside two whole sign-offs (run C9) and 11 min 31 s alone (run
+  C10), within its 20-minute aim. On a machine with fewer cores the lanes
+  share them, and no such run was timed.
 - The Murphi models of the release protocol run outside CI (`make model`,
   `make model-bad`); see [doc/models.rst](doc/models.rst).
 
