@@ -146,6 +146,8 @@ N1     no spares, slack and parasitics    +69.6      +8.5 FF    0 (1)     0     
 I2     drop at 25 bump offsets, final     n/a        n/a        n/a       n/a        n/a         at most 2.33% VDD, 1.89% VSS
 H2     hand-off views of K4               n/a        n/a        n/a       n/a        n/a         every view checked; Liberty against 1.1
 C11    CI on a clean clone of ea0acac     n/a        n/a        n/a       n/a        n/a         16 passed, 0 failed, 15 min 8 s
+R5     release run on a clean clone of    +39.5      +9.0 FF    0         0          8,167       SIGNOFF PASS, release bars, all five
+       ea0acac, ``make handoff`` beside   
 =====  =================================  =========  =========  ========  =========  ==========  =====================================
 
 (1) Global route ends with a few gcell edges over the derated capacity, all

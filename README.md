@@ -145,8 +145,17 @@ lattice, copies in columns take 200.556 x 126 um each against the block's
 217.728 x 150 um, which saves 7,389 um2 a copy and 0.473 mm2 for 64 copies
 (0.285 mm2 from the die alone). The spares cost 30.1 ps of setup against the
 record build without them (N1, +69.6 ps), through a rebuilt clock tree and
-other repair choices rather than through displacement. No release 1.4 has
-been run yet.
+other repair choices rather than through displacement.
+
+**Release 1.4 is commit ea0acac**, as run R5 shows: from a clean checkout of it
+with an empty build folder, `make signoff SIGNOFF_ARGS=--release` rebuilt all
+five builds and gave SIGNOFF PASS under the release bars for 1.0, 1.1, A0, A1
+and the compact derivative, with every own check passing on each, in 3 h 3 min
+(`make handoff` ran beside it and passed for all five). The final DEFs of 1.0,
+1.1, A0 and A1 equal R4's byte for byte, and the derivative's equals K4's
+(ae92d4ba...). Beside the lock the lock check passed for all five
+configurations. The later commits change documents and records only. Release
+1.3 stays rebuildable from d2683af.
 
 ## Targets and results
 
