@@ -3,19 +3,17 @@
 Bowline-RSCH is the HBM3 read scheduler of one pseudo-channel of a packet
 buffer chip. It keeps bundle read requests from the queue manager in sixteen
 per-bank request SRAMs, pairs queues with free banks in a two-iteration
-request-grant-accept matcher every four-cycle slot, sends each bundle's
-activate and reads to the memory controller within tRC, tRRD, tFAW and tCCD_L,
-and releases finished bundles in request order from a completion scoreboard in
-two SRAMs. It is one flat ASAP7 block at 900 MHz with 24 queues, about 53,000
-cells and 18 SRAMs, taken from SystemVerilog to GDS with the team's own Tcl
-flow driven by make. Release 1.1 adds two registers that pause the scheduling
-of chosen queues, made as an ECO on release 1.0's routed database. A 1.0 GHz
-speed grade lays release 1.1's function out anew at a 1,000 ps clock in 1.0's
-outline, pins and power layers. At the head the grade carries spare cells in
-its base layers (A0), and its first metal revision (A1) resets the bank timing
-registers to 1.0's times at 1.0 GHz by rewiring spares only. The compact
-derivative lays release 1.1's function out again at 900 MHz in a die of 85% of
-the block's, with spare cells, for the next chip.
+request-grant-accept matcher every four-cycle slot, and sends each bundle's
+activate and reads to the memory controller within tRC, tRRD, tFAW and tCCD_L.
+A completion scoreboard in two SRAMs releases finished bundles in request
+order. The block is flat ASAP7 at 900 MHz with 24 queues, about 53,000 cells
+and 18 SRAMs, taken from SystemVerilog to GDS by the team's own Tcl flow driven
+by make. Release 1.1 adds two registers that pause chosen queues, as an ECO on
+1.0's routed database. The 1.0 GHz speed grade lays 1.1's function out anew in
+1.0's outline, pins and power layers, with spare cells at the head (A0), and
+its metal revision A1 resets the bank timing registers to 1.0's times by
+rewiring spares only. The compact derivative lays 1.1's function out again at
+900 MHz, with spare cells, in a die of 85% of the block's for the next chip.
 
 ![Routed layout: the 18 SRAMs by bank, the standard cells coloured by unit, the pins by interface](doc/layout.png)
 
@@ -27,150 +25,32 @@ integration are [doc/integration.rst](doc/integration.rst). Run records are in
 that of the spare cells and A1 is [runs/spares_a1.rst](runs/spares_a1.rst), and
 the compact derivative's is [runs/compact.rst](runs/compact.rst).
 
-## Status
+## Releases
 
-Five builds come from this repository (1.0, the 1.1 ECO, the 1.0 GHz grade
-with spare cells, A0, its metal revision A1, and the compact derivative), and
-`make signoff` rebuilds and signs off all five from a clean checkout.
+A release is named by its commit and by the run that signed it off under the
+release bars from a clean checkout of that commit.
 
-**Release 1.0 is commit 6dae4d7**, as run R1 shows. Its whole sign-off ran from a
-clean checkout of commit 3738755 with an empty build folder (run F3,
-[runs/signoff_release.rst](runs/signoff_release.rst)): **SIGNOFF PASS** in both
-modes at every corner, with every own check passing. The release run R1 on a
-clean checkout of 6dae4d7 passed the release bars, and `make handoff` built and
-checked every view. Its RTL, model, constraints and layout scripts are
-unchanged since, and the flow rebuilds the same layout. The testbench changed
-later, as told below.
+| release | commit | run | what it holds |
+|---|---|---|---|
+| 1.0 | 6dae4d7 | R1 | the block (`rsch`) |
+| 1.1 | 1bde060 | R2 | 1.0 and the queue pause ECO (`rsch_pause`) |
+| 1.2 | 8b40baa | R3 | 1.0, 1.1 and the 1.0 GHz grade without spare cells (`rsch_1g`) |
+| 1.3 | d2683af | R4 | 1.0, 1.1, the grade with spare cells (A0, `rsch_1g`) and its metal revision A1 (`rsch_1g_a1`) |
+| 1.4 | ea0acac | R5 | the four builds of 1.3 and the compact derivative (`rsch_compact`) |
 
-**Release 1.1 is the queue pause ECO** on 1.0's routed database
-([runs/eco_pause.rst](runs/eco_pause.rst)). The RTL, model and testbench
-changes are patches in `eco/`, applied to a copy in the build folder. The
-ECO's own configuration, `signoff/rsch_pause.toml`, holds the same locked
-limits, a frozen table against 1.0's routed DEF and the ECO's own targets. Run
-E2 on the ECO build of commit 3439344 gave **SIGNOFF PASS** (29 checks, frozen
-included) and wrote the ECO's rows of `runs/signoff.csv`, and every own check
-passed on the ECO's final views. **Release 1.1 is commit 1bde060**, as run R2 shows: from a clean checkout of it with an empty build folder, `make signoff
-SIGNOFF_ARGS=--release` rebuilt 1.0 (byte-equal to R1's layout) and the ECO
-and gave SIGNOFF PASS under the release bars for both, with every own check passing on each build, and `make
-handoff` built and checked every view of both builds (run R2).
-
-**The testbench changed after release 1.1**, at commit 9456006 (with the
-make settings of 786bb20), so that it runs at any core period. At the 1.0 GHz
-grade's 1.000 ns it had hung in `test=range` and failed `test=pause`, because
-`reg_clk` at exactly 10 ns kept one phase to `clk`; at 1.111 ns the phase
-crept by 1 ps a cycle. Both faults were the bench's, not the design's.
-`reg_clk` now takes a period within 0.5% of 10 ns that reaches every phase of
-`clk` within a run, and every run fails unless it did. Period-dependent bounds
-follow the run's period. The twelve runs of each build pass at 1.111, 1.053
-and 1.000 ns in both simulators ([tb/README.rst](tb/README.rst)). **The layouts
-did not change**: run B1 rebuilt both from a clean checkout of 62701e8, and
-1.0's final DEF equals R1's and the ECO's equals E2's byte for byte. Run B2
-passed the function checks (design, bench, gatesim, coverage, mutants) of
-both builds on the revised bench, with every recorded figure unchanged
-([runs/bench_periods.rst](runs/bench_periods.rst)).
-
-**The 1.0 GHz speed grade** (`rsch_1g`) is a new layout of release 1.1's
-function at a 1,000 ps `clk`, made by 1.0's flow scripts on its own build
-folder with its constraints (`constraints/rsch_1g_func.sdc`, port budgets
-scaled by 1.000/1.111) and a settings file (`grades/rsch_1g.tcl`) that copies
-1.0's pins and sets the SRAM power at 1.0 GHz. Run G4 on the build of commit
-b6c0313 gave **SIGNOFF PASS** (29 checks, frozen included; setup +54.4 ps at SS, hold +10.0 ps at FF, 32.0 GB/s with T_FAW programmed to 16 cycles), and every own check passed on its final
-views ([runs/speed_grade.rst](runs/speed_grade.rst)). Its frozen table holds
-ports, pins, pin order, outline and M8, V7, V8, M9 against 1.0's routed DEF.
-The grade met the clock with 1.0's flow and no RTL change: it was synthesized
-and repaired at 1,000 ps, and every class of path stayed positive from
-placement to sign-off. A clean rebuild of all three builds (run B3) gave 1.0's
-and 1.1's final DEFs byte-equal to R1's and E2's.
-
-**Release 1.2, the 1.0 GHz grade, is commit 8b40baa**, as run R3 shows: from
-a clean checkout of it with an empty build folder, `make signoff
-SIGNOFF_ARGS=--release` rebuilt all three builds and gave SIGNOFF PASS under
-the release bars for 1.0, 1.1 and the grade, with every own check passing on
-each, and `make handoff` built and checked every view of all three. The
-rebuilt final DEFs equal R1's, E2's and G4's byte for byte, and every
-recorded figure came out equal. The lock check does not apply in a checkout
-with no lock beside it, as in R3; on the same commit beside the lock it
-passed for all three configurations. The commits after it up to 5d5a38d change CI,
-documents and records only ([runs/speed_grade.rst](runs/speed_grade.rst), Release run R3).
-
-**Release 1.2 stays rebuildable from its own commit 8b40baa**, as R3 showed.
-At the head the grade's build is A0, the same function and flow with 91 groups
-of spare cells placed after global placement (specification, Spare cells). Run
-G6 on the build of f1a895c gave **SIGNOFF PASS** for `rsch_1g` (29 checks, frozen
-against 1.0 included; setup +29.5 ps at SS, hold +9.4 ps at FF) and wrote its
-rows of `runs/signoff.csv` anew, and every own check passed on its final views.
-1.0's and 1.1's final DEFs stay byte-equal to R1's and E2's with the spare step
-in the flow ([runs/spares_a1.rst](runs/spares_a1.rst)).
-
-**Revision A1** (`rsch_1g_a1`) changes 13 reset-value bits of the seven timing
-registers in metal only, on A0's routed database: 26 spares rewired, 52 nets
-routed again on M2 to M4, no cell added, removed, moved or resized, and the
-base layers and every mask from V4 up unchanged. Its RTL and bench changes are
-patches in `grades/a1/`. Run V2 gave **SIGNOFF PASS** for `rsch_1g_a1` (29 checks,
-frozen against A0 and equivalence against the resynthesized patched RTL
-included; setup +29.5 ps, hold +9.4 ps), and every own check passed.
-
-**Release 1.3 is commit d2683af**, as run R4 shows: from a clean checkout of
-it with an empty build folder, `make signoff SIGNOFF_ARGS=--release` rebuilt
-all four builds (1 h 57 min) and gave SIGNOFF PASS under the release bars for
-1.0, 1.1, A0 and A1, with every own check passing on each, and `make handoff`
-built and checked every view of all four. The rebuilt final DEFs equal R1's,
-E2's, G6's and V2's byte for byte. Beside the lock the same commit passed the
-lock check for all four configurations. The later commits change documents
-and records only ([runs/spares_a1.rst](runs/spares_a1.rst), Release run R4).
-
-**The compact derivative** (`rsch_compact`) is release 1.1's function at 1.0's
-clock and constraints, laid out anew in a die of 200.556 x 125.550 um
-(25,180 um2, 85.0% of the block's 29,628 um2, under the ceiling of 25,184 um2)
-with spare cells ([runs/compact.rst](runs/compact.rst), specification, Compact
-derivative). **It does not keep the block's 48% starting utilization**: its
-cells, taps and macros fill 57.1% of its core at the first placement and
-60.73% routed (bound 62.0%), because 48% of a core at the ceiling would not hold
-even the cells and macros. The routing evidence is its global route against
-1.1's: the matcher's centre of the middle band reads M4 73.3% and M6 74.3%
-against 74.4% and 75.7% in 1.0, and 7 gcell edges stay over derated capacity
-against 101. 1.0 to 1.3 and the grade keep their 48%. The scoreboard pair
-stands one macro over the other on the east edge, and every pin keeps 1.0's
-edge and order, scaled to the shorter edges. Run K4 on the layout of commit
-d3c0d9f gave **SIGNOFF PASS** (29 checks, frozen ports and pin order against 1.0
-and the die-area goals included; setup +39.5 ps at SS, hold +9.0 ps at FF,
-28.803 GB/s) and wrote its rows of `runs/signoff.csv`, and every own check
-passed on its final views. Its hand-off views (run H2) pass their checks and
-fail on their damaged copies, its Liberty models have 1.1's 235 pins and 468
-arcs at both corners (every arc's delay moved, by up to -168.0 ps at SS), and
-its LEF pins keep 1.0's edges and order on the pin tracks. Its drop was analysed at each of the 25 bump
-offsets of its placement lattice (X multiples of 600 um, Y multiples of
-6 um): at most 2.33% on VDD with the sign-off's own power (run I2). On that
-lattice, copies in columns take 200.556 x 126 um each against the block's
-217.728 x 150 um, which saves 7,389 um2 a copy and 0.473 mm2 for 64 copies
-(0.285 mm2 from the die alone). The spares cost 30.1 ps of setup against the
-record build without them (N1, +69.6 ps), through a rebuilt clock tree and
-other repair choices rather than through displacement.
-
-**Release 1.4 is commit ea0acac**, as run R5 shows: from a clean checkout of it
-with an empty build folder, `make signoff SIGNOFF_ARGS=--release` rebuilt all
-five builds and gave SIGNOFF PASS under the release bars for 1.0, 1.1, A0, A1
-and the compact derivative, with every own check passing on each, in 3 h 3 min
-(`make handoff` ran beside it and passed for all five). The final DEFs of 1.0,
-1.1, A0 and A1 equal R4's byte for byte, and the derivative's equals K4's
-(ae92d4ba...). Beside the lock the lock check passed for all five
-configurations. The later commits change documents and records only. Release
-1.3 stays rebuildable from d2683af.
+Every release run also built and checked the hand-off views. The history of
+each release and the RTL freeze are in [runs/releases.rst](runs/releases.rst).
 
 ## Targets and results
 
-A source named after a check (`slack`, `bench`) is the sign-off command's;
-"own" is one of the project's scripts, which ran on the same final views.
-Figures marked as estimates rest on the SRAMs' typical-only views or assumed
-latency and power. 1.0's figures come from run F3 (a clean checkout of
-3738755), 1.1's from run E2 (the ECO build of 3439344) and the own checks on
-its build, and those of the 1.0 GHz grade with spares (A0) and of A1 from runs
-G6 and V2 and the own checks on those builds. The grade's limits are 1.0's but
-for the clock (1,000 ps), the throughput (32.0 GB/s) and its own utilization
-bound. The layouts of 1.0 and 1.1 are unchanged since, as R1, R2, B1, B3, R3
-and R4 show, and R4 gave A0's and A1's figures again. The
-bench, coverage and mutant figures of 1.0 and 1.1 were measured again on the
-revised bench in run B2 (commit 62701e8) and did not move.
+A source named after a check (`slack`, `bench`) is the sign-off command's, and
+"own" is one of the project's scripts run on the same final views. Estimates
+rest on the SRAMs' typical-only views or assumed latency and power. The grade's
+limits are 1.0's but for the clock (1,000 ps), the throughput (32.0 GB/s) and
+its own utilization bound. F3 ran on a clean checkout of 3738755 and E2 on the
+ECO build of 3439344. R1 to R5, B1 and B3 rebuilt the earlier layouts
+unchanged, and B2 (commit 62701e8) gave 1.0's and 1.1's bench, coverage and
+mutant figures again, unmoved, on the revised bench.
 
 | target | limit | 1.0 (F3) | 1.1 (E2) | 1.0 GHz grade with spares, A0 (G6) | A1 (V2) | compact derivative (K4) | source |
 |---|---|---|---|---|---|---|---|
@@ -197,8 +77,9 @@ revised bench in run B2 (commit 62701e8) and did not move.
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | `mutants` |
 | DRC, LVS, routing | clean | 0 violations (stock markers aside), LVS clean | the same | the same | the same | the same | `drc`, `lvs`, `routing` |
 
-The ECO's own targets, derived in the specification (Engineering changes),
-stand as goals in its configuration:
+The own targets of the ECO, A1 and the compact derivative are derived in the
+specification (Engineering changes, Metal revisions, Compact derivative). They
+stand as goals in each configuration, with frozen tables (A1's against A0):
 
 | ECO target | bound | E2 | source |
 |---|---|---|---|
@@ -209,9 +90,6 @@ stand as goals in its configuration:
 | cells of 1.0 resized | recorded | 2,535 in place with the same width (2,521 threshold voltage swaps, 14 between BUFx4f and BUFx5) | `frozen` |
 | ports, pins, pin order, outline, M8/M9 and V7/V8 | unchanged | unchanged | `frozen` |
 
-A1's targets, derived in the specification (Metal revisions), stand as goals
-and a frozen table against A0 in its configuration:
-
 | A1 target | bound | V2 | source |
 |---|---|---|---|
 | nets rerouted | at most 60 | 52 | `frozen`, `goals` |
@@ -219,9 +97,6 @@ and a frozen table against A0 in its configuration:
 | base layers, and V4, M5, V5, M6, V6, M7, V7, M8, V8, M9 | unchanged | unchanged | `frozen` |
 | ports, pins, pin order, outline | unchanged | unchanged | `frozen` |
 | equivalence with the resynthesized patched RTL | proved | proved | `equiv` |
-
-The compact derivative's own targets, derived in the specification (Compact
-derivative), stand as goals and a frozen table in its configuration:
 
 | compact target | bound | K4 | source |
 |---|---|---|---|
@@ -237,82 +112,20 @@ derivative), stand as goals and a frozen table in its configuration:
 The list of open items against the limits, `tb/pending`, is empty for all five
 builds. Still open or resting on assumptions:
 
-- Every figure that involves the SRAMs is an estimate. Their views are typical
-  only, state no internal clock latency (100 ps at SS and 50 ps at FF are
-  assumed), and give power that the sign-off adds to the assumed 1.8 and
-  2.5 mW (2.0 and 2.78 mW in the grade), so the sign-off's power and the IR
-  drop that rests on it count the SRAMs twice. The figure for the chip's
-  budget takes the standard cells and the assumed SRAM power only: 41.4 mW
-  for 1.0 and 1.1 and 46.0 mW for A0 and A1, against the sign-off's 92.2 and
-  102.1 mW (`make power-split`, runs R4, G6 and V2). The IR drop was not
-  analyzed again at the lower power, so its rows stay on the larger total.
-- Margins are thin: hold +8.8 ps at FF (scan and register-port paths) in both
-  builds, insertion 337.1 of 350 ps in 1.1, cells added 1,511 of the ECO's
-  1,600.
-- The ECO lost 58 ps of setup margin on the matcher's grant paths. `make
-  path-compare` traced it to the ECO's setup repair, which gave 1,416 cells of
-  1.0 a slower threshold voltage and hung repair buffers on nets of 1.0; the
-  whole global route cost 0.3 ps. 1.1's layout stays as released, and the
-  record says what the next ECO's stages should do instead
-  ([runs/eco_pause.rst](runs/eco_pause.rst), Setup margin of the grant paths).
-- 1.1 loads `scan_en` with 8.76 fF against 1.0's 0.72 fF (two repair buffers
-  on the port net); the integration notes say so.
-- The ECO's build is held to 52% routed utilization, one point above 1.0's
-  bound, because the frozen outline cannot grow.
-- 1.0 and 1.1 have no spare cells, so a functional change of either is an
-  all-layer ECO. The grade's spare flops stay off the scan chains. A1's 26
-  used spares sit in the D cones of the 13 changed flops, which are on the
-  chains, but no test pattern generation was run, so their coverage by scan is
-  not measured. A1's change finder handles changes of reset values only.
-- The compact derivative's spares cost 30.1 ps of setup against its record
-  build without them (K4 +39.5 ps, N1 +69.6 ps); `make spare-cost` traced the
-  loss to the rebuilt clock tree and other repair choices, not to the groups'
-  own space. Five of its 60 groups were added only to hold the 30 um reach,
-  three of them beside a few stray cells at the die's edge. Its drop analysis
-  at the 25 bump offsets rests on the same estimated SRAM power as every build,
-  and the worst drop lies over the south scoreboard macro, 20 um from the
-  nearest VDD pad column. Its scan chains are new, so the chip needs new test
-  patterns, and its pins stand at new positions in 1.0's order.
-- The Liberty models of `make handoff` leave out the max-delay exceptions
-  between `clk` and `reg_clk`. The ECO's models are compared arc by arc with
-  1.0's (same pins and arcs, each change listed), but no bound is set on a
-  change. The GDS view has no check of its own beyond the sign-off's DRC and
-  LVS.
-- One mutant (the head pointer's reset value) survives in both builds and is
-  argued equivalent in [tb/README.rst](tb/README.rst). The damaged copies of
-  the ECO's RTL (`eco/faults`) run in CI (`make eco-faults`), in the
-  simulator at 1.111 ns with one seed.
-- The bench's `reg_clk` sweep was chosen for periods from 0.9 to 1.5 ns, which
-  were run; above about 1.5 ns the pause run's aimed writes may not find their
-  phase in time.
-- The 1.0 GHz grade's 32.0 GB/s needs T_FAW of at most 16 cycles (16 ns);
-  a memory that keeps 17.8 ns gives 28.4 GB/s (specification, Speed grades).
-  At A1's defaults the formula gives 30.1 GB/s. A0's and A1's hold margin is
-  +9.4 ps at FF on scan and port paths, their setup margin +29.5 ps (G4 had
-  +54.4 ps), and their power and IR drop rest on SRAM figures of 2.0 and
-  2.78 mW that are estimates.
-- The Liberty comparison of the grade with 1.0 lists every arc's change (up to
-  292.7 ps on the release port's clock-to-output at SS) but sets no bound.
-- CI runs its steps in four lanes side by side. With the compact
-  derivative's step (16 in all) it took 15 min 8 s on this machine beside the
-  builds of a release run (run C11); with A1's three steps it had taken
-  18 min 36 s beside two whole sign-offs (run C9) and 11 min 31 s alone (run
-  C10), within its 20-minute aim. On a machine with fewer cores the lanes
-  share them, and no such run was timed.
-- The Murphi models of the release protocol run outside CI (`make model`,
-  `make model-bad`); see [doc/models.rst](doc/models.rst).
-
-## RTL freeze
-
-The RTL is frozen at the commit that adds this section. At freeze:
-`NUM_QUEUES` = 24, 53,051 cells at synthesis (7,061 registers), die 217.73 x
-136.08 um (29,628 um2), core 215.57 x 133.92 um (28,869 um2), 48% of the core
-filled by cells after scan, taps and macros at the first placement (49.2%
-after placement repair). The outline stands in the locked limits as the goal
-on `die_area_um2`. Later RTL changes need a reason from a report, a review or
-a failing test; none has been made since. The queue pause change of release
-1.1 is not an RTL change of 1.0: it is the patch in `eco/`, carried into 1.0's
-routed database.
+- Every figure that involves the SRAMs is an estimate. Their views are typical only and state no internal clock latency (100 ps at SS and 50 ps at FF are assumed). The sign-off adds their power to the assumed 1.8 and 2.5 mW (2.0 and 2.78 mW in the grade), so its power and the IR drop on it count the SRAMs twice. The figure for the chip's budget (cells and assumed SRAM power only, `make power-split`, runs R4, G6 and V2) is in the table above. The IR drop was not analyzed again at that lower power, so its rows stay on the larger total.
+- Margins are thin: hold +8.8 ps at FF (scan and register-port paths) in 1.0 and 1.1, insertion 337.1 of 350 ps in 1.1, cells added 1,511 of the ECO's 1,600.
+- The ECO lost 58 ps of setup on the matcher's grant paths through its own setup repair, and 1.1's layout stays as released. The record says what the next ECO should do ([runs/eco_pause.rst](runs/eco_pause.rst), Setup margin of the grant paths).
+- 1.1 loads `scan_en` with 8.76 fF against 1.0's 0.72 fF (two repair buffers on the port net), as the integration notes say.
+- The ECO's build is held to 52% routed utilization, one point above 1.0's bound, because the frozen outline cannot grow.
+- 1.0 and 1.1 have no spare cells, so a functional change of either is an all-layer ECO. The grade's spare flops stay off the scan chains. A1's 26 used spares sit in the D cones of the 13 changed flops, which are on the chains, but no test patterns were generated, so their scan coverage is not measured. A1's change finder handles changes of reset values only.
+- The compact derivative's spares cost 30.1 ps of setup (K4 +39.5 ps against N1 +69.6 ps without them), which `make spare-cost` traced to the rebuilt clock tree and other repair choices, not to the groups' own space. Five of its 60 groups only hold the 30 um reach, three of them beside stray cells at the die's edge. Its drop at the 25 bump offsets rests on the same estimated SRAM power as every build, and the worst lies over the south scoreboard macro, 20 um from the nearest VDD pad column. Its scan chains are new, so the chip needs new test patterns, and its pins stand at new positions in 1.0's order.
+- The Liberty models of `make handoff` leave out the max-delay exceptions between `clk` and `reg_clk`. The ECO's models are compared arc by arc with 1.0's (same pins and arcs, each change listed), but no bound is set on a change. The GDS view has no check of its own beyond the sign-off's DRC and LVS.
+- One mutant (the head pointer's reset value) survives in both builds and is argued equivalent in [tb/README.rst](tb/README.rst). The damaged copies of the ECO's RTL (`eco/faults`) run in CI (`make eco-faults`) in the simulator at 1.111 ns with one seed only.
+- The bench's `reg_clk` sweep was chosen for periods from 0.9 to 1.5 ns, which were run. Above about 1.5 ns the pause run's aimed writes may not find their phase in time.
+- The 1.0 GHz grade's 32.0 GB/s needs T_FAW of at most 16 cycles (16 ns), and a memory that keeps 17.8 ns gives 28.4 GB/s (specification, Speed grades), and at A1's defaults the formula gives 30.1 GB/s. A0 and A1 hold +9.4 ps at FF on scan and port paths and +29.5 ps of setup (G4 had +54.4 ps), and their power and IR drop rest on SRAM figures of 2.0 and 2.78 mW that are estimates.
+- The Liberty comparison of the grade with 1.0 lists every arc's change (up to 292.7 ps on the release port's clock-to-output at SS) but sets no bound.
+- CI runs its steps in four lanes side by side, within its 20-minute aim. Its 16 steps took 15 min 8 s on this machine beside the builds of a release run (run C11), and 15 steps took 18 min 36 s beside two whole sign-offs (run C9) and 11 min 31 s alone (run C10). On a machine with fewer cores the lanes share them, and no such run was timed.
+- The Murphi models of the release protocol run outside CI (`make model`, `make model-bad`); see [doc/models.rst](doc/models.rst).
 
 ## Using the repository
 
