@@ -406,3 +406,35 @@ What the chip changes
   as the grade's are.
 - Power and the SRAM figures are 1.1's. The derivative's clock tree is its
   own (its clock report is in the hand-off).
+
+Placement lattice of the released builds
+----------------------------------------
+
+1.0, 1.1, A0 and A1 can take the derivative's lattice, X multiples of 600 um
+and Y multiples of 6 um in R0, in place of the 150 um in Y given under
+Placement on the chip's grids. The 150 um came from the bump sites alone. A Y
+multiple of 6 um is a whole number of M4 tracks (125), so the east and west
+pins stay on their grid, and X keeps the other grids as before. The bump
+arrays then stand at any even offset in y from the block, 0 to 48 um, and the
+south-west corner need not lie on a VSS bump site.
+
+We analysed the static drop of each build at all 25 offsets, on its final
+views and with its own sign-off power of each instance (run L1 of the lattice
+run record). Every offset stays within the block's 3% on both rails:
+
+=======  ==============  ==============  ===============  ==========
+build    worst VDD       worst VSS       offsets over 3%  lattice
+=======  ==============  ==============  ===============  ==========
+1.0      2.38% at 30 um  1.93% at 12 um  none             600 x 6 um
+1.1      2.38% at 30 um  1.93% at 12 um  none             600 x 6 um
+A0       2.63% at 30 um  2.14% at 12 um  none             600 x 6 um
+A1       2.63% at 30 um  2.14% at 12 um  none             600 x 6 um
+=======  ==============  ==============  ===============  ==========
+
+The worst point of every build lies over the east scoreboard macro, 37 um from
+the nearest VDD feed. The sign-off's own drop check feeds each build at offset
+0 only, so the other offsets rest on run L1. Copies may now stand one over the
+other at a pitch of 138 um instead of 150 um. A copy then takes
+217.728 x 138 um (30,046 um2) against 32,659 um2, and 64 copies save
+0.167 mm2. As before, the chip's budget from its supply to the bumps comes on
+top of the 3%.

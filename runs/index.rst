@@ -148,6 +148,8 @@ H2     hand-off views of K4               n/a        n/a        n/a       n/a   
 C11    CI on a clean clone of ea0acac     n/a        n/a        n/a       n/a        n/a         16 passed, 0 failed, 15 min 8 s
 R5     release run on a clean clone of    +39.5      +9.0 FF    0         0          8,167       SIGNOFF PASS, release bars, all five
        ea0acac, ``make handoff`` beside   
+L1     drop at 25 bump offsets, final     n/a        n/a        n/a       n/a        n/a         at most 2.63% VDD, 2.14% VSS in
+       views of 1.0, 1.1, A0 and A1                                                              the four builds, ``lattice.rst``
 =====  =================================  =========  =========  ========  =========  ==========  =====================================
 
 (1) Global route ends with a few gcell edges over the derated capacity, all
@@ -157,7 +159,8 @@ Releases
 --------
 
 A release is named by its commit and by the run that signed it off from a
-clean checkout of that commit. The repository holds no tags.
+clean checkout of that commit. The repository holds no tags. The history of
+each release, with its runs and figures, is in ``releases.rst``.
 
 =======  =======  ===  ============================  ==========================
 release  commit   run  configurations                record
