@@ -38,8 +38,20 @@ set_keep_hierarchy -in_place $units
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# CLOCK GATING
+# A build that names a gate cell gets one for each enable of its free-running registers. Registers
+# behind the RTL's own gates keep their multiplexers, since a second gate in series pairs with no
+# register of the RTL in the equivalence check.
+set clock_gate_cell $::env(CLOCK_GATE_CELL)
+if {$clock_gate_cell ne ""} {
+    set_clock_gating -cells $clock_gate_cell -not_behind_gates
+}
+
 # SYNTHESIS
 synthesize -stages $out_dir/stages
+if {$clock_gate_cell ne ""} {
+    write_hints $out_dir/hints
+}
 
 # RESULTS
 write_netlist -flat -paths $out_dir/$top.v

@@ -3,16 +3,20 @@
 THREADS ?= 8
 
 # SYNTHESIS
+# CLOCK_GATE_CELL, where a build names one, turns the enables of free-running registers into clock
+# gates; the equivalence job then reads each gate as the enable of its flops.
 SYNTH := gatesyn
+CLOCK_GATE_CELL ?=
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 
 define run_synthesis
 	@mkdir -p $(SYNTH_DIR) $(SYNTH_REPORTS) $(LOG_DIR)
 	@echo "synthesis: $(SYNTH_VERSION), $(THREADS) threads, log $(LOG_DIR)/synth.log"
-	@rm -rf $(SYNTH_DIR)/stages
+	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	@env DESIGN=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) SYNTH_REPORTS=$(SYNTH_REPORTS) THREADS=$(THREADS) \
 	    LIBERTY="$(LIBERTY)" RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" SDC=$(FUNC_SDC) \
+	    CLOCK_GATE_CELL="$(CLOCK_GATE_CELL)" \
 	    $(SYNTH) $(SYNTH_SCRIPT) > $(LOG_DIR)/synth.log 2>&1 || { tail -40 $(LOG_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040\|PROOF-001' $(LOG_DIR)/synth.log
 endef
@@ -61,8 +65,9 @@ define run_equivalence
 	@env STAGE_DB=$(EQ_NETLIST_DB) NETLIST_OUT=$(EQ_DIR)/in/net.v \
 	    $(PNR) $(PNR_FLAGS) tools/eqcheck_netlist.tcl > $(LOG_DIR)/eqcheck_netlist.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/eqcheck_netlist.log; exit 1; }
-	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	@cp -r $(SYNTH_DIR)/$(if $(CLOCK_GATE_CELL),hints,stages) $(EQ_DIR)/in/stages
 	@{ cat tools/eqcheck.yaml; \
+	  $(if $(CLOCK_GATE_CELL),echo "clock_gates: as_enables";) \
 	  echo "liberty_files: [$$(echo $(LIBERTY) | sed 's/ /, /g')]"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; } > $(EQ_DIR)/job.yaml
