@@ -52,7 +52,7 @@ FORCE:
 
 # SYNTHESIS
 $(STAMP_DIR)/synth.sum: FORCE
-	$(call stamp,$(SYNTH_VERSION) $(notdir $(LIBERTY)),design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT))
+	$(call stamp,$(SYNTH_VERSION) $(notdir $(LIBERTY)) $(CLOCK_GATE_CELL),design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT))
 
 $(NETLIST): $(STAMP_DIR)/synth.sum
 	$(run_synthesis)
@@ -346,6 +346,7 @@ include grades/rsch_1g.mk
 include grades/rsch_1g_a1.mk
 include grades/rsch_1g_a1_layout.mk
 include grades/rsch_compact.mk
+include grades/rsch_lp.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -64,11 +64,47 @@ foreach inst [[block] getInsts] {
     [$scan_flop findITerm SE] connect $scan_enable
     incr swapped
 }
+
+# CLOCK GATE TEST ENABLES
+# Gates that synthesis infers come with SE tied low, which would stop their flops in shift. scan_en
+# takes over each such SE, and a tie cell left without loads goes.
+set test_enabled 0
+set tie_nets [dict create]
+foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    set tie_net [$test_pin getNet]
+    if {$tie_net eq "NULL" || $tie_net eq $scan_enable} {
+        continue
+    }
+    set drivers [lsearch -all -inline -not [lmap iterm [$tie_net getITerms] {
+        expr {[$iterm isOutputSignal] ? [[$iterm getInst] getMaster] : ""}
+    }] ""]
+    if {[llength $drivers] != 1 || ![string match TIELO* [[lindex $drivers 0] getName]]} {
+        error "[$inst getName]: SE is on [$tie_net getName], neither scan_en nor a tie-low cell"
+    }
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    dict set tie_nets [$tie_net getName] $tie_net
+    incr test_enabled
+}
+set ties_removed 0
+foreach net [dict values $tie_nets] {
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy [[lindex $iterms 0] getInst]
+        odb::dbNet_destroy $net
+        incr ties_removed
+    }
+}
 global_connect
 
 set report [open $reports_dir/2_scan_swap.txt w]
 puts $report "scan flops $swapped"
 puts $report "synchronizer flops [llength $kept]"
+puts $report "clock gates given scan_en $test_enabled, tie cells removed $ties_removed"
 foreach line [lsort $kept] {
     puts $report "  $line"
 }
