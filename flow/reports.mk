@@ -243,3 +243,39 @@ spare-cost:
 	    --out $(COMPACT_BUILD)/reports/spare_cost.txt
 
 .PHONY: spare-cost
+
+# POWER BY PART AND UNIT
+# The sign-off's power of a build's final views split into flops, clock tree, clock gates and the
+# rest, by unit and by level of the clock tree, from the sign-off's power and activity tables and
+# the final netlist. With POWER_BASE_SIGNOFF an earlier build is set beside it, before and after.
+POWER_SIGNOFF ?= build/signoff/$(notdir $(BUILD))
+POWER_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+POWER_BASE_SIGNOFF ?=
+POWER_BASE_NETLIST ?= build/$(notdir $(POWER_BASE_SIGNOFF))/final/$(DESIGN).v
+
+# Both read the sign-off's files and the netlist as they stand, and never rebuild them.
+power-table:
+	@mkdir -p $(REPORTS_DIR)
+	$(PYTHON) flow/power_table.py $(POWER_SIGNOFF) $(POWER_NETLIST) \
+	    $(if $(POWER_BASE_SIGNOFF),--base $(POWER_BASE_SIGNOFF) $(POWER_BASE_NETLIST)) --out $(REPORTS_DIR)/power_table.txt
+
+# One damaged copy lacks the clock activity of a flop and the other has a flop's row of the power
+# table cut short, and the table must fail on each.
+POWER_BAD_DIR = $(REPORTS_DIR)/power_table_bad
+
+power-table-bad:
+	@rm -rf $(POWER_BAD_DIR) && mkdir -p $(POWER_BAD_DIR)/clock/{power,activity} $(POWER_BAD_DIR)/row/{power,activity}
+	ln -s $(abspath $(POWER_SIGNOFF))/power/instances.tsv $(POWER_BAD_DIR)/clock/power/
+	awk '!cut && /\\\$$_[A-Za-z0-9_]*\.CLK\)"/ { cut = 1; print FILENAME ": cut " $$2 > "/dev/stderr"; next } { print }' \
+	    $(POWER_SIGNOFF)/activity/activity.tcl > $(POWER_BAD_DIR)/clock/activity/activity.tcl
+	! $(PYTHON) flow/power_table.py $(POWER_BAD_DIR)/clock $(POWER_NETLIST) > $(POWER_BAD_DIR)/clock.log 2>&1
+	@grep -q 'flop .* has no CLK activity' $(POWER_BAD_DIR)/clock.log || { cat $(POWER_BAD_DIR)/clock.log; exit 1; }
+	ln -s $(abspath $(POWER_SIGNOFF))/activity/activity.tcl $(POWER_BAD_DIR)/row/activity/
+	awk -F '\t' -v OFS='\t' '!cut && /\$$_/ { cut = 1; NF = 5 } { print }' $(POWER_SIGNOFF)/power/instances.tsv \
+	    > $(POWER_BAD_DIR)/row/power/instances.tsv
+	! $(PYTHON) flow/power_table.py $(POWER_BAD_DIR)/row $(POWER_NETLIST) > $(POWER_BAD_DIR)/row.log 2>&1
+	@grep -q 'instances.tsv:[0-9]*: the line does not parse' $(POWER_BAD_DIR)/row.log || { cat $(POWER_BAD_DIR)/row.log; exit 1; }
+	@cat $(POWER_BAD_DIR)/clock.log $(POWER_BAD_DIR)/row.log
+	@echo "power-table-bad: both damaged copies fail, as they must"
+
+.PHONY: power-table power-table-bad
