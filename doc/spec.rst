@@ -1069,3 +1069,139 @@ routed derivative fills 60.73% of its core. At sign-off the spares cost
 around the spare flops and other choices of the repair, while the cells on
 the worst paths moved 2.2 um at most on average (run record of the compact
 derivative, runs K4 and N1).
+
+Low-power derivative
+--------------------
+
+The next chip budgets each copy of the compact derivative by its standard
+cells with the clock tree at the sign-off's workload, beside the SRAMs at the
+assumed figures. The low-power derivative (``rsch_lp``) takes the compact
+derivative's place with its standard cells drawing at most 80% of the compact
+derivative's 7.614 mW, that is 6.09 mW, on the same workload. It is release
+1.1's function at a 1,111 ps ``clk`` with 1.0's constraints, in the compact
+derivative's outline, macro arrangement, pins, power grid, bump feeds,
+placement lattice and spare plan, and it runs the same flow scripts on its own
+build folder. Every target of the compact derivative holds.
+
+The power check is fixed by the locked limits: the ``test=workload`` run of the
+bench in the functional mode at the typical corner, the whole run of 6,964 ns,
+and the assumed SRAM figures of 1.8 and 2.5 mW a macro. The cells are judged
+alone, as ``power_mw - macro_power_mw``. A floor of 84.5 mW on
+``macro_power_mw`` shows that every SRAM clock runs on every edge, since the
+SRAM clock pins stay on the free-running tree (Clock).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-table`` splits the sign-off's instance power of a build's final
+views by part, by unit, by clock gate and by level of the clock tree. It reads
+the sign-off's power and activity tables and the final netlist, and it fails
+on a missing file, a line it cannot read, a flop or gate without clock
+activity and parts that do not add up to the total. On the compact
+derivative's final views (the DEF of run K4) the 7.614 mW go as follows:
+
+=====================================  =======  =======
+part                                   cells    mW
+=====================================  =======  =======
+flops on the free-running clock        2,187    2.535
+flops behind a clock gate              4,982    0.553
+clock tree buffers                     677      2.802
+clock gates                            244      0.121
+hold buffers                           3,985    0.183
+other logic                                     1.420
+=====================================  =======  =======
+
+The leakage of the standard cells is 0.05 mW, so the power is switching power,
+and 5.5 mW of it is the clock. A flop on the free-running clock draws about
+1.16 uW from its clock pin alone, against 0.11 uW behind a gate. The
+free-running tree has 228 buffers and draws 2.456 mW, of which 1.388 mW are in
+the 156 buffers of its last level, which drive the free-running flops. The
+buffers below the gates draw 0.34 mW.
+
+=====================  ========  ======  ===============  ===============
+unit                   free      mW      edges that       gated flops,
+                       flops             change output    share clocked
+=====================  ========  ======  ===============  ===============
+command builder        682       0.802   5.9%             none
+scoreboard             308       0.403   12.2%            none
+bank slices            336       0.356   1.2%             3,680, 1.4%
+intake                 197       0.263   12.3%            144, 16.6%
+weight unit            250       0.268   1.1%             567, 24.8%
+bank timers            176       0.214   8.5%             none
+matcher                88        0.111   4.4%             496, 50.2%
+spare flops            60        0.065   0.0%             none
+=====================  ========  ======  ===============  ===============
+
+The matcher's 496 grant flops are clocked on half of the edges, in phases 0
+and 2, while their outputs change on 0.7% of them: a bank that is not free
+loads a zero grant over a zero grant. Their gates and the 61 buffers below
+them draw 0.52 mW.
+
+Measures
+~~~~~~~~
+
+The measures cut the clock where registers hold their value. Each one's
+proof was chosen before its saving was estimated, and every gate below is
+exact in every state, reachable or not: the gated register loads the value
+it would have loaded without the gate on every edge that the gate passes, and
+on the edges that it stops release 1.1's register would load its own value.
+So each is proved against release 1.1's RTL with the clock gates read as the
+enables of their flops. No measure lets a register hold a value that differs
+from 1.1's, such as the command builder's reserved queue while its bank is
+unreserved, so no measure needs a proof from reset.
+
+=====  =========================================================  ========================  ==========
+order  measure                                                    reason in the table       expected
+=====  =========================================================  ========================  ==========
+1      synthesis turns the enables of free-running registers      2,187 free-running flops  -0.5 mW
+       into gates (about 600 bits in 114 gates of the command     at 2.535 mW
+       builder, intake, scoreboard, matcher and register port)
+2      the grant registers load only while the bank is free or    matcher's gated flops     -0.26 mW
+       the grant is not clear (``grant_hold.patch``)              and tree at 50.2%
+3      one gate a queue for the weight unit's credit and          weight unit, 216 of 250   -0.22 mW
+       ``credit_ok``, open on the queue's match or credit return  free flops at 1.1%
+       (``credit_gates.patch``)
+4      a gate for each bank slice's reserved queue and slot, open bank slices, 128 of 336   -0.13 mW
+       on the reservation (``reserve_gate.patch``)                free flops at 1.2%
+5      the bank timers' counters hold at zero                     bank timers, 112 of 176   -0.07 mW
+       (``timer_hold.patch``)                                     free flops
+6      one gate for each of the command builder's two age         command builder, 148 of   -0.15 mW
+       matrices, open on a new reservation or allocation          682 free flops
+       (``age_enable.patch``)
+7      the clock tree below the new gates and the free-running    free-running tree at      from the
+       tree, read from the table after 1 to 6                     2.456 mW                  table
+=====  =========================================================  ========================  ==========
+
+Measure 1 is a setting of synthesis on release 1.1's sources. Registers behind
+the RTL's own gates keep their multiplexers there, because a gate in series
+with another pairs with no register of 1.1's RTL. Measures 2 to 6 are patches
+in ``grades/lp/`` on 1.1's sources, applied to a copy in the derivative's
+build folder, as A1 keeps its own. Release 1.0's and 1.1's RTL do not change.
+
+The expected figures count the flops' clock power only. Each gate adds its
+own power and a branch of the tree, and the tree builder balances the gated
+branches against the free ones, so the tree may grow where the flops save.
+That is why measure 7 waits for the table of the first layout.
+
+Risks and their checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+- A gate's enable is timed at the gate, whose clock comes earlier than the
+  flops' by the tree below it. The grant, credit and reservation enables come
+  from the matcher's late paths, so the class tables get a class for clock
+  gate enables, and synthesis leaves out a gate whose enable it finds late.
+  The grant-accept loop closed with about 36 ps at global route in the compact
+  derivative.
+- Scan shift must clock every flop. Each RTL gate takes ``scan_en`` as its
+  test enable, and the scan swap gives ``scan_en`` to every gate that
+  synthesis tied low. The scan shift run covers every chain on the final
+  netlist.
+- A flop with a synchronous reset must see clock edges during reset (design
+  review R12). Every RTL gate is ``rsch_clock_gate``, which opens on reset, and
+  synthesis takes the reset into the enables that it gates. The reset-X run on
+  the RTL and the final netlist covers it.
+- More and deeper gates move skew and insertion. The clock report holds them
+  to 80 ps and 350 ps.
+- New gates bring hold buffers on their enables, and their spares and ECO
+  reach stay as the compact derivative's. The cell mix holds hold buffers under
+  10%, and the spare step holds the reach to 30 um.
