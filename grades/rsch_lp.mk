@@ -1,0 +1,49 @@
+# LOW-POWER DERIVATIVE
+# Release 1.1's function in the compact derivative's outline, macros, pins, grid and spare plan,
+# with clock gates for the registers that hold their value on most cycles. The patches in
+# grades/lp/ are applied to a copy of the ECO's patched sources, and synthesis turns the enables of
+# free-running registers into gates. make lp-TARGET runs TARGET of 1.0's flow or checks on the
+# derivative's build.
+LP := rsch_lp
+LP_BUILD := build/$(LP)
+LP_SRC := $(LP_BUILD)/src
+LP_STAMPS := $(LP_BUILD)/stamps
+LP_LOGS := $(LP_BUILD)/logs
+LP_SETTINGS := grades/$(LP).tcl
+LP_PATCHES := $(sort $(wildcard grades/lp/*.patch))
+LP_RTL_FILES := $(addprefix $(LP_SRC)/,$(call design_list,files))
+LP_CLOCK_GATE := ICGx1_ASAP7_75t_L
+
+# PATCHED SOURCES
+$(LP_STAMPS)/src.sum: $(ECO_SRC)/patched FORCE
+	$(call stamp,patch,$(LP_PATCHES) $(ECO_RTL_FILES) $(wildcard $(ECO_SRC)/model/* $(ECO_SRC)/tb/*))
+
+$(LP_SRC)/patched: $(LP_STAMPS)/src.sum
+	@rm -rf $(LP_SRC) && mkdir -p $(LP_SRC) $(LP_LOGS)
+	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(LP_SRC)/
+	@for patch in $(LP_PATCHES); do \
+	    echo "lp-src: $$patch"; \
+	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(LP_SRC) < $$patch > $(LP_LOGS)/$$(basename $$patch).log 2>&1 \
+	        || { cat $(LP_LOGS)/$$(basename $$patch).log; echo "lp-src: $$patch does not apply"; exit 1; }; \
+	    ! grep -qi 'offset\|fuzz' $(LP_LOGS)/$$(basename $$patch).log \
+	        || { cat $(LP_LOGS)/$$(basename $$patch).log; echo "lp-src: $$patch applies only with offset or fuzz"; exit 1; }; \
+	done
+	@! find $(LP_SRC) -name '*.rej' -o -name '*.orig' | grep .
+	@touch $@
+
+lp-src: $(LP_SRC)/patched
+
+# BUILD
+LP_VARS := BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" FLOW_SETTINGS=$(LP_SETTINGS) \
+    FLOW_COMMON="flow/common.tcl flow/settings.tcl flow/spares.tcl $(COMPACT_SETTINGS) $(LP_SETTINGS)" \
+    FLOORPLAN_INPUTS=$(COMPACT_PIN_SOURCE) SIGNOFF_CONFIG=signoff/$(LP).toml \
+    UTILIZATION_MAX=$(COMPACT_UTILIZATION_MAX) CLOCK_GATE_CELL=$(LP_CLOCK_GATE)
+
+lp-%: $(LP_SRC)/patched $(BASE_FINAL_DEF)
+	@$(MAKE) --no-print-directory $* $(LP_VARS)
+
+# HAND-OFF
+# The derivative replaces the compact derivative, so its Liberty models are compared with that one's.
+LP_HANDOFF_VARS := $(LP_VARS) SIGNOFF_STAGE=final LIBERTY_BASE=$(COMPACT_BUILD)/handoff LEF_PIN_MODE=order
+
+.PHONY: lp-src
