@@ -76,3 +76,26 @@ define run_equivalence
 	    grep -h 'Verdict' $(EQ_DIR)/eqcheck.log || tail -15 $(EQ_DIR)/eqcheck.log; \
 	    if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 endef
+
+# The synthesized netlist against the RTL (EQ_REF_RTL, the build's own sources by default), before
+# any layout. Scan is not yet stitched, so scan_out stays on both sides, tied low.
+define run_synth_equivalence
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in $(LOG_DIR)
+	@echo "equivalence: $(NETLIST) against $(firstword $(EQ_REF_RTL)) and the rest of its RTL, in $(EQ_DIR)"
+	@$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(LIBERTY)) \
+	    --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(EQ_REF_RTL) > $(LOG_DIR)/eqcheck_ref.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/eqcheck_ref.log; exit 1; }
+	@tail -n +2 $(STAMP_DIR)/synth.sum | sha256sum --check --quiet \
+	    || { echo "equivalence: the sources changed since synthesis, run again"; exit 1; }
+	@cp $(NETLIST) $(EQ_DIR)/in/net.v
+	@cp -r $(SYNTH_DIR)/$(if $(CLOCK_GATE_CELL),hints,stages) $(EQ_DIR)/in/stages
+	@{ cat tools/eqcheck.yaml; \
+	  $(if $(CLOCK_GATE_CELL),echo "clock_gates: as_enables";) \
+	  echo "liberty_files: [$$(echo $(LIBERTY) | sed 's/ /, /g')]"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; } > $(EQ_DIR)/job.yaml
+	@cd $(EQ_DIR); status=0; $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+	    cp eqcheck.log $(abspath $(LOG_DIR))/eqcheck_synth.log; \
+	    grep -h 'Verdict' $(EQ_DIR)/eqcheck.log || tail -15 $(EQ_DIR)/eqcheck.log; \
+	    if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+endef
