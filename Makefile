@@ -141,6 +141,11 @@ EQ_NETLIST_DB = $(RESULTS_DIR)/$(EQ_STAGE).odb
 equivalence: $(RESULTS_DIR)/$(EQ_STAGE).odb $(NETLIST)
 	$(run_equivalence)
 
+EQ_REF_RTL ?= $(RTL_FILES)
+
+synth-equivalence: $(NETLIST)
+	$(run_synth_equivalence)
+
 # CHECKS ON A PLACED STAGE
 CHECK_STAGE ?= 5_detail_place
 DAMAGED_DEF = $(REPORTS_DIR)/macro_turned_r0.def
@@ -204,7 +209,7 @@ cell_mix:
 # SIGN-OFF
 # The sign-off command judges the final views of each build, release 1.0, the queue pause ECO on
 # 1.0's routed database, the 1.0 GHz grade with its spare cells (A0), its metal revision A1 and the
-# compact derivative, and the own checks then run on the same views: the scan shift and reset simulations on the final
+# compact and low-power derivatives, and the own checks then run on the same views: the scan shift and reset simulations on the final
 # netlist and the floorplan and scan check on the routed DEF, each beside its damaged copy, then the
 # clock report, the cell mix, the SRAM paths with the assumed latency and the hold margin. Every
 # step runs even after a failure, and the target fails if any step failed or a verdict is not
@@ -246,16 +251,21 @@ signoff-a1:
 signoff-compact:
 	$(call signoff_build,signoff/$(COMPACT).toml,$(COMPACT_BUILD)/logs/signoff.log,final,$(COMPACT_VARS))
 
-# The compact derivative's sign-off runs alone last, on the cores of both.
-signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final a1-final compact-final
+signoff-lp:
+	$(call signoff_build,signoff/$(LP).toml,$(LP_BUILD)/logs/signoff.log,final,$(LP_VARS))
+
+# The two derivatives are built side by side, each on SIGNOFF_JOBS threads of layout, and signed
+# off side by side last.
+signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final a1-final
+	@$(MAKE) --no-print-directory -j2 --output-sync=target compact-final lp-final
 	@mkdir -p build && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -j2 --output-sync=target signoff-base signoff-eco
 	@$(MAKE) --no-print-directory -j2 --output-sync=target signoff-grade signoff-a1
-	@$(MAKE) --no-print-directory signoff-compact SIGNOFF_JOBS=$$(( 2 * $(SIGNOFF_JOBS) ))
+	@$(MAKE) --no-print-directory -j2 --output-sync=target signoff-compact signoff-lp
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:$$(tr -d '\n' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: SIGNOFF PASS for 1.0, the ECO, the 1.0 GHz grade, its revision A1 and the compact derivative, and every own check passed on each"
+	@echo "signoff: SIGNOFF PASS for 1.0, the ECO, the 1.0 GHz grade, its revision A1, the compact derivative and the low-power derivative, and every own check passed on each"
 
-.PHONY: signoff-base signoff-eco signoff-grade signoff-a1 signoff-compact
+.PHONY: signoff-base signoff-eco signoff-grade signoff-a1 signoff-compact signoff-lp
 
 # CI
 # The flow runs through detailed placement, which legalizes the global placement in seconds, and
@@ -352,7 +362,7 @@ clean:
 	rm -rf $(BUILD)
 
 .PHONY: synth floorplan scan_swap global_place scan_stitch detail_place place cts global_route detail_route \
-        fill route final eco gds equivalence early check check-routed-bad picture clock_report cell_mix signoff ci \
+        fill route final eco gds equivalence synth-equivalence early check check-routed-bad picture clock_report cell_mix signoff ci \
         model sim clean layout-picture hold-margin sram-paths sram-paths-bad \
         handoff handoff-views handoff-check handoff-check-bad FORCE
 

@@ -27,9 +27,10 @@ handoff-views handoff-check handoff-check-bad: THREADS = 4
 # checked in the same way, each in its own build folder, and compared with 1.0's, but for A1's
 # Liberty models, which are compared with the grade's. The compact derivative follows A1, since its
 # models are compared with the ECO's, whose function it has, and its LEF pins with 1.0's by edge,
-# order and track, since its outline is smaller. The grade's and the derivative's databases are
-# always their final stage, so a SIGNOFF_STAGE given for 1.0 is not passed on to them.
-handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final a1-final compact-final
+# order and track, since its outline is smaller. The low-power derivative follows, its models
+# compared with the compact derivative's, whose place it takes. The grade's and the derivatives'
+# databases are always their final stage, so a SIGNOFF_STAGE given for 1.0 is not passed on to them.
+handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final a1-final compact-final lp-final
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory handoff-check
 	@$(MAKE) --no-print-directory handoff-check-bad
@@ -53,6 +54,11 @@ handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final 
 	@$(MAKE) --no-print-directory handoff-compare $(COMPACT_HANDOFF_VARS)
 	@$(MAKE) --no-print-directory handoff-check-bad $(COMPACT_HANDOFF_VARS)
 	@$(MAKE) --no-print-directory handoff-compare-bad $(COMPACT_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-views $(LP_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-check $(LP_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-compare $(LP_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-check-bad $(LP_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory handoff-compare-bad $(LP_HANDOFF_VARS)
 
 # $(1) is the view, $(2) the name of its log, $(3) the command, and $(4), where given, a test that
 # the build has the view, with $(5) saying why it has not

@@ -47,3 +47,30 @@ lp-%: $(LP_SRC)/patched $(BASE_FINAL_DEF)
 LP_HANDOFF_VARS := $(LP_VARS) SIGNOFF_STAGE=final LIBERTY_BASE=$(COMPACT_BUILD)/handoff LEF_PIN_MODE=order
 
 .PHONY: lp-src
+
+# PROOF AGAINST RELEASE 1.1
+# The synthesized netlist, with its gates read as enables, against release 1.1's sources (the ECO's
+# patched copy), without 1.0's layout, as CI runs it. The flow's own equivalence proves each stage
+# against the derivative's patched sources.
+LP_PROOF_DIR = $(shell mkdir -p $(LP_BUILD) && realpath $(LP_BUILD))/proof
+
+lp-synth-equivalence: $(LP_SRC)/patched
+	@$(MAKE) --no-print-directory synth-equivalence $(LP_VARS) EQ_REF_RTL="$(ECO_RTL_FILES)" EQ_DIR=$(LP_PROOF_DIR)
+
+# A damaged copy of one patch must fail the proof: the grant gate opens only while the bank is free,
+# so a grant that is not clear holds where release 1.1 clears it.
+LP_FAULT_BUILD := build/$(LP)_fault
+LP_FAULT_PATCH := grades/lp/faults/grant_free_only.patch
+
+lp-proof-bad: $(LP_SRC)/patched
+	@rm -rf $(LP_FAULT_BUILD) && mkdir -p $(LP_FAULT_BUILD)
+	@cp -r $(LP_SRC) $(LP_FAULT_BUILD)/src
+	@patch -p1 --batch --forward --no-backup-if-mismatch -d $(LP_FAULT_BUILD)/src < $(LP_FAULT_PATCH) > $(LP_FAULT_BUILD)/patch.log 2>&1 \
+	    || { cat $(LP_FAULT_BUILD)/patch.log; echo "lp-proof-bad: $(LP_FAULT_PATCH) does not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory synth-equivalence $(LP_VARS) BUILD=$(LP_FAULT_BUILD) EQ_REF_RTL="$(ECO_RTL_FILES)" \
+	        RTL_FILES="$(subst $(LP_SRC)/,$(LP_FAULT_BUILD)/src/,$(LP_RTL_FILES))" > $(LP_FAULT_BUILD)/proof.log 2>&1; then \
+	    cat $(LP_FAULT_BUILD)/proof.log; echo "lp-proof-bad: the damaged grant gate was proved equal"; exit 1; fi
+	@grep -h 'Verdict\|not proved' $(LP_FAULT_BUILD)/proof.log
+	@echo "lp-proof-bad: the proof fails on the damaged grant gate, as it must"
+
+.PHONY: lp-synth-equivalence lp-proof-bad
