@@ -142,9 +142,40 @@ C3     the north row of VDD pads straddles the new north edge,      high      th
                                                                               the first placement; the sign-off feeds the       sign-off's ``ir`` at the worst offset
                                                                               worst offset, 40 um
 C4     the spares' cost cannot be seen at placement                 medium    one record run without spares (N1) goes to the    spares section of the run record: N1
-                                                                              final views, and the worst path of each class is  against K2 at sign-off
+                                                                              final views, and the worst path of each class is  against K4 at sign-off
                                                                               compared with the sign-off's parasitics
 C5     on the chip's 600 x 150 um lattice a cut in height frees     medium    the derivative's lattice is 600 x 6 um, every     integration notes, Compact derivative;
        no chip area                                                           bump offset of it analysed; the saving is given   runs I1 and I2; README row
                                                                               on it with the arrangement it assumes
+=====  ===========================================================  ========  ================================================  ===========================================
+
+Low-power derivative
+--------------------
+
+The plan that lays release 1.1's function out again in the compact
+derivative's outline with its standard cells drawing at most 80% of the
+compact derivative's power on the workload (``rsch_lp``) was read for faults
+in ordinary operation, at limits and mode changes and against its budgets.
+Runs are named by their record in ``runs/`` (Low-power derivative).
+
+=====  ===========================================================  ========  ================================================  ===========================================
+id     failing case                                                 severity  fix                                               covered by
+=====  ===========================================================  ========  ================================================  ===========================================
+P1     with the power check's run, window, corner and SRAM figures  high      the locked limits set the workload, the mode,     ``signoff validate``: a configuration
+       in the project's configuration, a short window or another              the typical corner and the SRAM figures, and      that sets ``power.workload`` again fails
+       run reads the unchanged netlist near 5.9 mW, and the slow              hold ``workload_ns`` to the whole run; the        ("already set, to another value, by an
+       corner about 81% of the typical figure                                 project's configuration adds only the feed        included file"); ``workload_ns`` of each
+                                                                              points, and another run's power is measured       power check in the run record
+                                                                              apart (``rsch_lp_other``)
+P2     a total-power ceiling with an SRAM floor lets gated SRAM     high      the cells are judged alone by a formula on        the sign-off's power check on each
+       clocks stand in for cell savings, or fails a correct                   ``power_mw - macro_power_mw``; the floor on       layout; the SRAM clock pins stay on the
+       layout by microwatts                                                   ``macro_power_mw`` is set from the SRAM views     free-running tree (``macro_power_mw`` in
+                                                                              at 84.5 mW, only to show every SRAM clock runs    the run record)
+P3     a register-by-register proof against 1.1 refuses a gate      medium    each measure's proof is chosen before its         ``make lp-synth-equivalence`` in CI and
+       that leaves an unread register with an older value                     saving; every measure taken is exact in every     on each layout; ``make lp-proof-bad``
+                                                                              state and is proved against 1.1's RTL with        fails on a grant gate that is not exact
+                                                                              gates read as enables; no measure that holds
+                                                                              an unread value was taken
+P4     six builds in sequence take about 4 h 10 min, over the       medium    the two derivatives are built and signed off      the release run's time in the run record
+       stated time of ``make signoff``                                        side by side, and the bound is about 4 1/2 h
 =====  ===========================================================  ========  ================================================  ===========================================
