@@ -1,6 +1,6 @@
 # SETUP BY CLASS
 # Classes follow the design's data flow. A path belongs to the first class whose rule it meets, so
-# port and pause paths are taken out before the units are.
+# port, clock gate enable and pause paths are taken out before the units are.
 proc timing_class {start end} {
     set start_name [get_full_name $start]
     set end_name [get_full_name $end]
@@ -8,6 +8,9 @@ proc timing_class {start end} {
     set end_port [sta::Pin_is_top_level_port $end]
     if {$start_port || $end_port} {
         return ports
+    }
+    if {[string match ICG* [get_property [sta::Pin_instance $end] ref_name]]} {
+        return clock_gates
     }
     if {[regexp {^u_config\.pause|^u_weight\.paused} $start_name]
         || [regexp {^u_config\.pause|^u_weight\.paused} $end_name]} {
@@ -43,7 +46,7 @@ proc timing_class {start end} {
 }
 
 set timing_classes {grant_accept sram_to_matcher matcher_to_sram weights scoreboard intake command_builder
-    pause ports rest}
+    pause clock_gates ports rest}
 
 # One line a class: endpoints, endpoints under 0 and under 20 ps, and the worst path, at the slow
 # corner in mode func.
