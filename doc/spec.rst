@@ -1157,31 +1157,41 @@ order  measure                                                    reason in the 
        into gates (about 600 bits in 114 gates of the command     at 2.535 mW
        builder, intake, scoreboard, matcher and register port)
 2      the grant registers load only while the bank is free or    matcher's gated flops     -0.26 mW
-       the grant is not clear (``grant_hold.patch``)              and tree at 50.2%
+       the grant is not clear (``1_grant_hold``)                  and tree at 50.2%
 3      one gate a queue for the weight unit's credit and          weight unit, 216 of 250   -0.22 mW
        ``credit_ok``, open on the queue's match or credit return  free flops at 1.1%
-       (``credit_gates.patch``)
+       (``2_credit_gates``)
 4      a gate for each bank slice's reserved queue and slot, open bank slices, 128 of 336   -0.13 mW
-       on the reservation (``reserve_gate.patch``)                free flops at 1.2%
-5      the bank timers' counters hold at zero                     bank timers, 112 of 176   -0.07 mW
-       (``timer_hold.patch``)                                     free flops
+       on the reservation (``3_reserve_gate``)                    free flops at 1.2%
+5      the bank timers' counters hold at zero (``4_timer_hold``)  bank timers, 112 of 176   -0.07 mW
+                                                                  free flops
 6      one gate for each of the command builder's two age         command builder, 148 of   -0.15 mW
        matrices, open on a new reservation or allocation          682 free flops
-       (``age_enable.patch``)
-7      the clock tree below the new gates and the free-running    free-running tree at      from the
-       tree, read from the table after 1 to 6                     2.456 mW                  table
+       (``5_age_enable``)
+7      gates for the command builder's reserved queue and slot    979 free-running flops    -0.3 mW
+       and for each flight entry's tag (``6_builder_gates``), and after 2 to 6, command
+       the slices' SRAM address loads only where it changes       builder 334, slices 208
+       (``7_sram_address_hold``)
+8      gates for the matcher's slot results, the weight unit's    711 free-running flops    -0.1 mW
+       credit hits, and holds on the timers' precharge flags and  after 7, matcher 64,
+       the scoreboard's marks (``8_result_gates``,                weight 34
+       ``9_idle_hold``)
 =====  =========================================================  ========================  ==========
 
 Measure 1 is a setting of synthesis on release 1.1's sources. Registers behind
 the RTL's own gates keep their multiplexers there, because a gate in series
-with another pairs with no register of 1.1's RTL. Measures 2 to 6 are patches
+with another pairs with no register of 1.1's RTL. Measures 2 to 8 are patches
 in ``grades/lp/`` on 1.1's sources, applied to a copy in the derivative's
 build folder, as A1 keeps its own. Release 1.0's and 1.1's RTL do not change.
 
 The expected figures count the flops' clock power only. Each gate adds its
 own power and a branch of the tree, and the tree builder balances the gated
 branches against the free ones, so the tree may grow where the flops save.
-That is why measure 7 waits for the table of the first layout.
+Measures 7 and 8 were therefore planned from the power table of the layout
+before them (Low-power derivative run record). Where synthesis keeps a
+multiplexer for an enable written in the RTL (in a module with gates of its
+own, or where it finds the enable late), the patch instantiates
+``rsch_clock_gate`` instead.
 
 Risks and their checks
 ~~~~~~~~~~~~~~~~~~~~~~

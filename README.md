@@ -143,7 +143,7 @@ runs each step. `make model` also needs the Debian package rumur.
 | `make a1-bit-timing` | setup and hold at the D pin of each changed bit on A0's and A1's final views |
 | `make power-split` | the sign-off's power of each build split into standard cells, SRAMs by their models and SRAMs at the assumed figures, with the figure for the chip's budget |
 | `make timing-classes`, `make final-classes` | worst setup slack by class of path on a stage (`CLASS_STAGE`) or on the final views |
-| `make ci` | the test command: bench, coverage and mutants in sign-off for both builds (the ECO's patches must apply), the pause run on the ECO's damaged copies, lock, design and bench of the 1.0 GHz grade, of its revision A1 (whose patches must apply) and of the compact derivative, the core reset run on A1's damaged copies, the flow through detailed placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the scan shift and reset runs on the placed netlist; the steps run in four lanes side by side, each sign-off lane on `CI_JOBS` cores (4) |
+| `make ci` | the test command: bench, coverage and mutants in sign-off for both builds (the ECO's patches must apply), the pause run on the ECO's damaged copies, lock, design and bench of the 1.0 GHz grade, of its revision A1 (whose patches must apply) and of both derivatives, the low-power derivative's patches and its proof against release 1.1's sources, the core reset run on A1's damaged copies, the flow through detailed placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the scan shift and reset runs on the placed netlist; the steps run in four lanes side by side, each sign-off lane on `CI_JOBS` cores (4) |
 | `make sim`, `make sim-verilator` | the twelve testbench runs in the simulator or in Verilator; `TB_PERIOD`, `TB_DESIGN` (`eco/rsch_pause.json` for the ECO), `TB_BUILD` and `TB_RUNS` set the clock period, the build, the folder and the runs |
 | `make eco-faults` | the pause run on each damaged copy of the ECO's RTL in `eco/faults` and on 1.0's RTL, each of which must fail, and on the patched sources, which must pass |
 | `make place`, `make final` | the flow to placement, or to the final DEF, netlist, SPEF and GDS in `build/rsch/final/` |
@@ -152,9 +152,12 @@ runs each step. `make model` also needs the Debian package rumur.
 | `make a1-src`, `make a1-faults` | the `grades/a1/` patches of revision A1 (the grade's timing defaults) applied on top of the grade's sources in `build/rsch_1g_a1/src`; the core reset run at 1.000 ns on each damaged copy in `grades/a1/faults` and on the grade's sources, each of which must fail, and on the patched sources, which must pass |
 | `make eco-final` | the queue pause ECO on 1.0's routed database: the cone finder, the netlist, repair, route and last-repair stages, the final views and GDS in `build/rsch_pause/final/` |
 | `make eco-except` | rewrites the list of the cells that the ECO's sweep removed, which the ECO's configuration includes |
-| `make signoff` | rebuilds 1.0, the ECO, the 1.0 GHz grade (A0), A1 and the compact derivative from a clean checkout to GDS, runs the whole sign-off and every own check on each build's final views, two builds side by side on `SIGNOFF_JOBS` cores (7) each and the derivative alone on both shares; fails unless all five verdicts are SIGNOFF PASS and every check passes (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
-| `make handoff` | writes every hand-off view of each build into `build/rsch/handoff/`, `build/rsch_pause/handoff/`, `build/rsch_1g/handoff/`, `build/rsch_1g_a1/handoff/` and `build/rsch_compact/handoff/` and checks each, beside its damaged copy, then compares the ECO's and the grade's Liberty models with 1.0's, A1's with A0's and the derivative's with 1.1's arc by arc, and the LEF pins of each with 1.0's (the derivative's by edge, order and track); the grade, A1 and the derivative also get the spare list and its check |
+| `make signoff` | rebuilds 1.0, the ECO, the 1.0 GHz grade (A0), A1 and the compact and low-power derivatives from a clean checkout to GDS (the derivatives side by side), runs the whole sign-off and every own check on each build's final views, two builds side by side on `SIGNOFF_JOBS` cores (7) each; fails unless all six verdicts are SIGNOFF PASS and every check passes (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
+| `make handoff` | writes every hand-off view of each build into `build/rsch/handoff/`, `build/rsch_pause/handoff/`, `build/rsch_1g/handoff/`, `build/rsch_1g_a1/handoff/`, `build/rsch_compact/handoff/` and `build/rsch_lp/handoff/` and checks each, beside its damaged copy, then compares the ECO's and the grade's Liberty models with 1.0's, A1's with A0's, the compact derivative's with 1.1's and the low-power derivative's with the compact derivative's arc by arc, and the LEF pins of each with 1.0's (the derivative's by edge, order and track); the grade, A1 and the derivative also get the spare list and its check |
 | `make compact-TARGET`, `make compact-bare-TARGET` | any target above on the compact derivative's build `build/rsch_compact`, or on its record build without spares `build/rsch_compact_bare` |
+| `make lp-TARGET` | any target above on the low-power derivative's build `build/rsch_lp`, whose sources are release 1.1's with the patches in `grades/lp/` (`make lp-src`) and whose synthesis gates the enables of free-running registers |
+| `make lp-synth-equivalence`, `make lp-proof-bad` | the low-power derivative's synthesized netlist against release 1.1's sources, its clock gates read as enables; the same proof on a copy with a damaged grant gate, which must fail |
+| `make power-table`, `make power-table-bad` | the sign-off's power of a build's final views by part, unit, clock gate and tree level (`POWER_SIGNOFF`, with `POWER_BASE_SIGNOFF` before and after); two damaged copies of its inputs, which must fail |
 | `make ir-offsets`, `make ir-offsets-bad` | the static drop of a stage (`CHECK_STAGE`) at every bump offset in y of the placement lattice, with the sign-off's own power where `POWER_TSV` names it; a copy fed by one pad a net must fail |
 | `make congestion-map` | usage of a stage's global routes by layer and region of the floorplan, with a heat map |
 | `make spare-cost` | the worst setup path of each class in the derivative and in its build without spares, each with its sign-off parasitics, point by point |
