@@ -279,3 +279,12 @@ power-table-bad:
 	@echo "power-table-bad: both damaged copies fail, as they must"
 
 .PHONY: power-table power-table-bad
+
+# CLOCK TREE PICTURE
+# The clock network of a build's final views, free-running and gated parts apart, gates marked.
+clock-tree-picture:
+	@mkdir -p $(REPORTS_DIR)
+	$(PYTHON) flow/clock_tree_picture.py --def $(FINAL_DEF) --netlist $(FINAL_DIR)/$(DESIGN).v \
+	    --platform $(PLATFORM_DIR) --png $(REPORTS_DIR)/clock_tree.png
+
+.PHONY: clock-tree-picture
