@@ -26,8 +26,10 @@ PNR := laypnr
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 PNR_FLAGS = -no_init -no_splash -exit -threads $(THREADS)
 
-# The tree builder's own skew bound, in ps, which OpenROAD's builder lacks
-CTS_ARGS := -max_skew 30
+# The tree builder's own skew bound, in ps, which OpenROAD's builder lacks. A build may set
+# CTS_SKEW_PS; the bound is part of every stage's settings.
+CTS_SKEW_PS ?= 30
+CTS_ARGS := -max_skew $(CTS_SKEW_PS)
 
 # OpenSTA warnings for an SDC name that matches nothing, or a constraint left with nothing to act on
 SDC_LOG_FAULTS := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
