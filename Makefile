@@ -63,7 +63,7 @@ synth: $(NETLIST)
 # A speed grade names its own settings file, which the flow reads after flow/settings.tcl.
 FLOW_SETTINGS ?=
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/spares.tcl $(FLOW_SETTINGS)
-PNR_SETTINGS = $(PNR_VERSION) threads $(THREADS)
+PNR_SETTINGS = $(PNR_VERSION) threads $(THREADS) $(CTS_ARGS)
 
 # Other files that a build's floorplan reads, such as the routed DEF whose pins a grade copies
 FLOORPLAN_INPUTS ?=

@@ -847,16 +847,16 @@ reroutes only its own nets), with ``make congestion-map`` on 1.0's
 ``7_global_route`` stage. The figures are routed tracks against the router's
 derated capacity:
 
-=================================  =====  =====  =====  =====  =====  =====
-region of 1.0                      M2     M3     M4     M5     M6     M7
-=================================  =====  =====  =====  =====  =====  =====
-middle band, centre third          65.9%  62.3%  74.4%  57.6%  75.7%  32.0%
-middle band, east third            34.5%  47.0%  51.0%  47.1%  51.8%  19.7%
-middle band, west third            19.6%  33.4%  36.0%  26.5%  32.6%  5.3%
-bank channels, busiest to least    13-5%  36-13% 27-11% 32-12% 28-6%  10-1%
-over the request SRAMs             0-7%   0%     6-9%   5%     29-32% 1%
-whole die                          18.7%  29.1%  27.9%  22.4%  27.1%  7.3%
-=================================  =====  =====  =====  =====  =====  =====
+=================================  ======  ======  ======  ======  ======  ======
+region of 1.0                      M2      M3      M4      M5      M6      M7
+=================================  ======  ======  ======  ======  ======  ======
+middle band, centre third          65.9%   62.3%   74.4%   57.6%   75.7%   32.0%
+middle band, east third            34.5%   47.0%   51.0%   47.1%   51.8%   19.7%
+middle band, west third            19.6%   33.4%   36.0%   26.5%   32.6%   5.3%
+bank channels, busiest to least    13-5%   36-13%  27-11%  32-12%  28-6%   10-1%
+over the request SRAMs             0-7%    0%      6-9%    5%      29-32%  1%
+whole die                          18.7%   29.1%   27.9%   22.4%   27.1%   7.3%
+=================================  ======  ======  ======  ======  ======  ======
 
 Three things bind, and the smaller outline does this to each:
 
@@ -1005,13 +1005,13 @@ smallest step of the lattice that holds a copy, with the columns on the 600 um
 grid and the chip's other logic between them. A copy then takes its die width
 times its step in a column:
 
-==================  ==============  ========  ===================  ==============
-build               die             Y step    area in its column   64 copies
-==================  ==============  ========  ===================  ==============
-block (1.0 to 1.3)  217.73 x 136.08  150 um   32,659 um2           2.090 mm2
-derivative          200.56 x 125.55  126 um   25,270 um2           1.617 mm2
-saving                                        7,389 um2            0.473 mm2
-==================  ==============  ========  ===================  ==============
+==================  ================  ========  ===================  ==============
+build               die               Y step    area in its column   64 copies
+==================  ================  ========  ===================  ==============
+block (1.0 to 1.3)  217.73 x 136.08   150 um    32,659 um2           2.090 mm2
+derivative          200.56 x 125.55   126 um    25,270 um2           1.617 mm2
+saving                                          7,389 um2            0.473 mm2
+==================  ================  ========  ===================  ==============
 
 The die alone saves 4,448 um2 a copy, 0.285 mm2 for 64. The rest comes from
 the finer lattice, which wastes 0.45 um of height a copy against the block's
@@ -1157,37 +1157,42 @@ order  measure                                                    reason in the 
        into gates (about 600 bits in 114 gates of the command     at 2.535 mW
        builder, intake, scoreboard, matcher and register port)
 2      the grant registers load only while the bank is free or    matcher's gated flops     -0.26 mW
-       the grant is not clear (``1_grant_hold``)                  and tree at 50.2%
+       the grant is not clear (``01_grant_hold``)                 and tree at 50.2%
 3      one gate a queue for the weight unit's credit and          weight unit, 216 of 250   -0.22 mW
        ``credit_ok``, open on the queue's match or credit return  free flops at 1.1%
-       (``2_credit_gates``)
+       (``02_credit_gates``)
 4      a gate for each bank slice's reserved queue and slot, open bank slices, 128 of 336   -0.13 mW
-       on the reservation (``3_reserve_gate``)                    free flops at 1.2%
-5      the bank timers' counters hold at zero (``4_timer_hold``)  bank timers, 112 of 176   -0.07 mW
+       on the reservation (``03_reserve_gate``)                   free flops at 1.2%
+5      the bank timers' counters hold at zero (``04_timer_hold``) bank timers, 112 of 176   -0.07 mW
                                                                   free flops
 6      one gate for each of the command builder's two age         command builder, 148 of   -0.15 mW
        matrices, open on a new reservation or allocation          682 free flops
-       (``5_age_enable``)
+       (``05_age_enable``)
 7      gates for the command builder's reserved queue and slot    979 free-running flops    -0.3 mW
-       and for each flight entry's tag (``6_builder_gates``), and after 2 to 6, command
-       the slices' SRAM address loads only where it changes       builder 334, slices 208
-       (``7_sram_address_hold``)
+       and for each flight entry's tag (``06_builder_gates``),    after 2 to 6, command
+       and the slices' SRAM address loads only where it changes   builder 334, slices 208
+       (``07_sram_address_hold``)
 8      gates for the matcher's slot results, the weight unit's    711 free-running flops    -0.1 mW
-       credit hits, and holds on the timers' precharge flags and  after 7, matcher 64,
-       the scoreboard's marks (``8_result_gates``,                weight 34
-       ``9_idle_hold``)
+       credit hits and the release counter, and holds on the      after 7, matcher 64,
+       timers' precharge flags and the scoreboard's marks         weight 34
+       (``08_result_gates``, ``09_idle_hold``,
+       ``10_release_gate``)
+9      the tree builder's own skew bound from 30 to 45 ps, so     free-running tree of the  -0.1 to
+       that it stops buffering ahead of the gates to reach a      layout after 8, 143       -0.3 mW
+       skew the 80 ps budget does not ask for                     single-fanout buffers
 =====  =========================================================  ========================  ==========
 
 Measure 1 is a setting of synthesis on release 1.1's sources. Registers behind
 the RTL's own gates keep their multiplexers there, because a gate in series
-with another pairs with no register of 1.1's RTL. Measures 2 to 8 are patches
+with another pairs with no register of 1.1's RTL. Measure 9 is a setting of
+the tree builder. Measures 2 to 8 are patches
 in ``grades/lp/`` on 1.1's sources, applied to a copy in the derivative's
 build folder, as A1 keeps its own. Release 1.0's and 1.1's RTL do not change.
 
 The expected figures count the flops' clock power only. Each gate adds its
 own power and a branch of the tree, and the tree builder balances the gated
 branches against the free ones, so the tree may grow where the flops save.
-Measures 7 and 8 were therefore planned from the power table of the layout
+Measures 7 to 9 were therefore planned from the power table of the layout
 before them (Low-power derivative run record). Where synthesis keeps a
 multiplexer for an enable written in the RTL (in a module with gates of its
 own, or where it finds the enable late), the patch instantiates

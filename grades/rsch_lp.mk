@@ -14,6 +14,11 @@ LP_PATCHES := $(sort $(wildcard grades/lp/*.patch))
 LP_RTL_FILES := $(addprefix $(LP_SRC)/,$(call design_list,files))
 LP_CLOCK_GATE := ICGx1_ASAP7_75t_L
 
+# The tree's own skew bound. At 30 ps the builder met 15.7 ps by buffering ahead of the gates and
+# took the latest flop to 368 ps; at 45 ps it met 31.8 ps, as the compact derivative's tree, with
+# 78 buffers fewer and 325 ps, and left the SRAM branch 35 ps of the 80 ps budget.
+LP_CTS_SKEW_PS := 45
+
 # PATCHED SOURCES
 $(LP_STAMPS)/src.sum: $(ECO_SRC)/patched FORCE
 	$(call stamp,patch,$(LP_PATCHES) $(ECO_RTL_FILES) $(wildcard $(ECO_SRC)/model/* $(ECO_SRC)/tb/*))
@@ -37,7 +42,7 @@ lp-src: $(LP_SRC)/patched
 LP_VARS := BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" FLOW_SETTINGS=$(LP_SETTINGS) \
     FLOW_COMMON="flow/common.tcl flow/settings.tcl flow/spares.tcl $(COMPACT_SETTINGS) $(LP_SETTINGS)" \
     FLOORPLAN_INPUTS=$(COMPACT_PIN_SOURCE) SIGNOFF_CONFIG=signoff/$(LP).toml \
-    UTILIZATION_MAX=$(COMPACT_UTILIZATION_MAX) CLOCK_GATE_CELL=$(LP_CLOCK_GATE)
+    UTILIZATION_MAX=$(COMPACT_UTILIZATION_MAX) CLOCK_GATE_CELL=$(LP_CLOCK_GATE) CTS_SKEW_PS=$(LP_CTS_SKEW_PS)
 
 lp-%: $(LP_SRC)/patched $(BASE_FINAL_DEF)
 	@$(MAKE) --no-print-directory $* $(LP_VARS)

@@ -116,15 +116,15 @@ V1     sign-off of A1                     +29.5      +9.4 FF    0         0     
 V2     sign-off of A1, ``--record``       +29.5      +9.4 FF    0         0          8,086       SIGNOFF PASS
 =====  =================================  =========  =========  ========  =========  ==========  =====================================
 
-=====  ==================================================  ==============================
-run    what ran                                            result
-=====  ==================================================  ==============================
-C9     CI on a clean clone of b49c31f, beside G6 and V2    15 passed, 0 failed, 18 min 36 s
-C10    CI on a clean clone of 0d61b73, alone              15 passed, 0 failed, 11 min 31 s
-R4     release run: ``make signoff SIGNOFF_ARGS=--release``  SIGNOFF PASS under the release
-       and ``make handoff`` on a clean clone of d2683af     bars for all four; DEFs
-                                                           byte-equal to R1, E2, G6, V2
-=====  ==================================================  ==============================
+=====  ======================================================  ================================
+run    what ran                                                result
+=====  ======================================================  ================================
+C9     CI on a clean clone of b49c31f, beside G6 and V2        15 passed, 0 failed, 18 min 36 s
+C10    CI on a clean clone of 0d61b73, alone                   15 passed, 0 failed, 11 min 31 s
+R4     release run: ``make signoff SIGNOFF_ARGS=--release``    SIGNOFF PASS under the release
+       and ``make handoff`` on a clean clone of d2683af        bars for all four; DEFs
+                                                               byte-equal to R1, E2, G6, V2
+=====  ======================================================  ================================
 
 Compact derivative
 ------------------
@@ -137,7 +137,7 @@ The record is ``compact.rst``.
 =====  =================================  =========  =========  ========  =========  ==========  =====================================
 run    stage                              WNS ps     hold ps    overflow  DRC        area um2    result
 =====  =================================  =========  =========  ========  =========  ==========  =====================================
-I1     drop at 25 bump offsets, floorplan n/a        n/a        n/a       n/a        n/a         at most 1.35% VDD, 1.02% VSS
+I1     drop at 25 offsets, floorplan      n/a        n/a        n/a       n/a        n/a         at most 1.35% VDD, 1.02% VSS
 K1     flow, column flush with the edge   n/a        n/a        0 (1)     420        n/a         stopped: faults at scoreboard pins
 K2     flow, column clear of M5 straps    n/a        n/a        0 (1)     0          n/a         Liberty: ``scan_out[16]`` attribute
 K3     sign-off, chains off port flops    +39.5      +9.0 FF    0 (1)     0          8,167       FAIL: record (no rows yet)
