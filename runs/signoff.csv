@@ -65,6 +65,24 @@ rsch_compact,setup_slack_ns,0.039455
 rsch_compact,synth_cells,53740
 rsch_compact,timed_endpoints,30846
 rsch_compact,wire_length_um,530900
+rsch_lp,bench_free_to_act_cycles,9
+rsch_lp,bench_pause_one_read_gbps,28.803
+rsch_lp,bench_pause_several_read_gbps,28.803
+rsch_lp,bench_read_gbps,28.803
+rsch_lp,cell_area_um2,8131.95
+rsch_lp,cell_power_mw,5.60045
+rsch_lp,core_area_um2,24480.1
+rsch_lp,die_area_um2,25179.8
+rsch_lp,excepted_endpoints,188
+rsch_lp,exceptions,20
+rsch_lp,hold_slack_ns,0.005879
+rsch_lp,max_delays_ns,11.111
+rsch_lp,period_ns,1.111
+rsch_lp,power_mw,90.1847
+rsch_lp,setup_slack_ns,0.04337
+rsch_lp,synth_cells,53890
+rsch_lp,timed_endpoints,31278
+rsch_lp,wire_length_um,536079
 rsch_pause,bench_free_to_act_cycles,9
 rsch_pause,bench_pause_one_read_gbps,28.803
 rsch_pause,bench_pause_several_read_gbps,28.803
