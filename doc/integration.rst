@@ -407,6 +407,51 @@ What the chip changes
 - Power and the SRAM figures are 1.1's. The derivative's clock tree is its
   own (its clock report is in the hand-off).
 
+Low-power derivative
+--------------------
+
+The low-power derivative (``rsch_lp``) takes the compact derivative's place
+with the same footprint, lattice, pins, grid, bump feeds, interface, port
+budgets, register map, clocks, resets, modes and SRAM power. It differs in
+the clock gating of its registers, which the specification describes
+(Low-power derivative), and so in its netlist, clock tree and timing views.
+
+Power for the chip's budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip budgets each copy by its standard cells with the clock tree and the
+SRAMs at the assumed figures (1.8 mW a request SRAM and 2.5 mW a scoreboard
+SRAM, 33.8 mW a copy). The cells' figures are the sign-off's power of each
+final view at TT:
+
+=====================  ===================  ====================  ====================
+run of the bench       compact derivative   low-power derivative  saving
+=====================  ===================  ====================  ====================
+``test=workload``      7.614 mW             5.600 mW              2.014 mW, 26.5%
+``test=pause``         7.458 mW             5.460 mW              1.998 mW, 26.8%
+=====================  ===================  ====================  ====================
+
+A copy therefore counts 39.4 mW on the workload against the compact
+derivative's 41.4 mW, and 64 copies save 128.9 mW. The gating choices were
+made from the workload run, so the pause run, which no choice was made from,
+is given beside it (runs W7 and W8 of the low-power derivative's run
+record). The static drop stays within 2.34% on VDD and 1.89% on VSS at every
+bump offset of the lattice with the sign-off's power of each instance, and the
+sign-off feeds the grid at the compact derivative's worst offset, 40 um
+(2.13%).
+
+What the chip changes
+~~~~~~~~~~~~~~~~~~~~~
+
+- The LEF abstract is the compact derivative's in outline, pins and layers.
+  The Liberty models have the same pins and arcs with new delays, compared
+  arc by arc with the compact derivative's in the hand-off.
+- The power figure per copy above replaces the compact derivative's.
+- The scan chains are stitched anew, so test patterns must be generated for
+  this netlist. Each clock gate takes ``scan_en`` as its test enable, so every
+  flop is clocked in shift.
+- The spare list is the derivative's own, with the compact derivative's plan.
+
 Placement lattice of the released builds
 ----------------------------------------
 

@@ -155,6 +155,30 @@ L1     drop at 25 bump offsets, final     n/a        n/a        n/a       n/a   
 (1) Global route ends with a few gcell edges over the derated capacity, all
 with free tracks (11 in K1, 7 in K3), against 101 in 1.0.
 
+Low-power derivative
+--------------------
+
+Runs of ``rsch_lp`` (record ``low_power.rst``). Cells are the sign-off's
+standard-cell power with the clock tree on ``test=workload`` at TT, and timing
+is the sign-off's, at SS and FF.
+
+=====  =================================  =========  =========  =========  ==================================
+run    what ran                           cells mW   setup ps   hold ps    result
+=====  =================================  =========  =========  =========  ==================================
+W0     power split of K4's final views    7.614      +39.5      +9.0 FF    the specification's table
+W1     synthesis gates enables            7.574      +65.9      +9.0 FF    the tree ate the flops' saving
+W2     patches 01 to 05                   6.449      +35.9      +1.5 FF    979 free-running flops left
+W3     patches 06 and 07                  6.230      +46.5      +8.0 FF    711 left
+W4     patches 08 and 09                  6.075      n/a        n/a        power only
+W5     whole sign-off of W4               6.075      +34.5      +5.0 FF    FAIL, ``rtl``: unmapped memories
+W6     W4 with the arrays split           6.197      n/a        n/a        power only, 143 chain buffers
+W7     skew bound 45 ps, patch 10,        5.600      +43.4      +5.9 FF    SIGNOFF PASS, 29 checks
+       whole sign-off ``--record``
+W8     ``test=pause`` on K4's and W7's    7.458 and  n/a        n/a        saving 1.998 mW
+       views                              5.460
+C12    CI on a clean clone of 083883f     n/a        n/a        n/a        @CI@
+=====  =================================  =========  =========  =========  ==================================
+
 Releases
 --------
 
@@ -172,4 +196,6 @@ release  commit   run  configurations                record
 1.3      d2683af  R4   ``rsch``, ``rsch_pause``,     ``spares_a1.rst``
                        ``rsch_1g`` (A0),
                        ``rsch_1g_a1``
+1.4      ea0acac  R5   the four of 1.3 and           ``compact.rst``
+                       ``rsch_compact``
 =======  =======  ===  ============================  ==========================

@@ -14,6 +14,9 @@ by make. Release 1.1 adds two registers that pause chosen queues, as an ECO on
 its metal revision A1 resets the bank timing registers to 1.0's times by
 rewiring spares only. The compact derivative lays 1.1's function out again at
 900 MHz, with spare cells, in a die of 85% of the block's for the next chip.
+The low-power derivative takes the compact derivative's place with clock gates
+on the registers that hold their value on most cycles, so that its standard
+cells draw at most 80% of the compact derivative's power on the workload.
 
 ![Routed layout: the 18 SRAMs by bank, the standard cells coloured by unit, the pins by interface](doc/layout.png)
 
@@ -22,8 +25,9 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
 integration are [doc/integration.rst](doc/integration.rst). Run records are in
 [runs/](runs/index.rst); the ECO's is [runs/eco_pause.rst](runs/eco_pause.rst),
-that of the spare cells and A1 is [runs/spares_a1.rst](runs/spares_a1.rst), and
-the compact derivative's is [runs/compact.rst](runs/compact.rst).
+that of the spare cells and A1 is [runs/spares_a1.rst](runs/spares_a1.rst), the
+compact derivative's is [runs/compact.rst](runs/compact.rst), and the low-power
+derivative's is [runs/low_power.rst](runs/low_power.rst).
 
 ## Releases
 
@@ -52,30 +56,30 @@ ECO build of 3439344. R1 to R5, B1 and B3 rebuilt the earlier layouts
 unchanged, and B2 (commit 62701e8) gave 1.0's and 1.1's bench, coverage and
 mutant figures again, unmoved, on the revised bench.
 
-| target | limit | 1.0 (F3) | 1.1 (E2) | 1.0 GHz grade with spares, A0 (G6) | A1 (V2) | compact derivative (K4) | source |
-|---|---|---|---|---|---|---|---|
-| core clock at SS, 5% OCV, 35 ps setup uncertainty | 1,111 ps | setup slack +93.8 ps | +35.8 ps | +29.5 ps at 1,000 ps | +29.5 ps at 1,000 ps | +39.5 ps | `slack` |
-| hold at FF, no waiver, both modes | 0 ps | +8.8 ps | +8.8 ps | +9.4 ps | +9.4 ps | +9.0 ps | `slack` |
-| hold into the SRAMs at FF with the assumed latency | 0 ps | +16.9 / +19.2 ps (estimate) | +17.3 / +19.1 ps (estimate) | +21.5 / +25.2 ps (estimate) | the same, A0's clock tree (estimate) | +21.5 / +18.1 ps (estimate) | own `make sram-paths` (request / scoreboard) |
-| sustained throughput (`FIGURE read_gbps`) | at least 28.8 GB/s | 28.803 GB/s | 28.803 GB/s | 32.0 GB/s against at least 32.0, `T_FAW` programmed to 16 cycles | the same; 30.1 GB/s by the formula at A1's defaults | 28.803 GB/s | `bench`, `test=workload` |
-| throughput of the other queues with queues paused | at least 28.8 GB/s | n/a | 28.803 GB/s with one and with four paused | 32.0 GB/s with one and with four paused | the same | 28.803 GB/s with one and with four paused | `bench`, `test=pause` |
-| bank free to activate (`FIGURE free_to_act_cycles`) | at most 12 cycles | 9 | 9 | 9 | 9 | 9 | `bench`, `test=latency` |
-| clock skew, flops and SRAM clock pins with the assumed latency | 80 ps | 39.7 ps SS, 24.8 ps FF (estimate) | 37.6 ps SS, 23.0 ps FF (estimate) | 31.8 ps SS, 18.8 ps FF (estimate) | the same (estimate) | 33.9 ps SS, 24.7 ps FF (estimate) | own `make clock_report` |
-| insertion delay | 350 ps | 339.5 ps (latest flop, SS) | 337.1 ps | 313.1 ps | 313.1 ps | 318.9 ps | own `make clock_report` |
-| hold buffers | under 10% of cell area | 3.50% (3,179 cells) | 3.48% (3,190 cells) | 3.53% (3,248 cells) | the same | 4.09% (3,985 cells) | own `make cell_mix` |
-| SLVT cells | at most 35% | 3.6% | 2.7% | 5.6% | 5.6% | 5.3% | own `make cell_mix` |
-| static IR drop per rail | 3% | 2.33% VDD, 1.77% VSS (estimate) | 2.33% VDD, 1.77% VSS (estimate) | 2.58% VDD, 1.96% VSS (estimate, SRAMs at 2.0 and 2.78 mW) | the same (estimate) | 2.13% at the worst bump offset; at most 2.33% VDD, 1.89% VSS over the 25 offsets by own `make ir-offsets` (estimate) | `ir`, on the sign-off's power, which counts the SRAMs twice |
-| power on the workload | none | 92.2 mW at TT (estimate, SRAMs counted twice: 50.8 mW by their models and 33.8 mW assumed) | 92.2 mW (estimate) | 102.1 mW (estimate, SRAMs counted twice: 56.2 and 37.6 mW) | 102.1 mW (estimate) | 92.2 mW (estimate) | `power` |
-| power for the chip's budget: cells with the clock tree, SRAMs at the assumed figures | none | 41.4 mW at TT (estimate; cells 7.6, SRAMs 33.8) | 41.4 mW (estimate) | 46.0 mW (estimate; cells 8.4, SRAMs 37.6) | 46.0 mW (estimate) | 41.4 mW (estimate) | `power`'s instance report, `make power-split` |
-| cells | about 50,000 | 53,033 synthesized | 53,740 synthesized | 52,749 synthesized, 1,456 spares placed | 53,018 resynthesized; A0's cells, none added | 53,740 synthesized, 960 spares placed | `size` |
-| outline | 1.6:1, frozen | die 217.728 x 136.080 um, 29,628 um2 | the same, frozen against 1.0 | the same, frozen against 1.0 | the same, frozen against A0 | die 200.556 x 125.550 um, 25,180 um2, goal at most 25,184 um2; ports and pin order frozen against 1.0 | `goals`, `frozen` |
-| routed utilization | 48% at the first placement | 50.98% (own bound 51%) | 51.21% (ECO bound 52%) | 51.28% (grade bound 53.3%) | 51.28% | 60.73% (57.1% at the first placement, own bound 62.0%) | own `make check` |
-| signal layers | M1 to M7, every third M7 track free | M2 to M7, 1,134 of 3,402 M7 tracks free, none used | the same | the same | the same; A1 changes M1 to M4 and V1 to V3 only | M2 to M7, 1,045 of 3,134 M7 tracks free, none used | own `make check` |
-| scan | every flop but the synchronizers on a chain | 17 chains, 7,053 flops on them (8 synchronizer flops off), shift passes | 17 chains, 7,101 flops on them, shift passes | 17 chains, 7,101 flops on them, 91 spare flops off by the plan, shift passes | the same; the 26 used spares sit in the D cones of the 13 changed flops, which are on the chains, but no test patterns were generated, so their coverage is not measured | 17 chains, 7,101 flops on them, 60 spare flops off by the plan, shift passes | own `make scan-shift`, `make check` |
-| reset | no control output unknown after reset | passes on the RTL and the final netlist | passes on the patched RTL and the ECO netlist | passes on the patched RTL and the grade's netlist | passes on A1's RTL and netlist | passes on the patched RTL and the derivative's netlist | own `make reset-x` |
-| line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | `mutants` |
-| DRC, LVS, routing | clean | 0 violations (stock markers aside), LVS clean | the same | the same | the same | the same | `drc`, `lvs`, `routing` |
+| target | limit | 1.0 (F3) | 1.1 (E2) | 1.0 GHz grade with spares, A0 (G6) | A1 (V2) | compact derivative (K4) | low-power derivative (W7) | source |
+|---|---|---|---|---|---|---| --- |---|
+| core clock at SS, 5% OCV, 35 ps setup uncertainty | 1,111 ps | setup slack +93.8 ps | +35.8 ps | +29.5 ps at 1,000 ps | +29.5 ps at 1,000 ps | +39.5 ps | +43.4 ps | `slack` |
+| hold at FF, no waiver, both modes | 0 ps | +8.8 ps | +8.8 ps | +9.4 ps | +9.4 ps | +9.0 ps | +5.9 ps | `slack` |
+| hold into the SRAMs at FF with the assumed latency | 0 ps | +16.9 / +19.2 ps (estimate) | +17.3 / +19.1 ps (estimate) | +21.5 / +25.2 ps (estimate) | the same, A0's clock tree (estimate) | +21.5 / +18.1 ps (estimate) | +18.9 / +5.8 ps (estimate) | own `make sram-paths` (request / scoreboard) |
+| sustained throughput (`FIGURE read_gbps`) | at least 28.8 GB/s | 28.803 GB/s | 28.803 GB/s | 32.0 GB/s against at least 32.0, `T_FAW` programmed to 16 cycles | the same; 30.1 GB/s by the formula at A1's defaults | 28.803 GB/s | 28.803 GB/s | `bench`, `test=workload` |
+| throughput of the other queues with queues paused | at least 28.8 GB/s | n/a | 28.803 GB/s with one and with four paused | 32.0 GB/s with one and with four paused | the same | 28.803 GB/s with one and with four paused | 28.803 GB/s with one and with four paused | `bench`, `test=pause` |
+| bank free to activate (`FIGURE free_to_act_cycles`) | at most 12 cycles | 9 | 9 | 9 | 9 | 9 | 9 | `bench`, `test=latency` |
+| clock skew, flops and SRAM clock pins with the assumed latency | 80 ps | 39.7 ps SS, 24.8 ps FF (estimate) | 37.6 ps SS, 23.0 ps FF (estimate) | 31.8 ps SS, 18.8 ps FF (estimate) | the same (estimate) | 33.9 ps SS, 24.7 ps FF (estimate) | 40.8 ps SS, 29.4 ps FF (estimate) | own `make clock_report` |
+| insertion delay | 350 ps | 339.5 ps (latest flop, SS) | 337.1 ps | 313.1 ps | 313.1 ps | 318.9 ps | 315.0 ps | own `make clock_report` |
+| hold buffers | under 10% of cell area | 3.50% (3,179 cells) | 3.48% (3,190 cells) | 3.53% (3,248 cells) | the same | 4.09% (3,985 cells) | 3.50% (3,295 cells) | own `make cell_mix` |
+| SLVT cells | at most 35% | 3.6% | 2.7% | 5.6% | 5.6% | 5.3% | 5.2% | own `make cell_mix` |
+| static IR drop per rail | 3% | 2.33% VDD, 1.77% VSS (estimate) | 2.33% VDD, 1.77% VSS (estimate) | 2.58% VDD, 1.96% VSS (estimate, SRAMs at 2.0 and 2.78 mW) | the same (estimate) | 2.13% at the worst bump offset; at most 2.33% VDD, 1.89% VSS over the 25 offsets by own `make ir-offsets` (estimate) | 2.13% at the worst bump offset; at most 2.34% VDD, 1.89% VSS over the 25 offsets by own `make ir-offsets` (estimate) | `ir`, on the sign-off's power, which counts the SRAMs twice |
+| power on the workload | none | 92.2 mW at TT (estimate, SRAMs counted twice: 50.8 mW by their models and 33.8 mW assumed) | 92.2 mW (estimate) | 102.1 mW (estimate, SRAMs counted twice: 56.2 and 37.6 mW) | 102.1 mW (estimate) | 92.2 mW (estimate) | 90.2 mW (estimate, SRAMs counted twice) | `power` |
+| power for the chip's budget: cells with the clock tree, SRAMs at the assumed figures | none | 41.4 mW at TT (estimate; cells 7.6, SRAMs 33.8) | 41.4 mW (estimate) | 46.0 mW (estimate; cells 8.4, SRAMs 37.6) | 46.0 mW (estimate) | 41.4 mW (estimate) | 39.4 mW (estimate; cells 5.6, SRAMs 33.8) | `power`'s instance report, `make power-split` |
+| cells | about 50,000 | 53,033 synthesized | 53,740 synthesized | 52,749 synthesized, 1,456 spares placed | 53,018 resynthesized; A0's cells, none added | 53,740 synthesized, 960 spares placed | 53,890 synthesized, 992 spares placed | `size` |
+| outline | 1.6:1, frozen | die 217.728 x 136.080 um, 29,628 um2 | the same, frozen against 1.0 | the same, frozen against 1.0 | the same, frozen against A0 | die 200.556 x 125.550 um, 25,180 um2, goal at most 25,184 um2; ports and pin order frozen against 1.0 | the compact derivative's; ports and pin order frozen against 1.0 | `goals`, `frozen` |
+| routed utilization | 48% at the first placement | 50.98% (own bound 51%) | 51.21% (ECO bound 52%) | 51.28% (grade bound 53.3%) | 51.28% | 60.73% (57.1% at the first placement, own bound 62.0%) | 60.58% (the compact derivative's bound 62.0%) | own `make check` |
+| signal layers | M1 to M7, every third M7 track free | M2 to M7, 1,134 of 3,402 M7 tracks free, none used | the same | the same | the same; A1 changes M1 to M4 and V1 to V3 only | M2 to M7, 1,045 of 3,134 M7 tracks free, none used | M2 to M7, 1,045 of 3,134 M7 tracks free, none used | own `make check` |
+| scan | every flop but the synchronizers on a chain | 17 chains, 7,053 flops on them (8 synchronizer flops off), shift passes | 17 chains, 7,101 flops on them, shift passes | 17 chains, 7,101 flops on them, 91 spare flops off by the plan, shift passes | the same; the 26 used spares sit in the D cones of the 13 changed flops, which are on the chains, but no test patterns were generated, so their coverage is not measured | 17 chains, 7,101 flops on them, 60 spare flops off by the plan, shift passes | 17 chains, 7,101 flops on them, 62 spare flops off by the plan, every clock gate on `scan_en`, shift passes | own `make scan-shift`, `make check` |
+| reset | no control output unknown after reset | passes on the RTL and the final netlist | passes on the patched RTL and the ECO netlist | passes on the patched RTL and the grade's netlist | passes on A1's RTL and netlist | passes on the patched RTL and the derivative's netlist | passes on the derivative's patched RTL and netlist | own `make reset-x` |
+| line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 97.2% (10 hold branches under gates of the same enable cannot be reached) | `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 95% (a control survivor in a changed module, listed) | `mutants` |
+| DRC, LVS, routing | clean | 0 violations (stock markers aside), LVS clean | the same | the same | the same | the same | the same | `drc`, `lvs`, `routing` |
 
 The own targets of the ECO, A1 and the compact derivative are derived in the
 specification (Engineering changes, Metal revisions, Compact derivative). They
@@ -107,10 +111,28 @@ stand as goals in each configuration, with frozen tables (A1's against A0):
 | largest distance from a logic cell to a spare group | 30 um | 28.1 um to a group's tie cell at the spare step; 21.5 um to a group's centre on the final views | the spare step; the hand-off's spare list |
 | chip area of 64 copies in columns on the lattice | none | 1.617 mm2 against 1.1's 2.090 mm2 | specification, Placement on the chip |
 
+The low-power derivative's power targets stand as locked goals in its
+configuration, and its other targets are the compact derivative's:
+
+| low-power target | bound | W7 | source |
+|---|---|---|---|
+| standard cells with the clock tree on the workload (`cell_power_mw`) | at most 6.09 mW, 80% of the compact derivative's 7.614 mW | 5.600 mW, 73.6% | `goals`, `power` |
+| SRAMs by their views and the assumed figures (`macro_power_mw`) | at least 84.5 mW, every SRAM clock on every edge | 84.58 mW | `goals`, `power` |
+| workload measured (`workload_ns`) | at least 6,964 ns | 6,964.951 ns | `goals`, `power` |
+| cells on another run, `test=pause` | none | 5.460 mW against the compact derivative's 7.458 mW (run W8) | `power` with configuration `rsch_lp_other` |
+| power for the chip's budget, 64 copies | none | 128.9 mW less than the compact derivative's | integration notes, Low-power derivative |
+| proof against release 1.1's sources, gates read as enables | equivalent | equivalent | own `make lp-synth-equivalence` |
+
 ## Open items and known weaknesses
 
-The list of open items against the limits, `tb/pending`, is empty for all five
-builds. Still open or resting on assumptions:
+The list of open items, `tb/pending`, holds one row, a weakness of the
+low-power derivative (below); it is empty for the other five builds. Release
+1.5 is not claimed: no release run of all six builds has been made. Still open
+or resting on assumptions:
+
+- The low-power derivative (W7) passes its sign-off with its cells at 5.600 mW, but it has no release run yet, so the six-build `make signoff` with the two derivatives side by side, its time (about 4 1/2 hours by the plan) and the byte-equality of 1.1's, A0's and A1's DEFs after the flow changes for gating are not shown. 1.0's and the compact derivative's DEFs were rebuilt with those changes and are byte-equal to R5's.
+- The derivative's mutants leave a control survivor in a changed module (`grant_prefer` of bank 13 stuck at 1 in `rsch_grant`), for which no own test has been written; it stands in `tb/pending`. Ten hold branches under gates with the same enable cannot be reached, so its branch coverage is 97.2%.
+- The derivative's proofs against release 1.1 compare with free registers (mode replace), because the checker refuses to pair registers one to one beside the new gates. Its hold margin is +5.9 ps at FF and its power margin rests on the tree builder's result, which moved by 0.6 mW between two trees of the same netlist (runs W6 and W7).
 
 - Every figure that involves the SRAMs is an estimate. Their views are typical only and state no internal clock latency (100 ps at SS and 50 ps at FF are assumed). The sign-off adds their power to the assumed 1.8 and 2.5 mW (2.0 and 2.78 mW in the grade), so its power and the IR drop on it count the SRAMs twice. The figure for the chip's budget (cells and assumed SRAM power only, `make power-split`, runs R4, G6 and V2) is in the table above. The IR drop was not analyzed again at that lower power, so its rows stay on the larger total.
 - Margins are thin: hold +8.8 ps at FF (scan and register-port paths) in 1.0 and 1.1, insertion 337.1 of 350 ps in 1.1, cells added 1,511 of the ECO's 1,600.
