@@ -176,7 +176,7 @@ W7     skew bound 45 ps, patch 10,        5.600      +43.4      +5.9 FF    SIGNO
        whole sign-off ``--record``
 W8     ``test=pause`` on K4's and W7's    7.458 and  n/a        n/a        saving 1.998 mW
        views                              5.460
-C12    CI on a clean clone of 083883f     n/a        n/a        n/a        @CI@
+C12    CI on a clean clone of 083883f     n/a        n/a        n/a        19 passed, 0 failed, 17 min 22 s
 =====  =================================  =========  =========  =========  ==================================
 
 Releases
