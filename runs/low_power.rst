@@ -165,7 +165,9 @@ are the hold arms of registers whose gate has the same enable as their
 ``if``: the gate passes no edge on which that arm would be taken. Mutants:
 29 of 30 and 19 of 20 caught. The control survivor, the grant's
 ``grant_prefer`` of bank 13 stuck at 1, lies in a module that a patch changed
-(``rsch_grant``) and is listed in ``tb/pending``. The ``all`` survivor is the
+(``rsch_grant``). No own test for it was written, and it is listed as a
+weakness in the README, since ``tb/pending`` takes rows of the sign-off's
+checks only and the mutant check passes. The ``all`` survivor is the
 compact derivative's.
 
 The own checks on W7's final views (``make lp-TARGET`` for each):
@@ -188,6 +190,16 @@ hold margin                             950 endpoints under 20 ps, worst 5.8 ps
 static drop, 25 bump offsets            at most 2.34% VDD (dy 40 um), 1.89% VSS
                                         (dy 34 and 38 um)
 ======================================  ===============================================
+
+Hand-off of W7
+--------------
+
+``make handoff``'s steps for the derivative (views, check, comparison and
+both damaged copies) passed on W7's final views in 11 min 33 s. The Liberty
+models have the compact derivative's 235 pins and 468 arcs, every arc with a
+new delay (at most +182/-166 ps at SS), the LEF pins keep 1.0's edges, order
+and tracks, and the spare list and its check pass. The whole ``make handoff``
+of all six builds was not run.
 
 Proofs
 ------

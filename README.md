@@ -125,13 +125,12 @@ configuration, and its other targets are the compact derivative's:
 
 ## Open items and known weaknesses
 
-The list of open items, `tb/pending`, holds one row, a weakness of the
-low-power derivative (below); it is empty for the other five builds. Release
-1.5 is not claimed: no release run of all six builds has been made. Still open
-or resting on assumptions:
+The list of open items against the limits, `tb/pending`, is empty for all six
+builds. Release 1.5 is not claimed: no release run of all six builds has been
+made. Still open or resting on assumptions:
 
 - The low-power derivative (W7) passes its sign-off with its cells at 5.600 mW, but it has no release run yet, so the six-build `make signoff` with the two derivatives side by side, its time (about 4 1/2 hours by the plan) and the byte-equality of 1.1's, A0's and A1's DEFs after the flow changes for gating are not shown. 1.0's and the compact derivative's DEFs were rebuilt with those changes and are byte-equal to R5's.
-- The derivative's mutants leave a control survivor in a changed module (`grant_prefer` of bank 13 stuck at 1 in `rsch_grant`), for which no own test has been written; it stands in `tb/pending`. Ten hold branches under gates with the same enable cannot be reached, so its branch coverage is 97.2%.
+- The derivative's mutants leave a control survivor in a changed module (`grant_prefer` of bank 13 stuck at 1 in `rsch_grant`), for which no own test has been written. The sign-off's mutant check passes (19 of 20 caught), and `tb/pending` takes rows of the sign-off's checks only, so the survivor is listed here. Ten hold branches under gates with the same enable cannot be reached, so its branch coverage is 97.2%.
 - The derivative's proofs against release 1.1 compare with free registers (mode replace), because the checker refuses to pair registers one to one beside the new gates. Its hold margin is +5.9 ps at FF and its power margin rests on the tree builder's result, which moved by 0.6 mW between two trees of the same netlist (runs W6 and W7).
 
 - Every figure that involves the SRAMs is an estimate. Their views are typical only and state no internal clock latency (100 ps at SS and 50 ps at FF are assumed). The sign-off adds their power to the assumed 1.8 and 2.5 mW (2.0 and 2.78 mW in the grade), so its power and the IR drop on it count the SRAMs twice. The figure for the chip's budget (cells and assumed SRAM power only, `make power-split`, runs R4, G6 and V2) is in the table above. The IR drop was not analyzed again at that lower power, so its rows stay on the larger total.
