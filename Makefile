@@ -274,8 +274,8 @@ signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final 
 # pause run must fail on each damaged copy, at 1.111 ns and at the grade's 1.000 ns, since the grade
 # runs the same patches. Of the 1.0 GHz grade, its revision A1 and the two derivatives, CI checks
 # the configuration and the bench, A1's patches must apply and its core reset run fail on each
-# damaged copy, and the low-power derivative's patches must apply and its synthesized netlist be
-# proved against release 1.1's sources.
+# damaged copy, and the low-power derivative's patches must apply, its synthesized netlist be
+# proved against release 1.1's sources and its grant test pass, and fail on its damaged copy.
 # The steps run in four lanes side by side once the ECO's patches are applied: 1.0's sign-off
 # checks and the low-power derivative's; the ECO's and the compact derivative's; the ECO's damaged copies, the grade's checks and A1's; and
 # the flow with the checks on its placed stage. Each lane writes its own log, printed whole in lane order at the end,
@@ -289,7 +289,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_GRADE_CHECKS := lock,design,bench
 CI_JOBS ?= 4
 CI_LOGS := build/ci
-CI_STEPS := 19
+CI_STEPS := 20
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); \
@@ -303,7 +303,8 @@ ci:
 	( step signoff $(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_JOBS) || true; \
 	  step lp-patches $(MAKE) --no-print-directory lp-src || true; \
 	  step lp-signoff $(SIGNOFF) run signoff/$(LP).toml --only $(CI_GRADE_CHECKS) -j $(CI_JOBS) --out build/signoff/$(LP) || true; \
-	  step lp-proof $(MAKE) --no-print-directory lp-synth-equivalence || true \
+	  step lp-proof $(MAKE) --no-print-directory lp-synth-equivalence || true; \
+	  step lp-grant-test $(MAKE) --no-print-directory lp-grant-test lp-grant-test-bad || true \
 	    ) > $(CI_LOGS)/1_signoff.log 2>&1 & \
 	( step eco-signoff $(SIGNOFF) run signoff/$(ECO).toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_JOBS) --out build/signoff/$(ECO) || true; \
 	  step compact-signoff $(SIGNOFF) run signoff/$(COMPACT).toml --only $(CI_GRADE_CHECKS) -j $(CI_JOBS) --out build/signoff/$(COMPACT) || true \

@@ -79,3 +79,30 @@ lp-proof-bad: $(LP_SRC)/patched
 	@echo "lp-proof-bad: the proof fails on the damaged grant gate, as it must"
 
 .PHONY: lp-synth-equivalence lp-proof-bad
+
+# GRANT TEST
+# The grant registers of 01_grant_hold against release 1.1's behaviour on random loads, banks,
+# requests, rankings and preferences, cycle by cycle. The sign-off's mutants left the grant's
+# preference flag stuck at 1 alive on the locked bench; the damaged copy here holds it at 1 and
+# must fail.
+LP_GRANT_DIR := $(LP_BUILD)/tests/grant
+LP_GRANT_FILES = $(LP_SRC)/rtl/rsch_pkg.sv $(LP_SRC)/rtl/rsch_clock_gate.sv $(1) tb/asap7_icg.v tests/grant/grant_tb.sv
+
+lp-grant-test: $(LP_SRC)/patched
+	@mkdir -p $(LP_GRANT_DIR)
+	@printf '%s\n' $(call LP_GRANT_FILES,$(LP_SRC)/rtl/rsch_grant.sv) > $(LP_GRANT_DIR)/patched.f
+	@$(call sim_test,$(LP_GRANT_DIR)/patched.f,grant_tb,) > $(LP_GRANT_DIR)/patched.log 2>&1 \
+	    || { tail -5 $(LP_GRANT_DIR)/patched.log; echo "lp-grant-test: failed, log $(LP_GRANT_DIR)/patched.log"; exit 1; }
+	@grep -h 'GRANT PASS' $(LP_GRANT_DIR)/patched.log
+
+lp-grant-test-bad: $(LP_SRC)/patched
+	@mkdir -p $(LP_GRANT_DIR)/damaged
+	@sed 's/grant_prefer <= |(pick & preference);/grant_prefer <= 1'"'"'b1;/' $(LP_SRC)/rtl/rsch_grant.sv > $(LP_GRANT_DIR)/damaged/rsch_grant.sv
+	@! cmp -s $(LP_SRC)/rtl/rsch_grant.sv $(LP_GRANT_DIR)/damaged/rsch_grant.sv || { echo "lp-grant-test-bad: the damage did not apply"; exit 1; }
+	@printf '%s\n' $(call LP_GRANT_FILES,$(LP_GRANT_DIR)/damaged/rsch_grant.sv) > $(LP_GRANT_DIR)/damaged.f
+	@if $(call sim_test,$(LP_GRANT_DIR)/damaged.f,grant_tb,) > $(LP_GRANT_DIR)/damaged.log 2>&1; then \
+	    tail -3 $(LP_GRANT_DIR)/damaged.log; echo "lp-grant-test-bad: the preference held at 1 passed"; exit 1; fi
+	@grep -h 'GRANT FAIL' $(LP_GRANT_DIR)/damaged.log
+	@echo "lp-grant-test-bad: the test fails on the preference held at 1, as it must"
+
+.PHONY: lp-grant-test lp-grant-test-bad

@@ -165,9 +165,13 @@ are the hold arms of registers whose gate has the same enable as their
 ``if``: the gate passes no edge on which that arm would be taken. Mutants:
 29 of 30 and 19 of 20 caught. The control survivor, the grant's
 ``grant_prefer`` of bank 13 stuck at 1, lies in a module that a patch changed
-(``rsch_grant``). No own test for it was written, and it is listed as a
-weakness in the README, since ``tb/pending`` takes rows of the sign-off's
-checks only and the mutant check passes. The ``all`` survivor is the
+(``rsch_grant``). The locked bench has no case that tells it, so
+``make lp-grant-test`` drives the grant registers with random loads, banks,
+requests, rankings and preferences for 20,000 cycles against release 1.1's
+behaviour. It passes on the patched module (5,497 cycles with a preferred
+grant) and on 1.1's, and fails in its first cycle on a copy with the flag held
+at 1 (``make lp-grant-test-bad``). The sign-off's own count still shows the
+survivor, which the README lists. The ``all`` survivor is the
 compact derivative's.
 
 The own checks on W7's final views (``make lp-TARGET`` for each):

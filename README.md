@@ -130,7 +130,7 @@ builds. Release 1.5 is not claimed: no release run of all six builds has been
 made. Still open or resting on assumptions:
 
 - The low-power derivative (W7) passes its sign-off with its cells at 5.600 mW, but it has no release run yet, so the six-build `make signoff` with the two derivatives side by side, its time (about 4 1/2 hours by the plan) and the byte-equality of 1.1's, A0's and A1's DEFs after the flow changes for gating are not shown. 1.0's and the compact derivative's DEFs were rebuilt with those changes and are byte-equal to R5's.
-- The derivative's mutants leave a control survivor in a changed module (`grant_prefer` of bank 13 stuck at 1 in `rsch_grant`), for which no own test has been written. The sign-off's mutant check passes (19 of 20 caught), and `tb/pending` takes rows of the sign-off's checks only, so the survivor is listed here. Ten hold branches under gates with the same enable cannot be reached, so its branch coverage is 97.2%.
+- The derivative's mutants leave a control survivor in a changed module (`grant_prefer` of bank 13 stuck at 1 in `rsch_grant`) on the locked bench. An own random test of the grant registers against release 1.1's behaviour (`make lp-grant-test`, in CI) fails on that fault in its first cycle, but the sign-off's count still shows the survivor (19 of 20 caught). Ten hold branches under gates with the same enable cannot be reached, so its branch coverage is 97.2%.
 - The derivative's proofs against release 1.1 compare with free registers (mode replace), because the checker refuses to pair registers one to one beside the new gates. Its hold margin is +5.9 ps at FF and its power margin rests on the tree builder's result, which moved by 0.6 mW between two trees of the same netlist (runs W6 and W7).
 
 - Every figure that involves the SRAMs is an estimate. Their views are typical only and state no internal clock latency (100 ps at SS and 50 ps at FF are assumed). The sign-off adds their power to the assumed 1.8 and 2.5 mW (2.0 and 2.78 mW in the grade), so its power and the IR drop on it count the SRAMs twice. The figure for the chip's budget (cells and assumed SRAM power only, `make power-split`, runs R4, G6 and V2) is in the table above. The IR drop was not analyzed again at that lower power, so its rows stay on the larger total.
@@ -164,7 +164,7 @@ runs each step. `make model` also needs the Debian package rumur.
 | `make a1-bit-timing` | setup and hold at the D pin of each changed bit on A0's and A1's final views |
 | `make power-split` | the sign-off's power of each build split into standard cells, SRAMs by their models and SRAMs at the assumed figures, with the figure for the chip's budget |
 | `make timing-classes`, `make final-classes` | worst setup slack by class of path on a stage (`CLASS_STAGE`) or on the final views |
-| `make ci` | the test command: bench, coverage and mutants in sign-off for both builds (the ECO's patches must apply), the pause run on the ECO's damaged copies, lock, design and bench of the 1.0 GHz grade, of its revision A1 (whose patches must apply) and of both derivatives, the low-power derivative's patches and its proof against release 1.1's sources, the core reset run on A1's damaged copies, the flow through detailed placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the scan shift and reset runs on the placed netlist; the steps run in four lanes side by side, each sign-off lane on `CI_JOBS` cores (4) |
+| `make ci` | the test command: bench, coverage and mutants in sign-off for both builds (the ECO's patches must apply), the pause run on the ECO's damaged copies, lock, design and bench of the 1.0 GHz grade, of its revision A1 (whose patches must apply) and of both derivatives, the low-power derivative's patches, its proof against release 1.1's sources and its grant test, the core reset run on A1's damaged copies, the flow through detailed placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, the scan shift and reset runs on the placed netlist; the steps run in four lanes side by side, each sign-off lane on `CI_JOBS` cores (4) |
 | `make sim`, `make sim-verilator` | the twelve testbench runs in the simulator or in Verilator; `TB_PERIOD`, `TB_DESIGN` (`eco/rsch_pause.json` for the ECO), `TB_BUILD` and `TB_RUNS` set the clock period, the build, the folder and the runs |
 | `make eco-faults` | the pause run on each damaged copy of the ECO's RTL in `eco/faults` and on 1.0's RTL, each of which must fail, and on the patched sources, which must pass |
 | `make place`, `make final` | the flow to placement, or to the final DEF, netlist, SPEF and GDS in `build/rsch/final/` |
@@ -178,6 +178,7 @@ runs each step. `make model` also needs the Debian package rumur.
 | `make compact-TARGET`, `make compact-bare-TARGET` | any target above on the compact derivative's build `build/rsch_compact`, or on its record build without spares `build/rsch_compact_bare` |
 | `make lp-TARGET` | any target above on the low-power derivative's build `build/rsch_lp`, whose sources are release 1.1's with the patches in `grades/lp/` (`make lp-src`) and whose synthesis gates the enables of free-running registers |
 | `make lp-synth-equivalence`, `make lp-proof-bad` | the low-power derivative's synthesized netlist against release 1.1's sources, its clock gates read as enables; the same proof on a copy with a damaged grant gate, which must fail |
+| `make lp-grant-test`, `make lp-grant-test-bad` | the low-power derivative's grant registers against release 1.1's behaviour on random inputs, 20,000 cycles; the same with the preference flag held at 1, which must fail |
 | `make power-table`, `make power-table-bad` | the sign-off's power of a build's final views by part, unit, clock gate and tree level (`POWER_SIGNOFF`, with `POWER_BASE_SIGNOFF` before and after); two damaged copies of its inputs, which must fail |
 | `make ir-offsets`, `make ir-offsets-bad` | the static drop of a stage (`CHECK_STAGE`) at every bump offset in y of the placement lattice, with the sign-off's own power where `POWER_TSV` names it; a copy fed by one pad a net must fail |
 | `make congestion-map` | usage of a stage's global routes by layer and region of the floorplan, with a heat map |
