@@ -177,6 +177,7 @@ W7     skew bound 45 ps, patch 10,        5.600      +43.4      +5.9 FF    SIGNO
 W8     ``test=pause`` on K4's and W7's    7.458 and  n/a        n/a        saving 1.998 mW
        views                              5.460
 C12    CI on a clean clone of 083883f     n/a        n/a        n/a        19 passed, 0 failed, 17 min 22 s
+C13    CI on a clean clone of 921bc36     n/a        n/a        n/a        20 passed, 0 failed, 17 min 56 s
 =====  =================================  =========  =========  =========  ==================================
 
 Releases

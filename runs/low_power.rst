@@ -240,3 +240,5 @@ What was not run
 - No release run of all six builds, so the six-build time of ``make signoff``
   with the derivatives side by side is not measured.
 - No test patterns were generated for the derivative.
+- CI with the derivative's steps took 17 min 56 s on a clean clone of 921bc36
+  (run C13, 20 steps passed), near its 20-minute aim.

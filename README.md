@@ -145,7 +145,7 @@ made. Still open or resting on assumptions:
 - The bench's `reg_clk` sweep was chosen for periods from 0.9 to 1.5 ns, which were run. Above about 1.5 ns the pause run's aimed writes may not find their phase in time.
 - The 1.0 GHz grade's 32.0 GB/s needs T_FAW of at most 16 cycles (16 ns), and a memory that keeps 17.8 ns gives 28.4 GB/s (specification, Speed grades), and at A1's defaults the formula gives 30.1 GB/s. A0 and A1 hold +9.4 ps at FF on scan and port paths and +29.5 ps of setup (G4 had +54.4 ps), and their power and IR drop rest on SRAM figures of 2.0 and 2.78 mW that are estimates.
 - The Liberty comparison of the grade with 1.0 lists every arc's change (up to 292.7 ps on the release port's clock-to-output at SS) but sets no bound.
-- CI runs its steps in four lanes side by side, within its 20-minute aim. Its 16 steps took 15 min 8 s on this machine beside the builds of a release run (run C11), and 15 steps took 18 min 36 s beside two whole sign-offs (run C9) and 11 min 31 s alone (run C10). On a machine with fewer cores the lanes share them, and no such run was timed. With the low-power derivative's patches, lock, configuration, bench and proof, 19 steps took 17 min 22 s on a clean clone of 083883f beside that derivative's own checks, hand-off and a power run (run C12).
+- CI runs its steps in four lanes side by side, within its 20-minute aim. Its 16 steps took 15 min 8 s on this machine beside the builds of a release run (run C11), and 15 steps took 18 min 36 s beside two whole sign-offs (run C9) and 11 min 31 s alone (run C10). On a machine with fewer cores the lanes share them, and no such run was timed. With the low-power derivative's patches, lock, configuration, bench and proof, 19 steps took 17 min 22 s on a clean clone of 083883f beside that derivative's own checks, hand-off and a power run (run C12), and with its grant test 20 steps took 17 min 56 s on a clean clone of 921bc36 with the machine otherwise idle (run C13), close to the aim.
 - The Murphi models of the release protocol run outside CI (`make model`, `make model-bad`); see [doc/models.rst](doc/models.rst).
 
 ## Using the repository
