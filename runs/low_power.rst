@@ -49,8 +49,8 @@ W1 took 598 flops off the free-running clock and saved 0.67 mW in them, but
 the tree grew from 677 to 964 buffers and 0.40 mW, and the gates and the
 flops behind them added 0.26 mW. The tree builder balances each gated branch
 against the free-running flops, so a gate reached early by the tree gets a
-chain of small buffers ahead of it (levels 6 and 7 of the free-running tree,
-224 buffers where K4 had 10).
+chain of small buffers ahead of it (level 6 of the free-running tree, 117
+buffers where K4 had 10).
 
 W2 took the grant registers' clock from 50.2% to 18.4% of the edges, and
 gave the weight unit's credits, the slices' reservations, the timers'
