@@ -131,6 +131,8 @@ package rsch_model_pkg;
     int eff_age[32];                             // A(q) of the current slot
     int stale_age[32];                           // the same without the override
     bit matched_last[32];
+    bit was_saturated[32];                       // credit age 255 at the last slot's end
+    longint saturated_key[32];                   // slot and pointer order in which it reached 255
     int slot_penalty;
     bit [3:0] slot_turn;
     int grant_queue[16];
@@ -149,6 +151,7 @@ package rsch_model_pkg;
     longint group_read[4];
     int last_group;
     int flight_count;
+    int group_flight[4];                         // bundles of the group from selection to last read
     bit pend_valid;
     longint pend_select;
     bundle_t pend_bundle;
@@ -205,6 +208,8 @@ package rsch_model_pkg;
         eff_age[q] = 0;
         stale_age[q] = 0;
         matched_last[q] = 0;
+        was_saturated[q] = 0;
+        saturated_key[q] = 0;
         match_queue_bank[q] = -1;
         release_count[q] = 0;
         mark[q] = 0;
@@ -232,6 +237,7 @@ package rsch_model_pkg;
         recent_act[i] = NEVER;
         group_act[i] = NEVER;
         group_read[i] = NEVER;
+        group_flight[i] = 0;
       end
       slot_penalty = 0;
       slot_turn = 0;
@@ -293,8 +299,10 @@ package rsch_model_pkg;
       return (q - pointer + NUM_QUEUES) % NUM_QUEUES;
     endfunction
 
+    // Two saturated ages rank in the order in which they reached 255.
     function bit ranks_above(int q, int r);
       if (eff_age[q] != eff_age[r]) return eff_age[q] > eff_age[r];
+      if (eff_age[q] == 255) return saturated_key[q] < saturated_key[r];
       return queue_order(q) < queue_order(r);
     endfunction
 
@@ -388,6 +396,7 @@ package rsch_model_pkg;
       if (act_hold_reg || flight_count >= FLIGHT) return -1;
       for (int b = 0; b < 16; b++) begin
         if (!activate_legal(b)) continue;
+        if (group_flight[b / 4] >= 2) continue;
         if (best_any < 0 || older(b, best_any)) best_any = b;
         if (b / 4 != last_group && (best_other < 0 || older(b, best_other))) best_other = b;
       end
@@ -595,6 +604,9 @@ package rsch_model_pkg;
         for (int q = 0; q < 32; q++) begin
           new_eff[q] = matched_now[q] ? 0 : age[q];
           stale_age[q] = age[q];
+          if (age[q] == 255 && !was_saturated[q])
+            saturated_key[q] = (slot + 1) * NUM_QUEUES + (q - (slot + 1) % NUM_QUEUES + NUM_QUEUES) % NUM_QUEUES;
+          was_saturated[q] = age[q] == 255;
         end
         for (int q = 0; q < NUM_QUEUES; q++) begin
           if (matched_now[q]) age[q] = 0;
@@ -650,6 +662,7 @@ package rsch_model_pkg;
         if (k == bundle.length) begin
           flight.delete(issue);
           flight_count--;
+          group_flight[bundle.bank / 4]--;
           busy[bundle.bank] = 0;
           last_pre[bundle.bank] = cycle + 1;
         end else flight[issue].reads = k + 1;
@@ -676,6 +689,7 @@ package rsch_model_pkg;
         res_valid[sel_bank] = 0;
         busy[sel_bank] = 1;
         flight_count++;
+        group_flight[g]++;
         occupancy[sel_bank][bundle.queue]--;
         last_act[sel_bank] = cycle + 4;
         for (int i = 3; i > 0; i--) recent_act[i] = recent_act[i - 1];

@@ -49,6 +49,8 @@ module rsch_weight
   logic [NUM_QUEUES-1:0] overflow_keep;
   logic [NUM_QUEUES-1:0] overflow_take;
   logic [NUM_QUEUES-1:0][AGE_BITS-1:0] age;
+  logic [NUM_QUEUES-1:0] saturated;
+  logic [NUM_QUEUES-1:0] saturated_q;                    // age at its maximum when the order last loaded
   logic [NUM_QUEUES-1:0] first_next;
   logic [NUM_QUEUES-2:0] first_q;                        // the last queue is never below the pointer
   logic [PAIRS-1:0] above_next;
@@ -141,15 +143,24 @@ module rsch_weight
   // NEXT QUEUE ORDER
   // Queues rank by age, then from the next slot's queue pointer upward.
   // Comparing {age, at or above the pointer} and letting the lower index
-  // win a tie gives exactly that order.
+  // win a tie gives exactly that order. Two saturated ages keep the order in
+  // which they saturated instead, because a bank that goes free in the same
+  // slot of every pointer cycle would otherwise always start from one queue.
   always_comb begin
     for (int i = 0; i < NUM_QUEUES - 1; i++) begin
       first_next[i] = QUEUE_BITS'(i) >= next_queue_ptr;
     end
     first_next[NUM_QUEUES-1] = 1'b1;
     for (int i = 0; i < NUM_QUEUES; i++) begin
+      saturated[i] = &age[i];
+    end
+    for (int i = 0; i < NUM_QUEUES; i++) begin
       for (int j = i + 1; j < NUM_QUEUES; j++) begin
-        above_next[pair(i, j)] = {age[i], first_next[i]} >= {age[j], first_next[j]};
+        if (saturated[i] && saturated[j] && (saturated_q[i] || saturated_q[j])) begin
+          above_next[pair(i, j)] = saturated_q[i] && (!saturated_q[j] || above[pair(i, j)]);
+        end else begin
+          above_next[pair(i, j)] = {age[i], first_next[i]} >= {age[j], first_next[j]};
+        end
       end
     end
   end
@@ -168,12 +179,14 @@ module rsch_weight
   always_ff @(posedge slot_clk) begin
     if (rst) begin
       above <= '1;
+      saturated_q <= '0;
       age_zero <= '1;
       first_q <= '1;
       pref <= '0;
       turn_mask <= '0;
     end else begin
       above <= above_next;
+      saturated_q <= saturated;
       first_q <= first_next[NUM_QUEUES-2:0];
       turn_mask <= ws_turn_q;
       for (int q = 0; q < NUM_QUEUES; q++) begin
