@@ -112,7 +112,11 @@ module rsch_regport (
   end
 
   // ACCESS
-  assign acc_valid = req_synced & capture_valid & ~core_ack & core_ready & ~rst;
+  // Built from flops only. The core reset is asserted asynchronously and must
+  // not reach the acknowledge and data flops below, which no reset clears, so
+  // an access taken at the first edge in reset is served from the values held
+  // before it, and core_ready stops the next one.
+  assign acc_valid = req_synced & capture_valid & ~core_ack & core_ready;
 
   // ACKNOWLEDGE AND READ DATA
   // No core reset here: an acknowledged transfer keeps its acknowledge and
