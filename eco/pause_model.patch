@@ -17,15 +17,15 @@
      int t_rc, t_rcd, t_rpre, t_rrd_s, t_rrd_l, t_faw, t_ccd_l;
  
      // STATUS FLAGS
-@@ -133,6 +136,7 @@
-     bit matched_last[32];
+@@ -135,6 +138,7 @@
+     longint saturated_key[32];                   // slot and pointer order in which it reached 255
      int slot_penalty;
      bit [3:0] slot_turn;
 +    bit [31:0] slot_pause;                       // pause bits of the current slot
      int grant_queue[16];
      int match_bank_queue[16];                    // queue matched to the bank this slot, or -1
      int match_queue_bank[32];                    // bank matched to the queue this slot, or -1
-@@ -179,6 +183,7 @@
+@@ -182,6 +186,7 @@
      function void config_defaults();
        enable = 0;
        penalty = DEFAULT_PENALTY;
@@ -33,7 +33,7 @@
        t_rc = DEFAULT_T_RC;
        t_rcd = DEFAULT_T_RCD;
        t_rpre = DEFAULT_T_RPRE;
-@@ -235,6 +240,7 @@
+@@ -241,6 +246,7 @@
        end
        slot_penalty = 0;
        slot_turn = 0;
@@ -41,7 +41,7 @@
        last_group = -1;
        flight_count = 0;
        pend_valid = 0;
-@@ -303,9 +309,17 @@
+@@ -311,9 +317,17 @@
               cycle >= last_act[b] + t_rc && cycle >= last_pre[b] + t_rpre;
      endfunction
  
@@ -61,7 +61,7 @@
      endfunction
  
      function void grant();
-@@ -314,6 +328,9 @@
+@@ -322,6 +336,9 @@
          grant_queue[b] = -1;
          if (match_bank_queue[b] >= 0 || !bank_free(b)) continue;
          for (int q = 0; q < NUM_QUEUES; q++)
@@ -71,9 +71,9 @@
            if (eligible(b, q) && (best < 0 || ranks_above(q, best))) best = q;
          grant_queue[b] = best;
          if (best < 0) continue;
-@@ -596,12 +613,14 @@
-           new_eff[q] = matched_now[q] ? 0 : age[q];
-           stale_age[q] = age[q];
+@@ -608,12 +625,14 @@
+             saturated_key[q] = (slot + 1) * NUM_QUEUES + (q - (slot + 1) % NUM_QUEUES + NUM_QUEUES) % NUM_QUEUES;
+           was_saturated[q] = age[q] == 255;
          end
 +        // a paused queue keeps its age
          for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -87,7 +87,7 @@
            end
          end
          for (int q = 0; q < NUM_QUEUES; q++) begin
-@@ -620,6 +639,7 @@
+@@ -632,6 +651,7 @@
          end
          slot_penalty = penalty;
          slot_turn = turn_reg;

@@ -1,7 +1,7 @@
 # deliberate test bug: the slot copy of the pause bits takes one more slot, so a pause or release applies one slot late
 --- a/rtl/rsch_weight.sv
 +++ b/rtl/rsch_weight.sv
-@@ -56,6 +56,7 @@
+@@ -58,6 +58,7 @@
    logic [PAIRS-1:0] above_next;
    logic [PAIRS-1:0] above;
    logic [NUM_QUEUES-1:0] paused;                         // pause bits of the slot
@@ -9,13 +9,14 @@
    logic slot_clk;
  
    // BOUNDARY REGISTERS
-@@ -176,9 +177,11 @@
+@@ -188,10 +189,12 @@
        pref <= '0;
        turn_mask <= '0;
        paused <= '0;
 +      paused_next <= '0;
      end else begin
        above <= above_next;
+       saturated_q <= saturated;
 -      paused <= pause;
 +      paused_next <= pause;
 +      paused <= paused_next;
