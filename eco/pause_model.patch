@@ -71,7 +71,7 @@
            if (eligible(b, q) && (best < 0 || ranks_above(q, best))) best = q;
          grant_queue[b] = best;
          if (best < 0) continue;
-@@ -608,12 +625,14 @@
+@@ -609,12 +626,14 @@
              saturated_key[q] = (slot + 1) * NUM_QUEUES + (q - (slot + 1) % NUM_QUEUES + NUM_QUEUES) % NUM_QUEUES;
            was_saturated[q] = age[q] == 255;
          end
@@ -87,7 +87,7 @@
            end
          end
          for (int q = 0; q < NUM_QUEUES; q++) begin
-@@ -632,6 +651,7 @@
+@@ -633,6 +652,7 @@
          end
          slot_penalty = penalty;
          slot_turn = turn_reg;

@@ -376,6 +376,7 @@ package rsch_model_pkg;
       for (int h = 0; h < 4; h++) begin
         if (h == g) begin
           if (when - group_act[h] < t_rrd_l) return 0;
+          if (when - group_act[h] < 4 * (t_ccd_l == 0 ? 1 : t_ccd_l)) return 0;
         end else begin
           if (when - group_act[h] < t_rrd_s) return 0;
         end

@@ -189,17 +189,23 @@ module rsch_cmd_builder
   // ACTIVATE SPACING
   // Activates leave a fixed four cycles after selection, so every rule is kept in selection cycles.
   // A wait counter loaded with max(T, 1) - 1 allows the next selection T cycles later.
+  // Two activates of one group are also 4 x max(T_CCD_L, 1) apart, the time that a bundle's reads
+  // take in its group, so a group never takes bundles faster than it can read them.
   logic [1:0]            spacing_wait;
-  logic [3:0]            same_group_wait [NUM_GROUPS];
+  logic [4:0]            same_group_wait [NUM_GROUPS];
   logic [3:0]            other_group_wait [NUM_GROUPS];
   logic [5:0]            faw_wait [4];
   logic [3:0]            rrd_l_load;
+  logic [4:0]            read_span_load;
+  logic [4:0]            same_group_load;
   logic [3:0]            rrd_s_load;
   logic [5:0]            faw_load;
   logic [GROUP_BITS-1:0] last_group;
   logic                  last_group_valid;
 
   assign rrd_l_load = (t_rrd_l == 4'd0) ? 4'd0 : t_rrd_l - 4'd1;
+  assign read_span_load = (t_ccd_l == 3'd0) ? 5'd3 : {t_ccd_l, 2'b00} - 5'd1;
+  assign same_group_load = ({1'b0, rrd_l_load} > read_span_load) ? {1'b0, rrd_l_load} : read_span_load;
   assign rrd_s_load = (t_rrd_s == 4'd0) ? 4'd0 : t_rrd_s - 4'd1;
   assign faw_load = (t_faw == 6'd0) ? 6'd0 : t_faw - 6'd1;
 
@@ -219,11 +225,11 @@ module rsch_cmd_builder
         same_group_wait[g] <= '0;
         other_group_wait[g] <= '0;
       end else if (selecting && selected_group == GROUP_BITS'(g)) begin
-        same_group_wait[g] <= rrd_l_load;
+        same_group_wait[g] <= same_group_load;
         other_group_wait[g] <= rrd_s_load;
       end else begin
-        if (same_group_wait[g] != 4'd0) begin
-          same_group_wait[g] <= same_group_wait[g] - 4'd1;
+        if (same_group_wait[g] != 5'd0) begin
+          same_group_wait[g] <= same_group_wait[g] - 5'd1;
         end
         if (other_group_wait[g] != 4'd0) begin
           other_group_wait[g] <= other_group_wait[g] - 4'd1;
@@ -287,7 +293,6 @@ module rsch_cmd_builder
   // GROUP COUNTS
   // At most two bundles of one group are between selection and last read, so
   // a bundle waits behind the reads of one other bundle of its group at most.
-  // The read window that a held bank is allowed counts exactly that much.
   logic [1:0]            group_count [NUM_GROUPS];
   logic [NUM_GROUPS-1:0] group_finishing;
 
@@ -323,7 +328,7 @@ module rsch_cmd_builder
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
       legal_next[g] = common_next
-                      && same_group_wait[g] <= 4'd1
+                      && same_group_wait[g] <= 5'd1
                       && (group_count[g] < 2'd2 || group_finishing[g]);
       for (int h = 0; h < NUM_GROUPS; h++) begin
         if (h != g && other_group_wait[h] > 4'd1) begin
