@@ -133,7 +133,8 @@ Rules for the controller:
   Activates may still leave up to 4 cycles after a hold is seen at the pin,
   and reads of bundles already activated are still sent, so the controller
   raises a hold ahead of its need by 4 cycles plus the read window
-  (``T_RCD + 8 * T_CCD_L`` cycles at most).
+  (``T_RCD + 8 * T_CCD_L`` cycles at most, with ``T_RCD`` and ``T_CCD_L`` each
+  taken as at least 1).
 - It is reset with the core, so no completion is outstanding across a core
   reset, and it precharges every bank as it leaves reset.
 
@@ -154,7 +155,9 @@ register       rule
 ``T_RRD_L``    activate to activate, same bank group
 ``T_FAW``      an activate and the fourth activate before it
 ``T_CCD_L``    read to read, same bank group
-fixed          activates at least 4 cycles apart; at most one read per cycle
+fixed          activates at least 4 cycles apart, and those of one bank group at
+               least 4 x ``T_CCD_L`` apart (``T_CCD_L`` taken as at least 1); at
+               most one read per cycle
 =============  ===================================================================
 
 Full rate (one four-read bundle every 4 cycles, 28.8 GB/s) needs ``T_RRD_S``
@@ -282,9 +285,10 @@ scoreboard word                                    it is written; the queue is s
 completion and release on one scoreboard word      a completion for the head sequence makes it
                                                    releasable from the next scan on; the order of
                                                    release never changes
-equal weights                                      credit age decides, then the rotating priority
-                                                   of the slot (queue ``s mod NUM_QUEUES`` first
-                                                   in slot s, then upward)
+equal weights                                      credit age decides; of two ages at 255, the one
+                                                   that reached 255 first; otherwise the rotating
+                                                   priority of the slot (queue ``s mod NUM_QUEUES``
+                                                   first in slot s, then upward)
 two granting banks of one queue                    a bank of a group not turning first when the
                                                    queue's age and the penalty are both non-zero,
                                                    then the rotating bank priority (bank ``s mod
@@ -345,8 +349,9 @@ command is sent, and the register port starts no new transfer (a request that
 is waiting is served afterwards). A register transfer that the core has already
 acknowledged completes: the core keeps its acknowledge and read data until it
 sees the request fall, so the port never gives a short acknowledge or data that
-no register held. A write acknowledged before a core reset is lost to the
-defaults. A read of ``STATUS.ready`` after reset returns 1 once the sweep is
+no register held. The core can still take an access at the first ``clk`` edge
+after ``rst_n`` falls. It is served from the values held before the reset, and
+a write acknowledged before a core reset is lost to the defaults. A read of ``STATUS.ready`` after reset returns 1 once the sweep is
 over. In the ECO build the two pause registers belong to the configuration,
 so a core reset clears them, as it does ``CONTROL``, and a register port reset
 alone keeps them.

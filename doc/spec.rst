@@ -96,8 +96,14 @@ they stand in its own cycle.
 
 Ranking. All banks rank the queues alike. In slot s, queue q has the effective
 age A(q), which is 0 if q was matched in slot s-1 and otherwise its credit age
-as it stood during slot s-1. q ranks above r when A(q) > A(r), or when they are
-equal and q comes first from the queue pointer upward. The weight of (q, b) is
+as it stood during slot s-1. q ranks above r when A(q) > A(r). When both are
+255, the queue whose age reached 255 in the earlier slot ranks above, and two
+that reached it in the same slot keep the order of the slot after it. Other
+equal ages go by the queue pointer, q ranking above r when it comes first from
+the pointer upward. Without the rule for saturated ages, a bank that goes free
+in the same slot of every pointer cycle would always start from the same queue
+and never serve those far from it. With it, a bank grants no other queue twice
+while a queue with credit and a request waits there. The weight of (q, b) is
 A(q) less the penalty where ``ws_turn`` is set for the group of b, floored at
 zero. Because the floor keeps the order by age and ties go by age first, the
 penalty never changes the ranking at a bank. It acts only at the accept.
@@ -176,9 +182,16 @@ least its last auto-precharge read plus ``T_RPRE`` (all at the ports).
 
 Selection in cycle t picks one reservation whose activate, leaving at t+4,
 keeps ``T_RRD_S``, ``T_RRD_L``, ``T_FAW`` and the four-cycle rule against the
-activates already sent or selected. The bank must not be held, ``cp_act_hold``'s
-register must be clear, and fewer than 8 bundles may be between selection and
-last read. Among the legal reservations it takes the oldest whose group differs
+activates already sent or selected. Two activates of one group are also at
+least 4 x ``T_CCD_L`` cycles apart (``T_CCD_L`` taken as at least 1), the time
+that a bundle's reads take in its group. The bank must not be held,
+``cp_act_hold``'s register must be clear, and fewer than 8 bundles, and fewer
+than 2 of the bank's group, may be between selection and last read. A group
+therefore never takes bundles faster than it can read them, a bundle waits
+behind the reads of one other bundle of its group at most, and each bundle's
+last read comes at most ``T_RCD + 8 x T_CCD_L`` cycles after its activate
+(each taken as at least 1), the read window that the controller allows for a
+held bank. Among the legal reservations it takes the oldest whose group differs
 from the last selected activate's, and else the oldest. Age is by match slot,
 then by bank number.
 
