@@ -34,9 +34,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency", "+test=collide", "+test=lengths", "+test=full",
+    "plusargs": ["+test=workload", "+test=latency,fairness", "+test=collide", "+test=lengths", "+test=full",
                  "+test=range", "+test=timing", "+test=core_reset", "+test=reg_reset", "+test=reg_phase",
-                 "+test=holds", "+test=mix"]
+                 "+test=holds,hold_window", "+test=mix"]
   },
   "spec": "doc/spec.rst",
   "model": "model/rsch_model.sv",

@@ -1,3 +1,238 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -104,34 +104,43 @@
+ Runs
+ ----
+ 
+-The sign-off takes twelve runs of a bench at most. Release 1.0 has twelve, and
+-two of them carry a second test (Two tests in one run below). Times are for the
+-Verilator bench at 1.111 ns, 11.5 s for all twelve.
++The ECO build's bench has twelve runs, the most that the sign-off bench takes.
++The tests ``lengths`` and ``full`` share one run, so that ``pause`` could be
++added without dropping a test. ``fairness`` and ``hold_window`` share the runs
++of ``latency`` and ``holds``, as in release 1.0. Times are for the Verilator
++bench on the patched sources at 1.111 ns, 15.8 s for all twelve.
+ 
+ =============================  =====  ====================================================
+ run                            s      what it covers
+ =============================  =====  ====================================================
+ ``test=workload``              0.62   sustained traffic on every queue, read throughput
+-``test=latency,fairness``      1.73   one queue and one bank, cycles from a free bank to
++``test=latency,fairness``      2.52   one queue and one bank, cycles from a free bank to
+                                       its activate, then every queue at one bank
+-``test=collide``               1.09   directed matching cases, intake writes against
++``test=collide``               1.61   directed matching cases, intake writes against
+                                       builder reads, completions against the release scan
+-``test=lengths``               0.42   every bundle length
+-``test=full``                  0.28   a full (bank, queue), a full window and the stalled
+-                                      link
+-``test=range``                 0.72   queues out of range, credit saturation, stray and
++``test=lengths,full``          0.55   every bundle length, then a full (bank, queue), a
++                                      full window and the stalled link
++``test=range``                 0.91   queues out of range, credit saturation, stray and
+                                       repeated completions, ``scan_mode`` over a
+                                       completion write, ``STATUS.idle`` across handovers
+-``test=timing``                1.58   timing registers, and writes refused while enabled
++``test=timing``                1.82   timing registers, and writes refused while enabled
+                                       or busy
+-``test=core_reset``            0.63   core resets in mid-traffic
+-``test=reg_reset``             0.86   register port resets in mid-traffic
+-``test=reg_phase``             0.68   core resets during register transfers
+-``test=holds,hold_window``     2.05   bank and activate holds, turnaround and penalty,
++``test=core_reset``            0.53   core resets in mid-traffic
++``test=reg_reset``             0.68   register port resets in mid-traffic
++``test=reg_phase``             0.53   core resets during register transfers
++``test=holds,hold_window``     1.85   bank and activate holds, turnaround and penalty,
+                                       then holds aimed at the read window
+-``test=mix``                   0.89   everything at once with random timing registers
++``test=mix``                   0.96   everything at once with random timing registers
++``test=pause``                 3.27   queue pause registers (ECO build only)
+ =============================  =====  ====================================================
+ 
++The sign-off checks of the bench on the patched sources (``--only
++design,bench,coverage,mutants``, on the bench of Bench for any core period)
++passed with 100% of lines (972) and of branches (338) covered, and 29 of 30
++mutants (all) and 20 of 20 (control) caught. The one survivor is mutant 0, the
++head pointer reset value that is argued equivalent below. The only mutant drawn
++in the pause logic (``!paused[q]`` inverted in the age update) was caught.
++
+ Two tests in one run
+ --------------------
+ 
+@@ -214,6 +223,173 @@
+ sweep. No other run of release 1.0 or of the ECO build fails the new window
+ check, before or after the changes.
+ 
++Register access cycle
++---------------------
++
++The interface document gives the ``clk`` cycle in which the core takes a
++register access (Figures for verification). The bench follows pause writes, and
++``STATUS`` reads that ask for it, in exactly that cycle. The other registers are
++still tracked at the acknowledge, as in release 1.0, so the older runs keep
++their stimulus.
++
++- The sampling edge is the first ``reg_clk`` edge that sees ``reg_req`` high
++  with the port out of reset, which is the third edge with ``reg_rst_n`` high or
++  a later one.
++- The access is taken in the cycle that ends with the fourth ``clk`` edge after
++  the sampling edge. The model's pause bits change after the step of that
++  cycle, so a write in phase 3 misses the slot copy made at the end of it.
++- After a core reset the interface says only that a waiting access is served
++  once the sweep is over. The bench takes it in the first ready cycle, phase 0
++  of slot 0. A pause written there applies from slot 1 whichever of phases 0 to
++  2 takes it, and the scheduler is disabled until software enables it.
++- A request is not raised while a ``clk`` edge falls within 50 ps after the
++  ``reg_clk`` edge that would sample it, because a netlist with delays could
++  see the request on either side of that edge. The ``reg_clk`` phase moves on at
++  every edge (Clocks), so such a request waits a few ``reg_clk`` cycles.
++- A request can be aimed at a phase of a slot. It waits for a ``reg_clk`` edge
++  whose access falls in that phase, and the bench checks that the access is
++  taken there.
++
++Queue pause test
++----------------
++
++``test=pause`` runs the steps below in order. Every command and release is
++checked against the model, as in the other runs, and each step adds checks of
++its own.
++
++=====================  ===================================================================
++step                   what it shows
++=====================  ===================================================================
++register map           Both registers read 0 after reset. ``QUEUE_PAUSE_LO`` takes
++                       every bit and ``QUEUE_PAUSE_HI`` only bits 0 to 7, so ``ffff``
++                       reads back as ``00ff`` and ``5a81`` as ``0081``.
++reservations           Queue 6 is paused with four reservations held by
++                       ``cp_act_hold``. All four are activated, read and released while
++                       it stays paused, and its fifth entry waits.
++matching slot          Queue 11 has two entries on every bank and is matched in every
++                       slot for some 30 slots from the rise of the aimed request.
++                       Pauses are aimed at phases 3, 0, 1 and 2 of such a slot. After
++                       the phase 3 write the queue must be matched in that slot and in
++                       the next.
++held ages              Two contests at held banks. At bank 5 the paused queue holds the
++                       higher age and wins, at bank 9 the lower and loses. The step
++                       checks that a cleared age would lose the first and an age that
++                       kept growing would win the second.
++credit                 Queue 19 spends its credit, is paused, gets 5 more and five
++                       requests, and spends the 5 once it is let go.
++random                 3,000 cycles of random pauses and releases of both registers in
++                       random traffic.
++every queue paused     No activate follows the reservations already made. ``STATUS``
++                       is read in the model's first idle cycle and in its last busy
++                       cycle, with ``cp_act_hold`` released so that the idle edge falls
++                       on the cycle of the access. Completions withheld until then are
++                       still released.
++port resets            The bits are kept. The first transfer after a port reset reads
++                       ``QUEUE_PAUSE_LO``, and after the second one writes
++                       ``QUEUE_PAUSE_HI``.
++core resets            Both registers return to 0. The first transfer after the reset is
++                       served after the sweep, a read of ``QUEUE_PAUSE_LO`` and then a
++                       write of ``QUEUE_PAUSE_HI`` that returns 0.
++throughput             Read throughput of the queues not paused, with one queue and then
++                       four paused (figures ``pause_one_read_gbps`` and
++                       ``pause_several_read_gbps``). Below one four-read bundle a
++                       slot, one read a cycle, fails (28.8 GB/s at 1.111 ns).
++=====================  ===================================================================
++
++At the end the run also needs pause writes aimed at and taken in each of the
++four phases, a paused queue passed over by a free bank and a paused queue whose
++age was held.
++
++The idle check pins one reading of "the last bundle in flight has sent its last
++read" (interface document, Where requests meet). The model is idle, and
++``STATUS.idle`` reads 1, from the cycle in which that read is at the port.
++
++Throughput with queues paused
++-----------------------------
++
++The figures are measured as in ``test=workload``, over 2,400 cycles after 400
++of warm-up, counting only reads of queues that are not paused. At seed 1 both
++are one read a cycle, 2,400 reads in 2,400 cycles (28.803 GB/s at 1.111 ns,
++30.389 at 1.053 ns and 32.000 at 1.000 ns). With the bench of release 1.1 and
++``reg_clk`` at 10 ns, we ran the whole test at 1.111 ns on 16 seeds with more
++queues paused in the last window:
++
++==============  ==================  ==============
++queues paused   seeds at 28.803     lowest GB/s
++==============  ==================  ==============
++1               16                  28.803
++4               16                  28.803
++6               16                  28.803
++8               16                  28.803
++12              7                   28.563
++==============  ==================  ==============
++
++With twelve queues at work there are fewer reservations to choose from, and the
++builder now and then has to take two activates in one bank group, which loses
++a read. Release 1.0 does the same with twelve queues left without traffic and
++none paused: 13 of 16 seeds at 28.803 and the lowest at 28.611 GB/s. An earlier
++version of this test, with other stimulus before the window, also lost one or
++two reads at two seeds of 16 with eight queues paused. The interface document
++does not say how much work is enough for one bundle a slot, so the run pauses
++four queues for its second figure and the shortfall with more is an open
++question.
++
++Damaged copies of the pause change
++----------------------------------
++
++Each patch in ``eco/faults`` damages the patched sources on purpose and says
++how in its first line. It is applied to a copy of the patched RTL, and
++``test=pause`` was run on it with ``make sim`` as under Running the bench, at
++1.111, 1.053 and 1.000 ns. Every copy failed at every period, and the copy as
++patched passed. Release 1.0's RTL and one change to the bench itself are listed
++too. The messages are those at 1.111 ns.
++
++=====================  =====================  ==============================================
++copy                   step that fails        message
++=====================  =====================  ==============================================
++release 1.0 RTL        register map           register 04 (QUEUE_PAUSE_LO with every bit
++                                              written) reads 0000, expected ffff
++``pause_late``         reservations           cmd_act differs from the model in cycle 3128
++                                              after ready (slot 782 phase 0): expected bank
++                                              1 row 6f99, saw none
++``pause_early``        reservations, and      cmd_act differs from the model in cycle 3124
++                       matching slot at       after ready (slot 781 phase 0): expected none,
++                       1.053 and 1.000 ns     saw bank 1 row 6f99
++``age_grows``          held ages              cmd_act differs from the model in cycle 5732
++                                              after ready (slot 1433 phase 0): expected bank
++                                              9 row 3b8e, saw bank 9 row 37b
++``age_cleared``        held ages              cmd_act differs from the model in cycle 5728
++                                              after ready (slot 1432 phase 0): expected bank
++                                              5 row 4f43, saw bank 5 row 4c87
++``hi_bits_writable``   register map           register 05 (QUEUE_PAUSE_HI with every bit
++                                              written) reads ffff, expected 00ff
++``port_reset_clears``  port resets            cmd_act differs from the model in cycle 13708
++                                              after ready (slot 3427 phase 0): expected bank
++                                              0 row 472, saw bank 0 row 3d4f
++``core_reset_keeps``   register map           reg_rdata of 04 moved while reg_ack was high
++``credit_dropped``     credit                 cmd_act differs from the model in cycle 6340
++                                              after ready (slot 1585 phase 0): expected bank
++                                              0 row 130, saw none
++``idle_late``          every queue paused     STATUS.idle reads 0 in cycle 11243, the model's
++                                              first idle cycle with every queue paused
++``T_FAW`` 20 in the    throughput             queues not paused read 23.042 GB/s, below one
++                                              four-read bundle a slot (28.803 GB/s)
++throughput step
++(bench)
++=====================  =====================  ==============================================
++
++Without a reset value the pause registers of ``core_reset_keeps`` start at 0
++in Verilator, where release 1.1's run of this copy failed at the core reset as
++intended ("QUEUE_PAUSE_LO reads 8421 after a core reset"). The simulator is
++four-state, so they start unknown there, and the register map step fails first.
++
++The throughput check cannot fail on a damaged RTL copy alone, because any copy
++that slows the reads also leaves the model. It was seen to fail in a copy of
++the bench that sets ``T_FAW`` to 20 for the throughput step, which allows four
++activates in 20 cycles, at each of the three periods against the bound of that
++period (23.042 GB/s against 28.803 at 1.111 ns, 24.311
++against 30.389 at 1.053 ns and 25.600 against 32.000 at 1.000 ns).
++
+ Bench for any core period
+ -------------------------
+ 
 --- a/tb/rsch_tb.sv
 +++ b/tb/rsch_tb.sv
 @@ -190,12 +190,19 @@
@@ -37,33 +272,6 @@
      model.t_rc = cfg_value[ADDR_T_RC];
      model.t_rcd = cfg_value[ADDR_T_RCD];
      model.t_rpre = cfg_value[ADDR_T_RPRE];
-@@ -253,16 +263,16 @@
-   } request_t;
- 
-   request_t todo[$];
--  bit traffic = 0;
--  int traffic_rate = 100;
--  bit [31:0] queue_mask = '1;
--  bit [15:0] bank_mask = '1;
--  int bank_cap = 1000;                           // random requests outstanding per bank
--  int total_cap = 128;                           // random requests outstanding in all
--  int fixed_length = 3;                          // -1 for random lengths
--  bit credit_auto = 1;
--  bit [31:0] credit_mask = '1;
--  int cushion = 8;
-+  bit traffic;
-+  int traffic_rate;
-+  bit [31:0] queue_mask;
-+  bit [15:0] bank_mask;
-+  int bank_cap;                                  // random requests outstanding per bank
-+  int total_cap;                                 // random requests outstanding in all
-+  int fixed_length;                              // -1 for random lengths
-+  bit credit_auto;
-+  bit [31:0] credit_mask;
-+  int cushion;
-   int credit_pointer = 0;
-   typedef struct {
-     bit [4:0] queue;
 @@ -281,6 +291,7 @@
    int next_release[32] = '{default: 0};
    int accepted_total = 0;
@@ -72,48 +280,7 @@
  
    // Bundles by {queue, sequence}, as the bench itself numbers them.
    typedef struct {
-@@ -303,11 +314,11 @@
-   } completion_t;
-   completion_t due_list[$];
-   completion_t cp_todo[$];
--  int cp_delay_low = 2;
--  int cp_delay_high = 40;
--  int cp_rate = 100;
--  bit [31:0] cp_withhold = 0;
--  int duplicate_percent = 0;
-+  int cp_delay_low;
-+  int cp_delay_high;
-+  int cp_rate;
-+  bit [31:0] cp_withhold;
-+  int duplicate_percent;
-   int cp_counter = 0;
- 
-   // SCAN_MODE ACROSS ONE COMPLETION WRITE
-@@ -318,11 +329,11 @@
-   longint scan_edge = -1;                        // edge after which scan_mode rises
- 
-   // HOLDS AND TURNAROUND
--  bit [15:0] bank_hold_knob = 0;
--  bit act_hold_knob = 0;
--  bit [3:0] turn_knob = 0;
--  int random_holds = 0;                          // per mille of cycles a bank hold starts
--  int random_turn = 0;                           // percent of slots with a new turn mask
-+  bit [15:0] bank_hold_knob;
-+  bit act_hold_knob;
-+  bit [3:0] turn_knob;
-+  int random_holds;                              // per mille of cycles a bank hold starts
-+  int random_turn;                               // percent of slots with a new turn mask
-   int bank_hold_left[16] = '{default: 0};
-   bit [16:0] hold_history[8] = '{default: 0};    // {act, bank} pins by cycle
- 
-@@ -351,14 +362,14 @@
-   longint act_hold_edge = -1;
-   int act_hold_tail_worst = 0;
-   int length_seen[4] = '{default: 0};
--  bit early_credit = 0;                          // one credit while the core is not ready
--  int probe_queue = -1;                          // one credit to land with a match at 255
-+  bit early_credit;                              // one credit while the core is not ready
-+  int probe_queue;                               // one credit to land with a match at 255
+@@ -359,9 +370,9 @@
    realtime request_time = 0;
  
    // STATUS READ WINDOW
@@ -126,7 +293,7 @@
    bit probe_next = 0;                            // the next transfer is probed
    bit probe_on = 0;
    bit probe_any_idle = 0;
-@@ -492,7 +503,7 @@
+@@ -559,7 +570,7 @@
      book[q][s].reads++;
      chk_group_read[g] = r;
      reads_seen++;
@@ -135,7 +302,7 @@
      if (act_hold_edge >= 0) begin
        int tail = int'(r - act_hold_edge);
        if (tail > act_hold_tail_worst) act_hold_tail_worst = tail;
-@@ -526,6 +537,7 @@
+@@ -593,6 +604,7 @@
      next_release[q] = (s + 1) % 32;
      if (parked[q].size() != 0) book[q][s] = parked[q].pop_front();
      released_total++;
@@ -143,40 +310,7 @@
    endfunction
  
    // ACCEPTED REQUESTS
-@@ -686,6 +698,32 @@
-     end
-   endfunction
- 
-+  // Knobs of the queue manager and controller as each test finds them.
-+  function automatic void default_knobs();
-+    traffic = 0;
-+    traffic_rate = 100;
-+    queue_mask = '1;
-+    bank_mask = '1;
-+    bank_cap = 1000;
-+    total_cap = 128;
-+    fixed_length = 3;
-+    credit_auto = 1;
-+    credit_mask = '1;
-+    cushion = 8;
-+    cp_delay_low = 2;
-+    cp_delay_high = 40;
-+    cp_rate = 100;
-+    cp_withhold = 0;
-+    duplicate_percent = 0;
-+    bank_hold_knob = 0;
-+    act_hold_knob = 0;
-+    turn_knob = 0;
-+    random_holds = 0;
-+    random_turn = 0;
-+    early_credit = 0;
-+    probe_queue = -1;
-+  endfunction
-+
-   function automatic void enter_reset();
-     core_state = IN_RESET;
-     reset_edges = 2;
-@@ -718,6 +756,103 @@
+@@ -813,6 +825,103 @@
      $display("%s", line);
    endfunction
  
@@ -280,7 +414,7 @@
    // ONE CLK EDGE
    always @(posedge clk) begin
      inputs_t in;
-@@ -761,6 +896,7 @@
+@@ -859,6 +968,7 @@
            ready_time = $realtime;
            model.start();
            cfg_to_model();
@@ -288,7 +422,7 @@
          end else if (rq_ready !== 1'b0) fail("rq_ready is unknown after the core reset");
          else if (t - release_edge > 140) fail("rq_ready did not rise after the core reset");
        end
-@@ -787,7 +923,14 @@
+@@ -885,7 +995,14 @@
        end
        if (window_on) window_cycles++;
        if (!rst_n) enter_reset();
@@ -304,7 +438,7 @@
      end else if (core_state == SWEEP) model.step(in);
  
      if (core_state == RUNNING) check_idle();
-@@ -871,6 +1014,16 @@
+@@ -969,6 +1086,16 @@
        if (!reg_rst_n && reg_ack === 1'b1) fail("reg_ack is high during a register port reset");
        if (reg_rst_n && reg_ack === 1'b1 && !ack_expected) fail("reg_ack rose with no request");
      end
@@ -321,7 +455,7 @@
    end
  
    // PHASE OF REG_CLK AGAINST CLK
-@@ -922,6 +1075,8 @@
+@@ -1020,6 +1147,8 @@
    bit job_write = 0;
    bit job_now = 0;
    bit job_track = 0;
@@ -330,7 +464,7 @@
    bit [7:0] job_addr = 0;
    bit [15:0] job_wdata = 0;
    bit [15:0] job_rdata = 0;
-@@ -929,8 +1084,10 @@
+@@ -1027,8 +1156,10 @@
  
    task automatic reg_access(input bit write, input bit [7:0] addr, input bit [15:0] wdata,
                              output bit [15:0] rdata, output realtime ack_time, input bit now = 0,
@@ -342,7 +476,7 @@
      job_write = write;
      job_addr = addr;
      job_wdata = wdata;
-@@ -955,14 +1112,23 @@
+@@ -1053,14 +1184,23 @@
        reg_wdata = job_wdata;
        reg_req = 1'b1;
      end else begin
@@ -369,7 +503,7 @@
      ack_expected = 1;
      request_time = $realtime;
      if (probe_next) begin
-@@ -1011,7 +1177,7 @@
+@@ -1109,7 +1249,7 @@
      if (job_track && job_ack >= 0) begin
        if (refused) model_flag_refused = 1;
        else if (job_addr == ADDR_STATUS) clear_flags(job_wdata);
@@ -378,120 +512,15 @@
          cfg_value[job_addr] = job_wdata & field_mask(job_addr);
          cfg_to_model();
        end
-@@ -1170,6 +1336,14 @@
-   endtask
- 
-   task automatic finish_run();
-+    end_checks();
-+    check_sweep();
-+    if (!finished) $display("BENCH PASS");
-+    finished = 1;
-+    $finish;
-+  endtask
-+
-+  task automatic end_checks();
-     drain();
-     check_status("at the end of the run");
-     reg_expect(ADDR_RELEASES, model.releases_register, "release count");
-@@ -1178,10 +1352,6 @@
-                    model.events.second_iteration, model.events.multi_grant, model.events.preference,
-                    model.events.override, model.events.write_waits, model.events.scan_skips,
-                    model.events.late_completions, model.events.occupancy_stalls, model.events.window_stalls));
--    check_sweep();
--    if (!finished) $display("BENCH PASS");
--    finished = 1;
--    $finish;
-   endtask
- 
-   function automatic void expect_event(int count, string what);
-@@ -1198,15 +1368,33 @@
-   end
- 
-   // TESTS
-+  // +test=A,B runs the tests in turn without a reset between them. Each starts from the bench's
-+  // knobs, its own stream of random numbers and fresh model events.
-+  int seed = 1;
-+
-+  function automatic void seed_for(string name);
-+    rng_state = 32'(seed) * 32'h9e37_79b9 ^ 32'h1234_5678;
-+    foreach (name[i]) rng_state = rng_state * 33 + 32'(name[i]);
-+    if (rng_state == 0) rng_state = 1;
-+  endfunction
-+
-   initial begin
--    int seed;
--    seed = 1;
--    void'($value$plusargs("test=%s", test));
-+    string list;
-+    string tests[$];
-+    int from;
-+    list = "workload";
-+    from = 0;
-+    void'($value$plusargs("test=%s", list));
-     void'($value$plusargs("seed=%d", seed));
-     trace = $test$plusargs("trace");
--    rng_state = 32'(seed) * 32'h9e37_79b9 ^ 32'h1234_5678;
--    foreach (test[i]) rng_state = rng_state * 33 + 32'(test[i]);
--    if (rng_state == 0) rng_state = 1;
-+    for (int i = 0; i <= list.len(); i++)
-+      if (i == list.len() || list[i] == ",") begin
-+        tests.push_back(list.substr(from, i - 1));
-+        from = i + 1;
-+      end
-+    test = tests[0];
-+    seed_for(test);
-+    default_knobs();
-     model = new();
-     cfg_defaults();
-     forget_traffic();
-@@ -1216,21 +1404,31 @@
-     rst_n = 1'b1;
-     wait_ready();
-     note($sformatf("core ready %0d cycles after its reset ended", ready_edge - release_edge));
--    case (test)
--      "workload": run_workload();
--      "latency": run_latency();
--      "collide": run_collide();
--      "lengths": run_lengths();
--      "full": run_full();
--      "range": run_range();
--      "timing": run_timing();
--      "core_reset": run_core_reset();
--      "reg_reset": run_reg_reset();
--      "reg_phase": run_reg_phase();
--      "holds": run_holds();
--      "mix": run_mix();
--      default: fail($sformatf("unknown test %s", test));
--    endcase
-+    foreach (tests[i]) begin
-+      if (i > 0) begin
-+        end_checks();
-+        test = tests[i];
-+        seed_for(test);
-+        default_knobs();
-+        model.events = '{default: 0};
-+      end
-+      case (test)
-+        "workload": run_workload();
-+        "latency": run_latency();
-+        "collide": run_collide();
-+        "lengths": run_lengths();
-+        "full": run_full();
-+        "range": run_range();
-+        "timing": run_timing();
-+        "core_reset": run_core_reset();
-+        "reg_reset": run_reg_reset();
-+        "reg_phase": run_reg_phase();
-+        "holds": run_holds();
-+        "mix": run_mix();
+@@ -1359,6 +1499,7 @@
+         "mix": run_mix();
+         "fairness": run_fairness();
+         "hold_window": run_hold_window();
 +        "pause": run_pause();
-+        default: fail($sformatf("unknown test %s", test));
-+      endcase
-+    end
-     finish_run();
-   end
- 
-@@ -1645,11 +1843,10 @@
+         default: fail($sformatf("unknown test %s", test));
+       endcase
+     end
+@@ -1776,11 +1917,10 @@
    // bundle before it, the only one in flight, issues its read: T_RCD 4, the match applied in
    // cycle m (phase 3), selection in m+1, the activate at m+5, the read issued in m+8 and at the
    // port in m+9 (specification, Slot pipeline and Command builder). The block is never idle while the chain
@@ -507,7 +536,7 @@
    longint chain_next = 0;
    bit chain_stop = 0;
  
-@@ -2096,4 +2293,411 @@
+@@ -2340,4 +2480,411 @@
      end
    endtask
  
@@ -919,226 +948,3 @@
 +  endtask
 +
  endmodule
---- a/tb/README.rst
-+++ b/tb/README.rst
-@@ -101,6 +101,220 @@
- Make then fails with ``FAIL test=pause`` and the bench's message. ``make
- eco-faults`` runs the same check on every patch in ``eco/faults``.
- 
-+Runs
-+----
-+
-+The ECO build's bench has twelve runs, the most that the sign-off bench takes.
-+The tests ``lengths`` and ``full`` share one run, so that ``pause`` could be
-+added without dropping a test. Times are for the Verilator bench on the
-+patched sources at 1.111 ns, 20.7 s for all twelve (run tables under Bench for
-+any core period).
-+
-+=====================  =====  ==========================================================
-+run                    s      what it covers
-+=====================  =====  ==========================================================
-+``test=workload``      0.87   sustained traffic on every queue, read throughput
-+``test=latency``       1.01   one queue and one bank, cycles from a free bank to its
-+                              activate
-+``test=collide``       2.27   directed matching cases, intake writes against builder
-+                              reads, completions against the release scan
-+``test=lengths,full``  0.74   every bundle length, then a full (bank, queue), a full
-+                              window and the stalled link
-+``test=range``         1.90   queues out of range, credit saturation, stray and repeated
-+                              completions, ``scan_mode`` over a completion write,
-+                              ``STATUS.idle`` across handovers
-+``test=timing``        3.91   timing registers, and writes refused while enabled or busy
-+``test=core_reset``    1.36   core resets in mid-traffic
-+``test=reg_reset``     0.88   register port resets in mid-traffic
-+``test=reg_phase``     1.05   core resets during register transfers
-+``test=holds``         0.99   bank and activate holds, turnaround and penalty
-+``test=mix``           1.44   everything at once with random timing registers
-+``test=pause``         4.26   queue pause registers (ECO build only)
-+=====================  =====  ==========================================================
-+
-+The sign-off checks of the bench on the patched sources (``--only
-+design,bench,coverage,mutants``, on the bench of Bench for any core period)
-+passed with 100% of lines (972) and of branches (338) covered, and 29 of 30
-+mutants (all) and 20 of 20 (control) caught. The one survivor is mutant 0, the
-+head pointer reset value that is argued equivalent below. The only mutant drawn
-+in the pause logic (``!paused[q]`` inverted in the age update) was caught.
-+
-+Two tests in one run
-+--------------------
-+
-+``+test=A,B`` runs ``A`` and then ``B`` on the same core, without a reset
-+between them. The end-of-run checks (drain, ``STATUS`` and ``RELEASES``) close
-+each test. The next test then starts from the bench's default knobs, with the
-+model's event counts cleared and the random stream that a run of that test
-+alone would draw. The first test keeps the stream that release 1.0 drew, so a
-+run of one test is unchanged.
-+
-+Register access cycle
-+---------------------
-+
-+The interface document gives the ``clk`` cycle in which the core takes a
-+register access (Figures for verification). The bench follows pause writes, and
-+``STATUS`` reads that ask for it, in exactly that cycle. The other registers are
-+still tracked at the acknowledge, as in release 1.0, so the older runs keep
-+their stimulus.
-+
-+- The sampling edge is the first ``reg_clk`` edge that sees ``reg_req`` high
-+  with the port out of reset, which is the third edge with ``reg_rst_n`` high or
-+  a later one.
-+- The access is taken in the cycle that ends with the fourth ``clk`` edge after
-+  the sampling edge. The model's pause bits change after the step of that
-+  cycle, so a write in phase 3 misses the slot copy made at the end of it.
-+- After a core reset the interface says only that a waiting access is served
-+  once the sweep is over. The bench takes it in the first ready cycle, phase 0
-+  of slot 0. A pause written there applies from slot 1 whichever of phases 0 to
-+  2 takes it, and the scheduler is disabled until software enables it.
-+- A request is not raised while a ``clk`` edge falls within 50 ps after the
-+  ``reg_clk`` edge that would sample it, because a netlist with delays could
-+  see the request on either side of that edge. The ``reg_clk`` phase moves on at
-+  every edge (Clocks), so such a request waits a few ``reg_clk`` cycles.
-+- A request can be aimed at a phase of a slot. It waits for a ``reg_clk`` edge
-+  whose access falls in that phase, and the bench checks that the access is
-+  taken there.
-+
-+Queue pause test
-+----------------
-+
-+``test=pause`` runs the steps below in order. Every command and release is
-+checked against the model, as in the other runs, and each step adds checks of
-+its own.
-+
-+=====================  ===================================================================
-+step                   what it shows
-+=====================  ===================================================================
-+register map           Both registers read 0 after reset. ``QUEUE_PAUSE_LO`` takes
-+                       every bit and ``QUEUE_PAUSE_HI`` only bits 0 to 7, so ``ffff``
-+                       reads back as ``00ff`` and ``5a81`` as ``0081``.
-+reservations           Queue 6 is paused with four reservations held by
-+                       ``cp_act_hold``. All four are activated, read and released while
-+                       it stays paused, and its fifth entry waits.
-+matching slot          Queue 11 has two entries on every bank and is matched in every
-+                       slot for some 30 slots from the rise of the aimed request.
-+                       Pauses are aimed at phases 3, 0, 1 and 2 of such a slot. After
-+                       the phase 3 write the queue must be matched in that slot and in
-+                       the next.
-+held ages              Two contests at held banks. At bank 5 the paused queue holds the
-+                       higher age and wins, at bank 9 the lower and loses. The step
-+                       checks that a cleared age would lose the first and an age that
-+                       kept growing would win the second.
-+credit                 Queue 19 spends its credit, is paused, gets 5 more and five
-+                       requests, and spends the 5 once it is let go.
-+random                 3,000 cycles of random pauses and releases of both registers in
-+                       random traffic.
-+every queue paused     No activate follows the reservations already made. ``STATUS``
-+                       is read in the model's first idle cycle and in its last busy
-+                       cycle, with ``cp_act_hold`` released so that the idle edge falls
-+                       on the cycle of the access. Completions withheld until then are
-+                       still released.
-+port resets            The bits are kept. The first transfer after a port reset reads
-+                       ``QUEUE_PAUSE_LO``, and after the second one writes
-+                       ``QUEUE_PAUSE_HI``.
-+core resets            Both registers return to 0. The first transfer after the reset is
-+                       served after the sweep, a read of ``QUEUE_PAUSE_LO`` and then a
-+                       write of ``QUEUE_PAUSE_HI`` that returns 0.
-+throughput             Read throughput of the queues not paused, with one queue and then
-+                       four paused (figures ``pause_one_read_gbps`` and
-+                       ``pause_several_read_gbps``). Below one four-read bundle a
-+                       slot, one read a cycle, fails (28.8 GB/s at 1.111 ns).
-+=====================  ===================================================================
-+
-+At the end the run also needs pause writes aimed at and taken in each of the
-+four phases, a paused queue passed over by a free bank and a paused queue whose
-+age was held.
-+
-+The idle check pins one reading of "the last bundle in flight has sent its last
-+read" (interface document, Where requests meet). The model is idle, and
-+``STATUS.idle`` reads 1, from the cycle in which that read is at the port.
-+
-+Throughput with queues paused
-+-----------------------------
-+
-+The figures are measured as in ``test=workload``, over 2,400 cycles after 400
-+of warm-up, counting only reads of queues that are not paused. At seed 1 both
-+are one read a cycle, 2,400 reads in 2,400 cycles (28.803 GB/s at 1.111 ns,
-+30.389 at 1.053 ns and 32.000 at 1.000 ns). With the bench of release 1.1 and
-+``reg_clk`` at 10 ns, we ran the whole test at 1.111 ns on 16 seeds with more
-+queues paused in the last window:
-+
-+==============  ==================  ==============
-+queues paused   seeds at 28.803     lowest GB/s
-+==============  ==================  ==============
-+1               16                  28.803
-+4               16                  28.803
-+6               16                  28.803
-+8               16                  28.803
-+12              7                   28.563
-+==============  ==================  ==============
-+
-+With twelve queues at work there are fewer reservations to choose from, and the
-+builder now and then has to take two activates in one bank group, which loses
-+a read. Release 1.0 does the same with twelve queues left without traffic and
-+none paused: 13 of 16 seeds at 28.803 and the lowest at 28.611 GB/s. An earlier
-+version of this test, with other stimulus before the window, also lost one or
-+two reads at two seeds of 16 with eight queues paused. The interface document
-+does not say how much work is enough for one bundle a slot, so the run pauses
-+four queues for its second figure and the shortfall with more is an open
-+question.
-+
-+Damaged copies of the pause change
-+----------------------------------
-+
-+Each patch in ``eco/faults`` damages the patched sources on purpose and says
-+how in its first line. It is applied to a copy of the patched RTL, and
-+``test=pause`` was run on it with ``make sim`` as under Running the bench, at
-+1.111, 1.053 and 1.000 ns. Every copy failed at every period, and the copy as
-+patched passed. Release 1.0's RTL and one change to the bench itself are listed
-+too. The messages are those at 1.111 ns.
-+
-+=====================  =====================  ==============================================
-+copy                   step that fails        message
-+=====================  =====================  ==============================================
-+release 1.0 RTL        register map           register 04 (QUEUE_PAUSE_LO with every bit
-+                                              written) reads 0000, expected ffff
-+``pause_late``         reservations           cmd_act differs from the model in cycle 3128
-+                                              after ready (slot 782 phase 0): expected bank
-+                                              1 row 6f99, saw none
-+``pause_early``        reservations, and      cmd_act differs from the model in cycle 3124
-+                       matching slot at       after ready (slot 781 phase 0): expected none,
-+                       1.053 and 1.000 ns     saw bank 1 row 6f99
-+``age_grows``          held ages              cmd_act differs from the model in cycle 5732
-+                                              after ready (slot 1433 phase 0): expected bank
-+                                              9 row 3b8e, saw bank 9 row 37b
-+``age_cleared``        held ages              cmd_act differs from the model in cycle 5728
-+                                              after ready (slot 1432 phase 0): expected bank
-+                                              5 row 4f43, saw bank 5 row 4c87
-+``hi_bits_writable``   register map           register 05 (QUEUE_PAUSE_HI with every bit
-+                                              written) reads ffff, expected 00ff
-+``port_reset_clears``  port resets            cmd_act differs from the model in cycle 13708
-+                                              after ready (slot 3427 phase 0): expected bank
-+                                              0 row 472, saw bank 0 row 3d4f
-+``core_reset_keeps``   register map           reg_rdata of 04 moved while reg_ack was high
-+``credit_dropped``     credit                 cmd_act differs from the model in cycle 6340
-+                                              after ready (slot 1585 phase 0): expected bank
-+                                              0 row 130, saw none
-+``idle_late``          every queue paused     STATUS.idle reads 0 in cycle 11243, the model's
-+                                              first idle cycle with every queue paused
-+``T_FAW`` 20 in the    throughput             queues not paused read 23.042 GB/s, below one
-+                                              four-read bundle a slot (28.803 GB/s)
-+throughput step
-+(bench)
-+=====================  =====================  ==============================================
-+
-+Without a reset value the pause registers of ``core_reset_keeps`` start at 0
-+in Verilator, where release 1.1's run of this copy failed at the core reset as
-+intended ("QUEUE_PAUSE_LO reads 8421 after a core reset"). The simulator is
-+four-state, so they start unknown there, and the register map step fails first.
-+
-+The throughput check cannot fail on a damaged RTL copy alone, because any copy
-+that slows the reads also leaves the model. It was seen to fail in a copy of
-+the bench that sets ``T_FAW`` to 20 for the throughput step, which allows four
-+activates in 20 cycles, at each of the three periods against the bound of that
-+period (23.042 GB/s against 28.803 at 1.111 ns, 24.311
-+against 30.389 at 1.053 ns and 25.600 against 32.000 at 1.000 ns).
- Bench for any core period
- -------------------------
- 

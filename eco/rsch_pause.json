@@ -57,7 +57,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,fairness",
       "+test=collide",
       "+test=lengths,full",
       "+test=range",
@@ -65,7 +65,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=reg_phase",
-      "+test=holds",
+      "+test=holds,hold_window",
       "+test=mix",
       "+test=pause"
     ]

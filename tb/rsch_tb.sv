@@ -253,16 +253,16 @@ module rsch_tb;
   } request_t;
 
   request_t todo[$];
-  bit traffic = 0;
-  int traffic_rate = 100;
-  bit [31:0] queue_mask = '1;
-  bit [15:0] bank_mask = '1;
-  int bank_cap = 1000;                           // random requests outstanding per bank
-  int total_cap = 128;                           // random requests outstanding in all
-  int fixed_length = 3;                          // -1 for random lengths
-  bit credit_auto = 1;
-  bit [31:0] credit_mask = '1;
-  int cushion = 8;
+  bit traffic;
+  int traffic_rate;
+  bit [31:0] queue_mask;
+  bit [15:0] bank_mask;
+  int bank_cap;                                  // random requests outstanding per bank
+  int total_cap;                                 // random requests outstanding in all
+  int fixed_length;                              // -1 for random lengths
+  bit credit_auto;
+  bit [31:0] credit_mask;
+  int cushion;
   int credit_pointer = 0;
   typedef struct {
     bit [4:0] queue;
@@ -303,11 +303,11 @@ module rsch_tb;
   } completion_t;
   completion_t due_list[$];
   completion_t cp_todo[$];
-  int cp_delay_low = 2;
-  int cp_delay_high = 40;
-  int cp_rate = 100;
-  bit [31:0] cp_withhold = 0;
-  int duplicate_percent = 0;
+  int cp_delay_low;
+  int cp_delay_high;
+  int cp_rate;
+  bit [31:0] cp_withhold;
+  int duplicate_percent;
   int cp_counter = 0;
 
   // SCAN_MODE ACROSS ONE COMPLETION WRITE
@@ -318,11 +318,11 @@ module rsch_tb;
   longint scan_edge = -1;                        // edge after which scan_mode rises
 
   // HOLDS AND TURNAROUND
-  bit [15:0] bank_hold_knob = 0;
-  bit act_hold_knob = 0;
-  bit [3:0] turn_knob = 0;
-  int random_holds = 0;                          // per mille of cycles a bank hold starts
-  int random_turn = 0;                           // percent of slots with a new turn mask
+  bit [15:0] bank_hold_knob;
+  bit act_hold_knob;
+  bit [3:0] turn_knob;
+  int random_holds;                              // per mille of cycles a bank hold starts
+  int random_turn;                               // percent of slots with a new turn mask
   int bank_hold_left[16] = '{default: 0};
   bit [16:0] hold_history[8] = '{default: 0};    // {act, bank} pins by cycle
 
@@ -338,6 +338,9 @@ module rsch_tb;
   longint chk_group_act[4] = '{default: -1000};
   longint chk_group_read[4] = '{default: -1000};
   longint first_act_after_reset = -1;
+  longint hold_since[16] = '{default: -1};       // first cycle of the bank's present hold at the pins
+  int held_tail_worst = 0;                       // latest command of a held bank after its hold
+  int held_commands = 0;                         // commands of a bank after its hold was seen
 
   // MEASUREMENTS
   int reads_seen = 0;
@@ -351,8 +354,8 @@ module rsch_tb;
   longint act_hold_edge = -1;
   int act_hold_tail_worst = 0;
   int length_seen[4] = '{default: 0};
-  bit early_credit = 0;                          // one credit while the core is not ready
-  int probe_queue = -1;                          // one credit to land with a match at 255
+  bit early_credit;                              // one credit while the core is not ready
+  int probe_queue;                               // one credit to land with a match at 255
   realtime request_time = 0;
 
   // STATUS READ WINDOW
@@ -365,6 +368,51 @@ module rsch_tb;
   bit probe_any_busy = 0;
   longint probe_raise_cycle = 0;
   int probe_handovers = 0;
+
+  // GRANTS OF ONE BANK SHARED BY EVERY QUEUE
+  // A queue's pending request counts as waiting at the bank 32 cycles after it was accepted, by
+  // when it has passed the intake and its match count has been seen by a grant.
+  localparam int SETTLE_CYCLES = 32;
+  int shared_bank = -1;                          // bank whose grants are counted, or -1
+  longint shared_waiting[32][$];                 // accept cycles of the queue's pending requests
+  int shared_passed[32];                         // grants to other queues while the queue waited
+  int shared_served[32];
+  int shared_grants = 0;
+  int passed_worst = 0;
+  int passed_worst_queue = 0;
+  longint wait_worst = 0;
+  int wait_worst_queue = 0;
+
+  function automatic void count_grant(int q, longint a);
+    longint accepted = shared_waiting[q].size() != 0 ? shared_waiting[q].pop_front() : a;
+    shared_grants++;
+    shared_served[q]++;
+    shared_passed[q] = 0;
+    if (a - accepted > wait_worst) begin
+      wait_worst = a - accepted;
+      wait_worst_queue = q;
+    end
+    for (int r = 0; r < NUM_QUEUES; r++) begin
+      if (r == q || shared_waiting[r].size() == 0 || shared_waiting[r][0] + SETTLE_CYCLES > a) continue;
+      shared_passed[r]++;
+      if (shared_passed[r] > passed_worst) begin
+        passed_worst = shared_passed[r];
+        passed_worst_queue = r;
+      end
+    end
+  endfunction
+
+  function automatic void share_bank(int bank);
+    shared_bank = bank;
+    shared_grants = 0;
+    passed_worst = 0;
+    wait_worst = 0;
+    for (int q = 0; q < 32; q++) begin
+      shared_waiting[q].delete();
+      shared_passed[q] = 0;
+      shared_served[q] = 0;
+    end
+  endfunction
 
   // MODEL COMPARISON
   function automatic void mismatch(string name, string expected, string seen);
@@ -424,6 +472,22 @@ module rsch_tb;
 
   // COMMAND CHECKER
   // Every rule of the command timing table, on the stream at the pins.
+
+  // A held bank still takes the activates of the first 4 cycles of its hold and the reads of
+  // bundles already activated, up to the controller's read window of the timing in force.
+  function automatic void check_held_bank(longint c, int bank, string command);
+    int rcd = cfg_value[ADDR_T_RCD] == 0 ? 1 : cfg_value[ADDR_T_RCD];
+    int ccd = cfg_value[ADDR_T_CCD_L] == 0 ? 1 : cfg_value[ADDR_T_CCD_L];
+    int tail;
+    if (hold_since[bank] < 0) return;
+    tail = int'(c - hold_since[bank]);
+    held_commands++;
+    if (tail > held_tail_worst) held_tail_worst = tail;
+    if (tail > 4 + rcd + 8 * ccd)
+      fail($sformatf("%s of bank %0d %0d cycles after its hold was seen (clk edge %0d), past the window of 4 + T_RCD + 8 * T_CCD_L = %0d",
+                     command, bank, tail, hold_since[bank], 4 + rcd + 8 * ccd));
+  endfunction
+
   function automatic void check_activate(longint a, int bank, bit [14:0] row);
     int g = bank / 4;
     bit [16:0] hold = hold_history[(a - 5) % 8];
@@ -443,6 +507,7 @@ module rsch_tb;
     end
     if (hold[16]) fail("activate more than 4 cycles after cp_act_hold was raised");
     if (hold[bank]) fail($sformatf("activate more than 4 cycles after bank %0d was held", bank));
+    check_held_bank(a, bank, "activate");
     if (first_act_after_reset < 0) begin
       first_act_after_reset = a;
       if (core_resets > 0)
@@ -471,6 +536,7 @@ module rsch_tb;
       fail($sformatf("T_RCD: read %0d cycles after the activate of bank %0d", r - open_act[bank], bank));
     if (r - chk_group_read[g] < cfg_value[ADDR_T_CCD_L])
       fail($sformatf("T_CCD_L: reads to group %0d %0d cycles apart", g, r - chk_group_read[g]));
+    check_held_bank(r, bank, $sformatf("read of q%0d/s%0d", q, s));
     if (open_has_tag[bank] && open_tag[bank] != tag)
       fail($sformatf("bank %0d mixes the reads of tags %0h and %0h", bank, open_tag[bank], tag));
     open_has_tag[bank] = 1;
@@ -482,6 +548,7 @@ module rsch_tb;
     if (book[q][s].request.row != open_row[bank])
       fail($sformatf("bundle q%0d/s%0d asked for row %0h, bank %0d has row %0h open", q, s,
                      book[q][s].request.row, bank, open_row[bank]));
+    if (bank == shared_bank && book[q][s].reads == 0) count_grant(q, open_act[bank]);
     want_column = book[q][s].request.column + book[q][s].reads;
     if (column != want_column)
       fail($sformatf("read %0d of bundle q%0d/s%0d goes to column %0d, not %0d", book[q][s].reads, q, s,
@@ -550,6 +617,7 @@ module rsch_tb;
       book[q][s].accepted = t;
     end
     accepted_at[presented.bank].push_back(t);
+    if (presented.bank == shared_bank) shared_waiting[q].push_back(t);
   endfunction
 
   // LATENCY FROM A BANK GOING FREE
@@ -678,12 +746,39 @@ module rsch_tb;
       next_seq[q] = 0;
       next_release[q] = 0;
       parked[q].delete();
+      shared_waiting[q].delete();
       for (int s = 0; s < 32; s++) book[q][s] = '{default: 0};
     end
     for (int b = 0; b < 16; b++) begin
       accepted_at[b].delete();
       for (int q = 0; q < 32; q++) outstanding_bq[b][q] = 0;
     end
+  endfunction
+
+  // Knobs of the queue manager and controller as each test finds them.
+  function automatic void default_knobs();
+    traffic = 0;
+    traffic_rate = 100;
+    queue_mask = '1;
+    bank_mask = '1;
+    bank_cap = 1000;
+    total_cap = 128;
+    fixed_length = 3;
+    credit_auto = 1;
+    credit_mask = '1;
+    cushion = 8;
+    cp_delay_low = 2;
+    cp_delay_high = 40;
+    cp_rate = 100;
+    cp_withhold = 0;
+    duplicate_percent = 0;
+    bank_hold_knob = 0;
+    act_hold_knob = 0;
+    turn_knob = 0;
+    random_holds = 0;
+    random_turn = 0;
+    early_credit = 0;
+    probe_queue = -1;
   endfunction
 
   function automatic void enter_reset();
@@ -730,6 +825,9 @@ module rsch_tb;
     t = cycle_count;
     in = pins();
     hold_history[t % 8] = {cp_act_hold, cp_bank_hold};
+    for (int b = 0; b < 16; b++)
+      if (!cp_bank_hold[b]) hold_since[b] = -1;
+      else if (hold_since[b] < 0) hold_since[b] = t;
     if (!cp_act_hold) act_hold_edge = -1;
     else if (act_hold_edge < 0) act_hold_edge = t;
 
@@ -1170,6 +1268,14 @@ module rsch_tb;
   endtask
 
   task automatic finish_run();
+    end_checks();
+    check_sweep();
+    if (!finished) $display("BENCH PASS");
+    finished = 1;
+    $finish;
+  endtask
+
+  task automatic end_checks();
     drain();
     check_status("at the end of the run");
     reg_expect(ADDR_RELEASES, model.releases_register, "release count");
@@ -1178,10 +1284,6 @@ module rsch_tb;
                    model.events.second_iteration, model.events.multi_grant, model.events.preference,
                    model.events.override, model.events.write_waits, model.events.scan_skips,
                    model.events.late_completions, model.events.occupancy_stalls, model.events.window_stalls));
-    check_sweep();
-    if (!finished) $display("BENCH PASS");
-    finished = 1;
-    $finish;
   endtask
 
   function automatic void expect_event(int count, string what);
@@ -1198,15 +1300,33 @@ module rsch_tb;
   end
 
   // TESTS
+  // +test=A,B runs the tests in turn without a reset between them. Each starts from the bench's
+  // knobs, its own stream of random numbers and fresh model events.
+  int seed = 1;
+
+  function automatic void seed_for(string name);
+    rng_state = 32'(seed) * 32'h9e37_79b9 ^ 32'h1234_5678;
+    foreach (name[i]) rng_state = rng_state * 33 + 32'(name[i]);
+    if (rng_state == 0) rng_state = 1;
+  endfunction
+
   initial begin
-    int seed;
-    seed = 1;
-    void'($value$plusargs("test=%s", test));
+    string list;
+    string tests[$];
+    int from;
+    list = "workload";
+    from = 0;
+    void'($value$plusargs("test=%s", list));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
-    rng_state = 32'(seed) * 32'h9e37_79b9 ^ 32'h1234_5678;
-    foreach (test[i]) rng_state = rng_state * 33 + 32'(test[i]);
-    if (rng_state == 0) rng_state = 1;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    test = tests[0];
+    seed_for(test);
+    default_knobs();
     model = new();
     cfg_defaults();
     forget_traffic();
@@ -1216,21 +1336,32 @@ module rsch_tb;
     rst_n = 1'b1;
     wait_ready();
     note($sformatf("core ready %0d cycles after its reset ended", ready_edge - release_edge));
-    case (test)
-      "workload": run_workload();
-      "latency": run_latency();
-      "collide": run_collide();
-      "lengths": run_lengths();
-      "full": run_full();
-      "range": run_range();
-      "timing": run_timing();
-      "core_reset": run_core_reset();
-      "reg_reset": run_reg_reset();
-      "reg_phase": run_reg_phase();
-      "holds": run_holds();
-      "mix": run_mix();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        end_checks();
+        test = tests[i];
+        seed_for(test);
+        default_knobs();
+        model.events = '{default: 0};
+      end
+      case (test)
+        "workload": run_workload();
+        "latency": run_latency();
+        "collide": run_collide();
+        "lengths": run_lengths();
+        "full": run_full();
+        "range": run_range();
+        "timing": run_timing();
+        "core_reset": run_core_reset();
+        "reg_reset": run_reg_reset();
+        "reg_phase": run_reg_phase();
+        "holds": run_holds();
+        "mix": run_mix();
+        "fairness": run_fairness();
+        "hold_window": run_hold_window();
+        default: fail($sformatf("unknown test %s", test));
+      endcase
+    end
     finish_run();
   end
 
@@ -2063,6 +2194,119 @@ module rsch_tb;
     wait_idle(4000);
     expect_event(model.events.preference, "an accept that preferred a group not turning");
     note($sformatf("reads went on for at most %0d cycles after cp_act_hold rose", act_hold_tail_worst));
+  endtask
+
+  // ONE BANK SHARED BY EVERY QUEUE
+  // The bank's free slots recur every NUM_QUEUES slots, so its grants all meet one queue pointer.
+  // Ages with ties at 255 taken by the earlier slot to reach it let each other queue be granted
+  // once at most between two grants of a waiting queue, hence the bound of NUM_QUEUES - 1.
+  task automatic run_fairness();
+    int bank = 5;
+
+    // the bank goes free in phase 0 and is activated 8 cycles later, every NUM_QUEUES slots
+    set_timing(4 * NUM_QUEUES - 8, 13, 10, 2, 4, 15, 2);
+    reg_write_cfg(ADDR_PENALTY, 16);
+    enable();
+    shared_load(bank, 3200, 0, "free every NUM_QUEUES slots by T_RC");
+
+    // default timing, the bank let go from phase 3 of slot s - 1 to phase 3 of slot s for
+    // s mod NUM_QUEUES = 1
+    set_timing(43, 13, 17, 2, 4, 15, 2);
+    enable();
+    shared_load(bank, 5600, 1, "let go by its hold one slot in NUM_QUEUES");
+  endtask
+
+  task automatic shared_load(int bank, int length, bit gaps, string how);
+    int next = 0;
+    cp_delay_low = 1;
+    cp_delay_high = 20;
+    share_bank(bank);
+    for (int n = 0; n < length; n++) begin
+      if (todo.size() == 0)
+        for (int i = 0; i < NUM_QUEUES; i++) begin
+          int q = (next + i) % NUM_QUEUES;
+          if (outstanding_bq[bank][q] == 0) begin
+            send(q, bank);
+            next = (q + 1) % NUM_QUEUES;
+            break;
+          end
+        end
+      // a knob set now reaches the pins in the cycle after model.cycle
+      if (gaps) bank_hold_knob[bank] = (model.cycle + 2) / 4 % NUM_QUEUES != 1;
+      cycles(1);
+    end
+    bank_hold_knob[bank] = 0;
+    for (int q = 0; q < NUM_QUEUES; q++)
+      if (shared_waiting[q].size() != 0 && cycle_count - shared_waiting[q][0] > wait_worst) begin
+        wait_worst = cycle_count - shared_waiting[q][0];
+        wait_worst_queue = q;
+      end
+    note($sformatf("bank %0d %s: %0d grants, at most %0d to other queues while queue %0d waited, longest wait %0d cycles (queue %0d)",
+                   bank, how, shared_grants, passed_worst, passed_worst_queue, wait_worst, wait_worst_queue));
+    begin
+      string never = "";
+      for (int q = 0; q < NUM_QUEUES; q++) if (shared_served[q] == 0) never = {never, $sformatf(" %0d", q)};
+      if (never != "")
+        fail($sformatf("bank %0d %s: queues%s were never granted in %0d grants while the load lasted", bank, how,
+                       never, shared_grants));
+    end
+    if (passed_worst > NUM_QUEUES - 1)
+      fail($sformatf("bank %0d %s: queue %0d waited through %0d grants to other queues, more than NUM_QUEUES - 1 = %0d",
+                     bank, how, passed_worst_queue, passed_worst, NUM_QUEUES - 1));
+    if (shared_grants <= NUM_QUEUES)
+      fail($sformatf("bank %0d %s: only %0d grants while the load lasted", bank, how, shared_grants));
+    wait_idle(8000);
+    shared_bank = -1;
+  endtask
+
+  // HOLD AGAINST THE READ WINDOW
+  // Group 0 is held again at every offset from its first activate up to the read window, and the
+  // command checker judges each command of a held bank.
+  task automatic run_hold_window();
+    hold_sweep(43, 13, 17, 2, 4, 15, 2);
+    hold_sweep(48, 15, 19, 3, 5, 17, 3);
+    expect_event(held_commands, "a command of a held bank");
+  endtask
+
+  task automatic hold_sweep(int t_rc, int t_rcd, int t_rpre, int t_rrd_s, int t_rrd_l, int t_faw, int t_ccd_l);
+    int window = 4 + (t_rcd == 0 ? 1 : t_rcd) + 8 * (t_ccd_l == 0 ? 1 : t_ccd_l);
+    int worst = 0;
+    int worst_offset = 0;
+    set_timing(t_rc, t_rcd, t_rpre, t_rrd_s, t_rrd_l, t_faw, t_ccd_l);
+    cp_delay_low = 1;
+    cp_delay_high = 10;
+    bank_hold_knob[3:0] = 4'hf;
+    enable();
+
+    // The bench follows CONTROL only once its write is acknowledged, so the four are held back by
+    // the group's hold rather than by the enable.
+    for (int offset = 2; offset <= window; offset++) begin
+      int activates = activates_seen;
+      longint first;
+      bank_hold_knob[3:0] = 4'hf;
+      for (int b = 0; b < 4; b++) send(1 + b, b);
+      cycles(30);
+      bank_hold_knob[3:0] = 0;
+      for (int waited = 0; activates_seen == activates; waited++) begin
+        if (waited > 200) fail($sformatf("the bundles of group 0 were not activated in the episode at offset %0d", offset));
+        cycles(1);
+      end
+      first = chk_recent[0];
+
+      // a knob set after edge e reaches the pins at edge e + 2
+      while (cycle_count < first + offset - 2) cycles(1);
+      held_tail_worst = 0;
+      bank_hold_knob[3:0] = 4'hf;
+      cycles(window + 8);
+      if (held_tail_worst > worst) begin
+        worst = held_tail_worst;
+        worst_offset = offset;
+      end
+      bank_hold_knob[3:0] = 0;
+      wait_idle(2000);
+    end
+    note($sformatf("T_RCD %0d, T_CCD_L %0d: group 0 held at offsets 2 to %0d from its first activate, the latest command of a held bank %0d cycles after the hold (offset %0d), window %0d",
+                   t_rcd, t_ccd_l, window, worst, worst_offset, window));
   endtask
 
   // EVERYTHING AT ONCE
