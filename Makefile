@@ -352,6 +352,7 @@ endif
 
 ifneq ($(wildcard tests/tests.mk),)
 include tests/tests.mk
+include tests/window/window.mk
 endif
 
 include flow/reports.mk
