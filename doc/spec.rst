@@ -185,13 +185,16 @@ keeps ``T_RRD_S``, ``T_RRD_L``, ``T_FAW`` and the four-cycle rule against the
 activates already sent or selected. Two activates of one group are also at
 least 4 x ``T_CCD_L`` cycles apart (``T_CCD_L`` taken as at least 1), the time
 that a bundle's reads take in its group. The bank must not be held,
-``cp_act_hold``'s register must be clear, and fewer than 8 bundles, and fewer
-than 2 of the bank's group, may be between selection and last read. A group
-therefore never takes bundles faster than it can read them, a bundle waits
-behind the reads of one other bundle of its group at most, and each bundle's
-last read comes at most ``T_RCD + 8 x T_CCD_L`` cycles after its activate
-(each taken as at least 1), the read window that the controller allows for a
-held bank. Among the legal reservations it takes the oldest whose group differs
+``cp_act_hold``'s register must be clear, and fewer than 8 bundles may be
+between selection and last read. A group therefore never takes bundles faster
+than it can read them, and each bundle's last read comes at most
+``T_RCD + 8 x T_CCD_L`` cycles after its activate (each taken as at least 1),
+the read window that the controller allows for a held bank. The bundle two
+before it in the same group was activated at least 8 x ``T_CCD_L`` earlier, so
+its window has closed by the time this one's reads may start, and the bundle
+waits behind the reads of one other bundle of its group at most. The builder's
+random test (``make window-test``) checks the window over the whole range of
+every timing register. Among the legal reservations it takes the oldest whose group differs
 from the last selected activate's, and else the oldest. Age is by match slot,
 then by bank number.
 

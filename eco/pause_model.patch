@@ -25,7 +25,7 @@
      int grant_queue[16];
      int match_bank_queue[16];                    // queue matched to the bank this slot, or -1
      int match_queue_bank[32];                    // bank matched to the queue this slot, or -1
-@@ -182,6 +186,7 @@
+@@ -181,6 +185,7 @@
      function void config_defaults();
        enable = 0;
        penalty = DEFAULT_PENALTY;
@@ -33,7 +33,7 @@
        t_rc = DEFAULT_T_RC;
        t_rcd = DEFAULT_T_RCD;
        t_rpre = DEFAULT_T_RPRE;
-@@ -241,6 +246,7 @@
+@@ -239,6 +244,7 @@
        end
        slot_penalty = 0;
        slot_turn = 0;
@@ -41,7 +41,7 @@
        last_group = -1;
        flight_count = 0;
        pend_valid = 0;
-@@ -311,9 +317,17 @@
+@@ -309,9 +315,17 @@
               cycle >= last_act[b] + t_rc && cycle >= last_pre[b] + t_rpre;
      endfunction
  
@@ -61,7 +61,7 @@
      endfunction
  
      function void grant();
-@@ -322,6 +336,9 @@
+@@ -320,6 +334,9 @@
          grant_queue[b] = -1;
          if (match_bank_queue[b] >= 0 || !bank_free(b)) continue;
          for (int q = 0; q < NUM_QUEUES; q++)
@@ -71,7 +71,7 @@
            if (eligible(b, q) && (best < 0 || ranks_above(q, best))) best = q;
          grant_queue[b] = best;
          if (best < 0) continue;
-@@ -609,12 +626,14 @@
+@@ -606,12 +623,14 @@
              saturated_key[q] = (slot + 1) * NUM_QUEUES + (q - (slot + 1) % NUM_QUEUES + NUM_QUEUES) % NUM_QUEUES;
            was_saturated[q] = age[q] == 255;
          end
@@ -87,7 +87,7 @@
            end
          end
          for (int q = 0; q < NUM_QUEUES; q++) begin
-@@ -633,6 +652,7 @@
+@@ -630,6 +649,7 @@
          end
          slot_penalty = penalty;
          slot_turn = turn_reg;

@@ -139,7 +139,7 @@
    output logic [NUM_QUEUES-1:0][NUM_QUEUES-1:0] prec,  // prec[i][j]: i ranks above j
    output logic [NUM_QUEUES-1:0] age_zero,
    output logic [NUM_QUEUES-1:0] queue_first,           // queue at or above the slot's queue pointer
-@@ -55,6 +57,7 @@
+@@ -56,6 +58,7 @@
    logic [NUM_QUEUES-2:0] first_q;                        // the last queue is never below the pointer
    logic [PAIRS-1:0] above_next;
    logic [PAIRS-1:0] above;
@@ -147,7 +147,7 @@
    logic slot_clk;
  
    // BOUNDARY REGISTERS
-@@ -184,9 +187,11 @@
+@@ -186,9 +189,11 @@
        first_q <= '1;
        pref <= '0;
        turn_mask <= '0;
@@ -159,7 +159,7 @@
        first_q <= first_next[NUM_QUEUES-2:0];
        turn_mask <= ws_turn_q;
        for (int q = 0; q < NUM_QUEUES; q++) begin
-@@ -197,8 +202,10 @@
+@@ -199,8 +204,10 @@
    end
  
    assign queue_first = {1'b1, first_q};
@@ -170,7 +170,7 @@
    always_ff @(posedge slot_clk) begin
      if (rst) begin
        age <= '0;
-@@ -206,7 +213,7 @@
+@@ -208,7 +215,7 @@
        for (int q = 0; q < NUM_QUEUES; q++) begin
          if (match_queue[q]) begin
            age[q] <= '0;

@@ -151,7 +151,6 @@ package rsch_model_pkg;
     longint group_read[4];
     int last_group;
     int flight_count;
-    int group_flight[4];                         // bundles of the group from selection to last read
     bit pend_valid;
     longint pend_select;
     bundle_t pend_bundle;
@@ -237,7 +236,6 @@ package rsch_model_pkg;
         recent_act[i] = NEVER;
         group_act[i] = NEVER;
         group_read[i] = NEVER;
-        group_flight[i] = 0;
       end
       slot_penalty = 0;
       slot_turn = 0;
@@ -397,7 +395,6 @@ package rsch_model_pkg;
       if (act_hold_reg || flight_count >= FLIGHT) return -1;
       for (int b = 0; b < 16; b++) begin
         if (!activate_legal(b)) continue;
-        if (group_flight[b / 4] >= 2) continue;
         if (best_any < 0 || older(b, best_any)) best_any = b;
         if (b / 4 != last_group && (best_other < 0 || older(b, best_other))) best_other = b;
       end
@@ -663,7 +660,6 @@ package rsch_model_pkg;
         if (k == bundle.length) begin
           flight.delete(issue);
           flight_count--;
-          group_flight[bundle.bank / 4]--;
           busy[bundle.bank] = 0;
           last_pre[bundle.bank] = cycle + 1;
         end else flight[issue].reads = k + 1;
@@ -690,7 +686,6 @@ package rsch_model_pkg;
         res_valid[sel_bank] = 0;
         busy[sel_bank] = 1;
         flight_count++;
-        group_flight[g]++;
         occupancy[sel_bank][bundle.queue]--;
         last_act[sel_bank] = cycle + 4;
         for (int i = 3; i > 0; i--) recent_act[i] = recent_act[i - 1];

@@ -290,12 +290,6 @@ module rsch_cmd_builder
     end
   end
 
-  // GROUP COUNTS
-  // At most two bundles of one group are between selection and last read, so
-  // a bundle waits behind the reads of one other bundle of its group at most.
-  logic [1:0]            group_count [NUM_GROUPS];
-  logic [NUM_GROUPS-1:0] group_finishing;
-
   // IDLE FLAG
   // With no reservation there is no selection, so only a finishing bundle can empty the count.
   logic idle_next;
@@ -327,9 +321,7 @@ module rsch_cmd_builder
 
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      legal_next[g] = common_next
-                      && same_group_wait[g] <= 5'd1
-                      && (group_count[g] < 2'd2 || group_finishing[g]);
+      legal_next[g] = common_next && same_group_wait[g] <= 5'd1;
       for (int h = 0; h < NUM_GROUPS; h++) begin
         if (h != g && other_group_wait[h] > 4'd1) begin
           legal_next[g] = 1'b0;
@@ -489,22 +481,6 @@ module rsch_cmd_builder
         if (flight_bank[k] == BANK_BITS'(b)) begin
           precharge_bank[b] = precharge_bank[b] | (issue[k] & flight_last[k]);
         end
-      end
-    end
-  end
-
-  assign group_finishing = issue_group & {NUM_GROUPS{finishing}};
-
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < NUM_GROUPS; g++) begin
-      logic entering;
-      entering = selecting && selected_group == GROUP_BITS'(g);
-      if (rst) begin
-        group_count[g] <= '0;
-      end else if (entering && !group_finishing[g]) begin
-        group_count[g] <= group_count[g] + 2'd1;
-      end else if (group_finishing[g] && !entering) begin
-        group_count[g] <= group_count[g] - 2'd1;
       end
     end
   end

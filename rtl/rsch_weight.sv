@@ -51,6 +51,7 @@ module rsch_weight
   logic [NUM_QUEUES-1:0][AGE_BITS-1:0] age;
   logic [NUM_QUEUES-1:0] saturated;
   logic [NUM_QUEUES-1:0] saturated_q;                    // age at its maximum when the order last loaded
+  logic [NUM_QUEUES-1:0] settled;                        // saturated since before the last load
   logic [NUM_QUEUES-1:0] first_next;
   logic [NUM_QUEUES-2:0] first_q;                        // the last queue is never below the pointer
   logic [PAIRS-1:0] above_next;
@@ -153,13 +154,14 @@ module rsch_weight
     first_next[NUM_QUEUES-1] = 1'b1;
     for (int i = 0; i < NUM_QUEUES; i++) begin
       saturated[i] = &age[i];
+      settled[i] = saturated[i] & saturated_q[i];
     end
     for (int i = 0; i < NUM_QUEUES; i++) begin
       for (int j = i + 1; j < NUM_QUEUES; j++) begin
-        if (saturated[i] && saturated[j] && (saturated_q[i] || saturated_q[j])) begin
-          above_next[pair(i, j)] = saturated_q[i] && (!saturated_q[j] || above[pair(i, j)]);
+        if (settled[i] && settled[j]) begin
+          above_next[pair(i, j)] = above[pair(i, j)];
         end else begin
-          above_next[pair(i, j)] = {age[i], first_next[i]} >= {age[j], first_next[j]};
+          above_next[pair(i, j)] = {settled[i], age[i], first_next[i]} >= {settled[j], age[j], first_next[j]};
         end
       end
     end

@@ -1,7 +1,7 @@
 # deliberate test bug: the credit age of a paused queue is cleared in every slot
 --- a/rtl/rsch_weight.sv
 +++ b/rtl/rsch_weight.sv
-@@ -211,7 +211,7 @@
+@@ -213,7 +213,7 @@
        age <= '0;
      end else begin
        for (int q = 0; q < NUM_QUEUES; q++) begin

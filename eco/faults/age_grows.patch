@@ -1,7 +1,7 @@
 # deliberate test bug: the credit age of a paused queue keeps growing
 --- a/rtl/rsch_weight.sv
 +++ b/rtl/rsch_weight.sv
-@@ -213,7 +213,7 @@
+@@ -215,7 +215,7 @@
        for (int q = 0; q < NUM_QUEUES; q++) begin
          if (match_queue[q]) begin
            age[q] <= '0;

@@ -1,7 +1,7 @@
 # deliberate test bug: a credit update for a paused queue is dropped
 --- a/rtl/rsch_weight.sv
 +++ b/rtl/rsch_weight.sv
-@@ -71,7 +71,7 @@
+@@ -72,7 +72,7 @@
        ws_turn_q <= '0;
      end else begin
        for (int q = 0; q < NUM_QUEUES; q++) begin

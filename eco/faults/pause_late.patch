@@ -1,7 +1,7 @@
 # deliberate test bug: the slot copy of the pause bits takes one more slot, so a pause or release applies one slot late
 --- a/rtl/rsch_weight.sv
 +++ b/rtl/rsch_weight.sv
-@@ -58,6 +58,7 @@
+@@ -59,6 +59,7 @@
    logic [PAIRS-1:0] above_next;
    logic [PAIRS-1:0] above;
    logic [NUM_QUEUES-1:0] paused;                         // pause bits of the slot
@@ -9,7 +9,7 @@
    logic slot_clk;
  
    // BOUNDARY REGISTERS
-@@ -188,10 +189,12 @@
+@@ -190,10 +191,12 @@
        pref <= '0;
        turn_mask <= '0;
        paused <= '0;

@@ -30,19 +30,17 @@ window-test: rtl/rsch_pkg.sv rtl/rsch_cmd_builder.sv $(WINDOW_BENCH)
 	$(call window_run,$(WINDOW_BUILD)/builder,wide,$(WINDOW_WIDE))
 	$(call window_run,$(WINDOW_BUILD)/builder,focus,$(WINDOW_FOCUS))
 
-# Two damaged builders must fail the focus run: one without the spacing of a group's activates,
-# and one without that spacing and without the limit of two bundles of a group in flight.
+# Two damaged builders must fail the focus run: one without the spacing of a group's activates, and
+# one that spaces them by 3 x T_CCD_L only.
 WINDOW_NO_SPACING := 's/same_group_wait\[g\] <= same_group_load;/same_group_wait[g] <= {1'"'"'b0, rrd_l_load};/'
-WINDOW_NO_LIMIT := 's/(group_count\[g\] < 2.d2 || group_finishing\[g\])/1'"'"'b1/'
+WINDOW_SHORT_SPACING := 's/? 5.d3 : {t_ccd_l, 2.b00} - 5.d1;/? 5'"'"'d2 : 5'"'"'(3 * t_ccd_l) - 5'"'"'d1;/'
 
 window-test-bad: rtl/rsch_pkg.sv rtl/rsch_cmd_builder.sv $(WINDOW_BENCH)
-	@for case in no_spacing no_spacing_no_limit; do \
+	@for case in no_spacing short_spacing; do \
 	    dir=$(WINDOW_BUILD)/$$case; mkdir -p $$dir; \
-	    sed -e $(WINDOW_NO_SPACING) rtl/rsch_cmd_builder.sv > $$dir/rsch_cmd_builder.sv; \
-	    if [ $$case = no_spacing_no_limit ]; then sed -i -e $(WINDOW_NO_LIMIT) $$dir/rsch_cmd_builder.sv; fi; \
-	    changed=$$(diff rtl/rsch_cmd_builder.sv $$dir/rsch_cmd_builder.sv | grep -c '^>' || true); \
-	    want=1; [ $$case = no_spacing_no_limit ] && want=2; \
-	    if [ "$$changed" != "$$want" ]; then echo "window-test-bad: the damage of $$case did not apply"; exit 1; fi; \
+	    if [ $$case = no_spacing ]; then damage=$(WINDOW_NO_SPACING); else damage=$(WINDOW_SHORT_SPACING); fi; \
+	    sed -e "$$damage" rtl/rsch_cmd_builder.sv > $$dir/rsch_cmd_builder.sv; \
+	    if cmp -s rtl/rsch_cmd_builder.sv $$dir/rsch_cmd_builder.sv; then echo "window-test-bad: the damage of $$case did not apply"; exit 1; fi; \
 	    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module window_tb \
 	        -Mdir $$dir rtl/rsch_pkg.sv $$dir/rsch_cmd_builder.sv $(WINDOW_BENCH) > $$dir/build.log 2>&1 \
 	        || { grep -m 20 '%Error' $$dir/build.log; exit 1; }; \
