@@ -207,8 +207,8 @@ cell_mix:
 	env DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -no_splash -exit tests/cell_mix.tcl
 
 # SIGN-OFF
-# The sign-off command judges the final views of each build, release 1.0, the queue pause ECO on
-# 1.0's routed database, the 1.0 GHz grade with its spare cells (A0), its metal revision A1 and the
+# The sign-off command judges the final views of each build, release 1.0, release 1.1 in 1.0's
+# slot, the 1.0 GHz grade with its spare cells (A0), its metal revision A1 and the
 # compact and low-power derivatives, and the own checks then run on the same views: the scan shift and reset simulations on the final
 # netlist and the floorplan and scan check on the routed DEF, each beside its damaged copy, then the
 # clock report, the cell mix, the SRAM paths with the assumed latency and the hold margin. Every
@@ -256,14 +256,14 @@ signoff-lp:
 
 # The two derivatives are built side by side, each on SIGNOFF_JOBS threads of layout, and signed
 # off side by side last.
-signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final a1-final
+signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) pause-final grade-final a1-final
 	@$(MAKE) --no-print-directory -j2 --output-sync=target compact-final lp-final
 	@mkdir -p build && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -j2 --output-sync=target signoff-base signoff-eco
 	@$(MAKE) --no-print-directory -j2 --output-sync=target signoff-grade signoff-a1
 	@$(MAKE) --no-print-directory -j2 --output-sync=target signoff-compact signoff-lp
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:$$(tr -d '\n' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: SIGNOFF PASS for 1.0, the ECO, the 1.0 GHz grade, its revision A1, the compact derivative and the low-power derivative, and every own check passed on each"
+	@echo "signoff: SIGNOFF PASS for 1.0, 1.1, the 1.0 GHz grade, its revision A1, the compact derivative and the low-power derivative, and every own check passed on each"
 
 .PHONY: signoff-base signoff-eco signoff-grade signoff-a1 signoff-compact signoff-lp
 

@@ -1,7 +1,7 @@
-# QUEUE PAUSE ECO
-# The change is made on release 1.0's routed database. The patches in eco/ are applied to a copy of
-# the sources under the ECO's build folder, which is synthesized with 1.0's settings, and the
-# netlist change is then carried into 1.0's final database by the ECO stages below.
+# QUEUE PAUSE RELEASE (1.1)
+# The patches in eco/ are applied to a copy of the sources under the build folder of release 1.1,
+# which every build of 1.1's function takes. Release 1.1 is laid out anew from them in 1.0's outline,
+# pins and power layers, with 1.0's constraints and a settings file that holds only what differs.
 ECO := rsch_pause
 ECO_BUILD := build/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
@@ -34,106 +34,32 @@ $(ECO_SRC)/patched: $(ECO_STAMPS)/src.sum
 
 eco-src: $(ECO_SRC)/patched
 
-# SYNTHESIS
-# 1.0's script, libraries and constraints, on the patched sources.
-$(ECO_STAMPS)/synth.sum: $(ECO_SRC)/patched FORCE
-	$(call stamp,$(SYNTH_VERSION) $(notdir $(LIBERTY)),design.json $(ECO_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT))
+.PHONY: eco-src
 
-$(ECO_NETLIST): private SYNTH_DIR := $(ECO_BUILD)/synth
-$(ECO_NETLIST): private SYNTH_REPORTS := $(ECO_REPORTS)/synth
-$(ECO_NETLIST): private LOG_DIR := $(ECO_LOGS)
-$(ECO_NETLIST): private RTL_FILES := $(ECO_RTL_FILES)
-$(ECO_NETLIST): $(ECO_STAMPS)/synth.sum
-	$(run_synthesis)
-
-eco-synth: $(ECO_NETLIST)
-
-.PHONY: eco-src eco-synth
-
-# CHANGE OF THE NETLIST
-# The cones are found against 1.0's synthesized netlist and its routed design.
+# RELEASE 1.0'S VIEWS
+# The final stage of 1.0 writes its routed DEF and netlist beside its database. The chain table of
+# the scan stitch comes before them, and stays without a rule of its own, because the checks of a
+# placed stage read it too.
 BASE_FINAL_DB := $(BASE_BUILD)/pnr/final.odb
 BASE_FINAL_DEF := $(BASE_BUILD)/final/$(DESIGN).def
 BASE_NETLIST := $(BASE_BUILD)/final/$(DESIGN).v
 BASE_CHAINS := $(BASE_BUILD)/reports/scan_chains.tsv
 
-# The final stage of 1.0 writes its routed DEF and netlist beside its database. The chain table of
-# the scan stitch comes before them, and stays without a rule of its own, because the checks of a
-# placed stage read it too.
 $(BASE_FINAL_DEF) $(BASE_NETLIST): $(BASE_FINAL_DB) ;
-ECO_CHANGE := $(ECO_RESULTS)/eco_change.tcl
 
-$(ECO_STAMPS)/cones.sum: $(ECO_NETLIST) $(BASE_NETLIST) $(BASE_FINAL_DEF) FORCE
-	$(call stamp,cones,$(ECO_NETLIST) $(BASE_NETLIST) $(BASE_FINAL_DEF) flow/eco_cones.py)
+# LAYOUT OF RELEASE 1.1
+# The floorplan copies the pins of the routed DEF that the settings name, 1.0's. The frozen outline
+# takes 1.1's larger cell area, so the floorplan check allows 52% (specification, Engineering
+# changes).
+ECO_SETTINGS := eco/$(ECO).tcl
+ECO_PIN_SOURCE := $(shell sed -n 's/^set pin_source_def //p' $(ECO_SETTINGS))
+ECO_VARS := BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" FLOW_SETTINGS=$(ECO_SETTINGS) \
+    FLOORPLAN_INPUTS=$(ECO_PIN_SOURCE) SIGNOFF_CONFIG=signoff/$(ECO).toml SIGNOFF_STAGE=final UTILIZATION_MAX=52.0
+ECO_STAGE := final
 
-$(ECO_CHANGE): $(ECO_STAMPS)/cones.sum
-	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	$(PYTHON) flow/eco_cones.py --old $(BASE_NETLIST) --new $(ECO_NETLIST) --routed-def $(BASE_FINAL_DEF) \
-	    --platform $(PLATFORM_DIR) -o $@ --report $(ECO_REPORTS)/eco_cones.txt
-
-eco-cones: $(ECO_CHANGE)
-
-# LAYOUT STAGES
-# $(1) is the stage, $(2) its script in flow/, $(3) the inputs that the stamp covers
-define eco_stage
-$(ECO_STAMPS)/$(1).sum: $(3) FORCE
-	$$(call stamp,$$(PNR_SETTINGS),$(3) $$(FUNC_SDC) $$(FLOW_COMMON) flow/$(2).tcl)
-
-$(ECO_RESULTS)/$(1).odb $(ECO_RESULTS)/$(1).def &: private RESULTS_DIR := $(ECO_RESULTS)
-$(ECO_RESULTS)/$(1).odb $(ECO_RESULTS)/$(1).def &: private REPORTS_DIR := $(ECO_REPORTS)
-$(ECO_RESULTS)/$(1).odb $(ECO_RESULTS)/$(1).def &: private LOG_DIR := $(ECO_LOGS)
-$(ECO_RESULTS)/$(1).odb $(ECO_RESULTS)/$(1).def &: private NETLIST := $(ECO_NETLIST)
-$(ECO_RESULTS)/$(1).odb $(ECO_RESULTS)/$(1).def &: $(ECO_STAMPS)/$(1).sum
-	$$(call run_stage,$(2),$(1))
-
-$(2): $(ECO_RESULTS)/$(1).def
-endef
-
-$(eval $(call eco_stage,11_eco_netlist,eco_netlist,$(BASE_FINAL_DB) $(ECO_CHANGE) $(BASE_CHAINS)))
-
-.PHONY: eco-cones eco_netlist
-$(eval $(call eco_stage,12_eco_repair,eco_repair,$(ECO_RESULTS)/11_eco_netlist.odb $(STAGE_TIMING) flow/eco_common.tcl tools/eco_repair.tcl))
-.PHONY: eco_repair
-$(eval $(call eco_stage,13_eco_route,eco_route,$(ECO_RESULTS)/12_eco_repair.odb $(STAGE_TIMING) flow/eco_common.tcl tools/eco_repair.tcl))
-$(eval $(call eco_stage,14_eco_fix,eco_fix,$(ECO_RESULTS)/13_eco_route.odb $(STAGE_TIMING) $(FINAL_VIEWS) flow/eco_common.tcl tools/eco_repair.tcl))
-
-# GDS
-ECO_FINAL_DEF := $(ECO_BUILD)/final/$(DESIGN).def
-ECO_GDS := $(ECO_BUILD)/final/$(DESIGN).gds
-
-$(ECO_STAMPS)/gds.sum: FORCE
-	$(call stamp,merge,$(ECO_FINAL_DEF) flow/merge_gds.py)
-
-$(ECO_GDS): $(ECO_STAMPS)/gds.sum
-	@echo "gds: merging $(ECO_FINAL_DEF), log $(ECO_LOGS)/merge_gds.log"
-	@$(PYTHON) flow/merge_gds.py --def $(ECO_FINAL_DEF) --gds $@ --platform $(PLATFORM_DIR) \
-	    > $(ECO_LOGS)/merge_gds.log 2>&1 || { tail -20 $(ECO_LOGS)/merge_gds.log; exit 1; }
-
-eco-final: $(ECO_RESULTS)/14_eco_fix.def
-	@$(MAKE) --no-print-directory $(ECO_GDS)
-
-.PHONY: eco_route eco_fix eco-final
-
-# OWN CHECKS AND VIEWS OF THE ECO BUILD
-# The own checks and the hand-off targets run on the ECO's build folder and patched sources.
-ECO_STAGE := 14_eco_fix
-# The frozen outline takes the change's net cell area on top of 1.0's 50.98%, so the floorplan check
-# of the ECO allows 52% (specification, Engineering changes).
-ECO_VARS := BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_STAGE=$(ECO_STAGE) UTILIZATION_MAX=52.0
-
-# CELLS REMOVED BY THE SWEEP
-# The sign-off's frozen placement lists each removed cell of 1.0 under except. The list is written
-# from the netlist stage's report into a file of its own that the ECO configuration includes.
-eco-except: $(ECO_RESULTS)/11_eco_netlist.def
-	@{ echo "# Written by make eco-except from the ECO netlist stage's report: the gates of 1.0 that the"; \
-	   echo "# sweep removed once the change left them without a load."; \
-	   echo "[frozen]"; \
-	   echo "except = ["; \
-	   awk '/^  removed / { printf "    '"'"'%s'"'"',\n", $$2 }' $(ECO_REPORTS)/11_eco_netlist.txt; \
-	   echo "]"; } > signoff/$(ECO)_removed.toml
-	@echo "eco-except: $$(grep -c "^    '" signoff/$(ECO)_removed.toml) removed cells listed in signoff/$(ECO)_removed.toml"
-
-.PHONY: eco-except
+# make pause-TARGET runs TARGET of 1.0's flow or checks on the build of release 1.1.
+pause-%: $(ECO_SRC)/patched $(BASE_FINAL_DEF)
+	@$(MAKE) --no-print-directory $* $(ECO_VARS)
 
 # DAMAGED COPIES OF THE ECO
 # Each patch in eco/faults damages the patched sources in one way. The pause run must end in the

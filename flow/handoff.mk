@@ -23,14 +23,14 @@ CELL_LEF = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22012
 # The views are only read and timed, so they take four threads whatever the flow's count.
 handoff-views handoff-check handoff-check-bad: THREADS = 4
 
-# The views of the queue pause ECO, of the 1.0 GHz grade and of its metal revision A1 are written and
+# The views of release 1.1, of the 1.0 GHz grade and of its metal revision A1 are written and
 # checked in the same way, each in its own build folder, and compared with 1.0's, but for A1's
 # Liberty models, which are compared with the grade's. The compact derivative follows A1, since its
-# models are compared with the ECO's, whose function it has, and its LEF pins with 1.0's by edge,
+# models are compared with 1.1's, whose function it has, and its LEF pins with 1.0's by edge,
 # order and track, since its outline is smaller. The low-power derivative follows, its models
 # compared with the compact derivative's, whose place it takes. The grade's and the derivatives'
 # databases are always their final stage, so a SIGNOFF_STAGE given for 1.0 is not passed on to them.
-handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) eco-final grade-final a1-final compact-final lp-final
+handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) pause-final grade-final a1-final compact-final lp-final
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory handoff-check
 	@$(MAKE) --no-print-directory handoff-check-bad

@@ -1,4 +1,4 @@
-include = ["signoff/rsch.limits.toml", "signoff/power_sources.toml", "signoff/rsch_pause_removed.toml"]
+include = ["signoff/rsch.limits.toml", "signoff/power_sources.toml"]
 name = "rsch_pause"
 design = "eco/rsch_pause.json"
 patience = 3
@@ -56,29 +56,10 @@ scheme = "qualified"
 from = ["u_regport.core_rdata"]
 reason = "read data is held by the core until the request falls and sampled on reg_clk once the synchronized acknowledge is seen"
 
-# ECO ON RELEASE 1.0
+# SLOT OF RELEASE 1.0
+# Release 1.1 is a new placement and route of its function, and must drop into 1.0's slot.
 [frozen]
 start = "build/rsch/final/rsch.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
+keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V7", "V8", "M9"]
-reason = "the queue pause change is an ECO on release 1.0's routed database; the cells under except (signoff/rsch_pause_removed.toml) are gates of 1.0 that the sweep removed once the change left them without a load"
-
-# TARGETS OF THE ECO
-# Derived in the specification, Engineering changes.
-[[goal]]
-figure = "cells_added"
-max = 1600
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 6500
-
-[[goal]]
-figure = "cells_removed"
-
-[[goal]]
-figure = "cells_resized"
+reason = "release 1.1 takes release 1.0's place on the chip: the same outline, pins, pin order and power layers, with placement and routing of its own"
