@@ -100,9 +100,11 @@ port            period            notes
 Each reset is asserted asynchronously and released inside the block through
 its own two-stage synchronizer. The synchronized reset stays asserted for two
 edges of its clock after the pin rises, and every other flop resets
-synchronously on those edges, so the clock must run through the release. After
-a core reset the scoreboard is swept for 128 cycles, and ``rq_ready`` first
-rises when the sweep ends. No request may be sent before.
+synchronously on those edges, so the clock must run through the release.
+``reg_clk`` must give at least two rising edges with ``reg_rst_n`` low before
+``rst_n`` is released, because the register port's flops clear only on those
+edges. After a core reset the scoreboard is swept for 128 cycles, and
+``rq_ready`` first rises when the sweep ends. No request may be sent before.
 
 The block has two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In
 ``shift``, both are 1, both clocks run at 100 MHz, and ``scan_mode`` holds

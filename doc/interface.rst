@@ -143,7 +143,9 @@ Command timing
 
 The block keeps every rule below between its own commands, counting cycles
 between the commands' cycles at the ports. A register value of 0 means no
-constraint beyond the fixed rules.
+constraint beyond the fixed rules. Each interval is timed with the register's
+value at the command that starts it, so a timing write applies to intervals
+that start after it.
 
 =============  ===================================================================
 register       rule
@@ -163,7 +165,9 @@ fixed          activates at least 4 cycles apart, and those of one bank group at
 Full rate (one four-read bundle every 4 cycles, 28.8 GB/s) needs ``T_RRD_S``
 and ``T_RRD_L`` of at most 4, ``T_FAW`` of at most 16, ``T_CCD_L`` of at most 2,
 and successive bundles in different bank groups. The builder prefers a group
-other than the last activate's to get that.
+other than the last activate's to get that. With banks drawn at random, some
+slots find free banks in the last activate's group only, and up to a few read
+cycles in a thousand can then be lost.
 
 Registers
 ---------
@@ -180,7 +184,7 @@ addr     name                  access  reset      fields
 =======  ====================  ======  =========  ====================================================
 0x00     ``ID``                RO      0x5253     block identifier
 0x01     ``CONTROL``           RW      0x0000     bit 0 ``enable``
-0x02     ``STATUS``            RW1C    0x0000     sticky flags below; bits 8 and 9 read only
+0x02     ``STATUS``            RW1C    0x0300     sticky flags below; bits 8 and 9 read only
 0x03     ``PENALTY``           RW      0x0010     bits 7:0 turnaround penalty
 0x04     ``QUEUE_PAUSE_LO``    RW      0x0000     bit q pauses queue q, q = 0 to 15 (ECO build)
 0x05     ``QUEUE_PAUSE_HI``    RW      0x0000     bit q-16 pauses queue q, q = 16 to 31 (ECO build)
@@ -191,7 +195,8 @@ addr     name                  access  reset      fields
 0x14     ``T_RRD_L``           RW      by build   bits 3:0
 0x15     ``T_FAW``             RW      by build   bits 5:0
 0x16     ``T_CCD_L``           RW      by build   bits 2:0
-0x20     ``RELEASES``          RO      0          bits 15:0 bundles released, wrapping
+0x20     ``RELEASES``          RO      0          bits 15:0 bundles released, wrapping; a release
+                                                   counts from the cycle after its ``rl_`` cycle
 =======  ====================  ======  =========  ====================================================
 
 Rows marked (ECO build) exist only in the build with the queue pause change,
@@ -218,17 +223,24 @@ register       1.0, 1.1, 1.2  at 1.111 ns  A1      at 1.000 ns
 
 Bits of ``STATUS``:
 
-===  ======================  ========================================================
-bit  name                    set when
-===  ======================  ========================================================
-0    ``rq_range``            a request for a queue at or above ``NUM_QUEUES`` was dropped
-1    ``cr_range``            a credit for a queue at or above ``NUM_QUEUES`` was dropped
-2    ``cr_overflow``         a credit count saturated at 255
-3    ``cp_stray``            a completion for a tag that is not outstanding was dropped
-4    ``timing_refused``      a timing register write was refused
-8    ``idle``                (read only) no reservation, no bundle in flight
+===  ======================  ===============================================  ===============================
+bit  name                    set when                                         set at the end of
+===  ======================  ===============================================  ===============================
+0    ``rq_range``            a request for a queue at or above                the cycle in which the intake
+                             ``NUM_QUEUES`` was dropped                       examines the head
+1    ``cr_range``            a credit for a queue at or above                 the cycle after the ``cr_``
+                             ``NUM_QUEUES`` was dropped                       cycle
+2    ``cr_overflow``         a credit count saturated at 255                  the second cycle after the
+                                                                              ``cr_`` cycle
+3    ``cp_stray``            a completion for a tag that is not outstanding   the second cycle after the
+                             was dropped                                      ``cp_`` cycle
+4    ``timing_refused``      a timing register write was refused              the cycle in which the core
+                                                                              takes the write
+8    ``idle``                (read only) no reservation, no bundle in
+                             flight; 1 from the cycle in which the last
+                             bundle's last read is at ``cmd_rd_``
 9    ``ready``               (read only) the core is out of reset and swept
-===  ======================  ========================================================
+===  ======================  ===============================================  ===============================
 
 Writing 1 to a sticky bit clears it. A flag set in the same cycle as its clear
 stays set. Unused bits read 0.
@@ -237,7 +249,8 @@ The timing registers (0x10 to 0x16) can be written only while
 ``CONTROL.enable`` is 0 and ``STATUS.idle`` is 1. A write at any other time is
 acknowledged, leaves the register unchanged and sets ``timing_refused``.
 ``CONTROL`` and ``PENALTY`` can be written at any time. A new penalty is used
-from the second slot after the write.
+from slot s+1 when the core takes the write in phase 0, 1 or 2 of slot s, and
+from slot s+2 when it takes it in phase 3.
 
 Pausing a queue
 ---------------
@@ -303,8 +316,9 @@ credit overflow                                    the count saturates at 255, `
 credit update and match on one queue in one cycle  both apply: count + added - 1
 completion for a tag that is not outstanding       dropped, ``cp_stray`` set; a tag is outstanding from
                                                    its request until its release
-second completion for an outstanding tag           its pointer replaces the first one's; the bundle is
-                                                   released once
+second completion for an outstanding tag           outside the controller's rules; the bundle is
+                                                   released once, with the pointer of either
+                                                   completion, and ``cp_stray`` may be set
 timing register written while enabled or busy      refused, ``timing_refused`` set
 several reservations legal for one activate        the oldest whose group differs from the last
                                                    activate's, else the oldest; age by match slot,
@@ -338,7 +352,9 @@ Resets
 
 ``rst_n`` resets the core (every ``clk`` register) and ``reg_rst_n`` the
 register port's ``reg_clk`` side. Each is asserted asynchronously and released
-through its own two-stage synchronizer.
+through its own two-stage synchronizer. ``reg_clk`` must give at least two
+rising edges with ``reg_rst_n`` low before ``rst_n`` is released, because the
+register port's flops clear only on those edges.
 
 A core reset alone clears all scheduling state: requests, reservations,
 credits, ages, bundles in flight and windows. Configuration returns to the
@@ -358,10 +374,12 @@ alone keeps them.
 
 A register port reset alone clears only the ``reg_clk`` side of the port. The
 configuration and all scheduling state are kept. A transfer in progress is
-abandoned: the core sees its request fall and drops its acknowledge. The
-port's reset ends when its synchronizer releases it, at the second rising edge
-of ``reg_clk`` with ``reg_rst_n`` high, and the port takes a new request in the
-first ``reg_clk`` cycle after that.
+abandoned: the core sees its request fall and drops its acknowledge.
+``reg_ack`` and ``reg_rdata`` clear at the first ``reg_clk`` edge after
+``reg_rst_n`` falls. A write whose transfer the reset abandons may or may not
+take effect. The port's reset ends when its synchronizer releases it, at the
+second rising edge of ``reg_clk`` with ``reg_rst_n`` high, and the port takes
+a new request in the first ``reg_clk`` cycle after that.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -394,8 +412,9 @@ These follow from the rules above and were settled with the reference model:
 - ``T_RRD_L`` applies between two activates of the same bank too.
 - With ``T_RPRE`` at 0, a bank is free in the cycle its auto-precharge read is
   at the port.
-- Payload fields of ``cmd_act_``, ``cmd_rd_`` and ``rl_`` are 0 while their
-  valid is low.
+- Payload fields of ``cmd_act_`` and ``cmd_rd_`` are 0 while their valid is
+  low; ``rl_queue`` and ``rl_pointer`` keep the last release's values (0 after
+  a core reset).
 - Every register transfer, read or write, returns the register's value from
   before the access on ``reg_rdata``.
 - The core takes a register access in the ``clk`` cycle that ends with the

@@ -177,8 +177,9 @@ Command builder and bank timers
 
 A bank is free in cycle t when the scheduler is enabled, the bank holds no
 reservation and no bundle between selection and its last read, the bank's hold
-register is clear, t is at least its last activate plus ``T_RC``, and t is at
-least its last auto-precharge read plus ``T_RPRE`` (all at the ports).
+register is clear, t is at least its last activate plus the ``T_RC`` in force
+at that activate, and t is at least its last auto-precharge read plus the
+``T_RPRE`` in force at that read (all at the ports).
 
 Selection in cycle t picks one reservation whose activate, leaving at t+4,
 keeps ``T_RRD_S``, ``T_RRD_L``, ``T_FAW`` and the four-cycle rule against the
@@ -194,9 +195,11 @@ before it in the same group was activated at least 8 x ``T_CCD_L`` earlier, so
 its window has closed by the time this one's reads may start, and the bundle
 waits behind the reads of one other bundle of its group at most. The builder's
 random test (``make window-test``) checks the window over the whole range of
-every timing register. Among the legal reservations it takes the oldest whose group differs
-from the last selected activate's, and else the oldest. Age is by match slot,
-then by bank number.
+every timing register.
+
+Among the legal reservations the selection takes the oldest whose group
+differs from the last selected activate's (none after a core reset), and else
+the oldest. Age is by match slot, then by bank number.
 
 =====  ==============================================================================
 cycle  step
@@ -579,8 +582,9 @@ the full-rate bounds:
 
 - ``T_RRD_L`` of 5 is above 4. It applies only when the waiting reservations
   leave the builder a single group, and four-read bundles in one group are
-  then spaced by their reads, one bundle every 12 cycles at ``T_CCD_L`` of 3
-  (10.7 GB/s). The formula's 4 / 5 (25.6 GB/s) does not bind for them.
+  then spaced by their reads, one bundle every 12 cycles at most at
+  ``T_CCD_L`` of 3 (10.7 GB/s), and one in 14 cycles (9.1 GB/s) at A1's
+  ``T_RC`` of 48. The formula's 4 / 5 (25.6 GB/s) does not bind for them.
 - ``T_CCD_L`` of 3 is above 2. A group then takes at most one read in three
   cycles, so the column bus stays full only while bundles of three or more
   groups are reading at once. With two groups it carries at most two reads
@@ -1177,10 +1181,10 @@ order  measure                                                    reason in the 
 3      one gate a queue for the weight unit's credit and          weight unit, 216 of 250   -0.22 mW
        ``credit_ok``, open on the queue's match or credit return  free flops at 1.1%
        (``02_credit_gates``)
-4      a gate for each bank slice's reserved queue and slot, open bank slices, 128 of 336   -0.13 mW
-       on the reservation (``03_reserve_gate``)                   free flops at 1.2%
-5      the bank timers' counters hold at zero (``04_timer_hold``) bank timers, 112 of 176   -0.07 mW
-                                                                  free flops
+4      a gate for each bank slice's reserved queue and slot,      bank slices, 128 of 336   -0.13 mW
+       open on the reservation (``03_reserve_gate``)              free flops at 1.2%
+5      the bank timers' counters hold at zero                     bank timers, 112 of 176   -0.07 mW
+       (``04_timer_hold``)                                        free flops
 6      one gate for each of the command builder's two age         command builder, 148 of   -0.15 mW
        matrices, open on a new reservation or allocation          682 free flops
        (``05_age_enable``)

@@ -61,7 +61,7 @@ mutant figures again, unmoved, on the revised bench.
 | core clock at SS, 5% OCV, 35 ps setup uncertainty | 1,111 ps | setup slack +93.8 ps | +35.8 ps | +29.5 ps at 1,000 ps | +29.5 ps at 1,000 ps | +39.5 ps | +43.4 ps | `slack` |
 | hold at FF, no waiver, both modes | 0 ps | +8.8 ps | +8.8 ps | +9.4 ps | +9.4 ps | +9.0 ps | +5.9 ps | `slack` |
 | hold into the SRAMs at FF with the assumed latency | 0 ps | +16.9 / +19.2 ps (estimate) | +17.3 / +19.1 ps (estimate) | +21.5 / +25.2 ps (estimate) | the same, A0's clock tree (estimate) | +21.5 / +18.1 ps (estimate) | +18.9 / +5.8 ps (estimate) | own `make sram-paths` (request / scoreboard) |
-| sustained throughput (`FIGURE read_gbps`) | at least 28.8 GB/s | 28.803 GB/s | 28.803 GB/s | 32.0 GB/s against at least 32.0, `T_FAW` programmed to 16 cycles | the same; 30.1 GB/s by the formula at A1's defaults | 28.803 GB/s | 28.803 GB/s | `bench`, `test=workload` |
+| sustained throughput on the workload's traffic (`FIGURE read_gbps`) | at least 28.8 GB/s | 28.803 GB/s | 28.803 GB/s | 32.0 GB/s against at least 32.0, `T_FAW` programmed to 16 cycles | the same; 30.1 GB/s by the formula at A1's defaults | 28.803 GB/s | 28.803 GB/s | `bench`, `test=workload` |
 | throughput of the other queues with queues paused | at least 28.8 GB/s | n/a | 28.803 GB/s with one and with four paused | 32.0 GB/s with one and with four paused | the same | 28.803 GB/s with one and with four paused | 28.803 GB/s with one and with four paused | `bench`, `test=pause` |
 | bank free to activate (`FIGURE free_to_act_cycles`) | at most 12 cycles | 9 | 9 | 9 | 9 | 9 | 9 | `bench`, `test=latency` |
 | clock skew, flops and SRAM clock pins with the assumed latency | 80 ps | 39.7 ps SS, 24.8 ps FF (estimate) | 37.6 ps SS, 23.0 ps FF (estimate) | 31.8 ps SS, 18.8 ps FF (estimate) | the same (estimate) | 33.9 ps SS, 24.7 ps FF (estimate) | 40.8 ps SS, 29.4 ps FF (estimate) | own `make clock_report` |
@@ -142,7 +142,7 @@ made. Still open or resting on assumptions:
 - The compact derivative's spares cost 30.1 ps of setup (K4 +39.5 ps against N1 +69.6 ps without them), which `make spare-cost` traced to the rebuilt clock tree and other repair choices, not to the groups' own space. Five of its 60 groups only hold the 30 um reach, three of them beside stray cells at the die's edge. Its drop at the 25 bump offsets rests on the same estimated SRAM power as every build, and the worst lies over the south scoreboard macro, 20 um from the nearest VDD pad column. Its scan chains are new, so the chip needs new test patterns, and its pins stand at new positions in 1.0's order.
 - The Liberty models of `make handoff` leave out the max-delay exceptions between `clk` and `reg_clk`. The ECO's models are compared arc by arc with 1.0's (same pins and arcs, each change listed), but no bound is set on a change. The GDS view has no check of its own beyond the sign-off's DRC and LVS.
 - One mutant (the head pointer's reset value) survives in both builds and is argued equivalent in [tb/README.rst](tb/README.rst). The damaged copies of the ECO's RTL (`eco/faults`) run in CI (`make eco-faults`) in the simulator at 1.111 ns with one seed only.
-- The bench's `reg_clk` sweep was chosen for periods from 0.9 to 1.5 ns, which were run. Above about 1.5 ns the pause run's aimed writes may not find their phase in time.
+- The bench was run at `clk` periods from 0.9 to 1.5 ns, with `reg_clk` within 0.5% of 10 ns. Above about 1.5 ns the pause run's aimed writes may not find their phase in time.
 - The 1.0 GHz grade's 32.0 GB/s needs T_FAW of at most 16 cycles (16 ns), and a memory that keeps 17.8 ns gives 28.4 GB/s (specification, Speed grades), and at A1's defaults the formula gives 30.1 GB/s. A0 and A1 hold +9.4 ps at FF on scan and port paths and +29.5 ps of setup (G4 had +54.4 ps), and their power and IR drop rest on SRAM figures of 2.0 and 2.78 mW that are estimates.
 - The Liberty comparison of the grade with 1.0 lists every arc's change (up to 292.7 ps on the release port's clock-to-output at SS) but sets no bound.
 - CI runs its steps in four lanes side by side, within its 20-minute aim. Its 16 steps took 15 min 8 s on this machine beside the builds of a release run (run C11), and 15 steps took 18 min 36 s beside two whole sign-offs (run C9) and 11 min 31 s alone (run C10). On a machine with fewer cores the lanes share them, and no such run was timed. With the low-power derivative's patches, lock, configuration, bench and proof, 19 steps took 17 min 22 s on a clean clone of 083883f beside that derivative's own checks, hand-off and a power run (run C12), and with its grant test 20 steps took 17 min 56 s on a clean clone of 921bc36 with the machine otherwise idle (run C13), close to the aim.
