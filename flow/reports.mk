@@ -288,3 +288,15 @@ clock-tree-picture:
 	    --platform $(PLATFORM_DIR) --png $(REPORTS_DIR)/clock_tree.png
 
 .PHONY: clock-tree-picture
+
+# CORE RESET INTO FLOPS WITHOUT RESET
+# The synthesized netlist by default; REACH_NETLIST names another.
+REACH_NETLIST ?= $(NETLIST)
+
+reset-reach:
+	@test -s $(REACH_NETLIST) || { echo "reset-reach: no netlist $(REACH_NETLIST)"; exit 1; }
+	@env LIBERTY="$(LIBERTY)" NETLIST=$(REACH_NETLIST) DESIGN=$(DESIGN) \
+	    sta -no_init -no_splash -exit flow/reports/reset_reach.tcl 2>&1 | grep '^reset-reach' ; \
+	    exit $${PIPESTATUS[0]}
+
+.PHONY: reset-reach
