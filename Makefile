@@ -252,12 +252,12 @@ signoff-compact:
 	$(call signoff_build,signoff/$(COMPACT).toml,$(COMPACT_BUILD)/logs/signoff.log,final,$(COMPACT_VARS))
 
 signoff-lp:
-	$(call signoff_build,signoff/$(LP).toml,$(LP_BUILD)/logs/signoff.log,final,$(LP_VARS))
+	$(call signoff_build,signoff/$(LP).toml,$(LP_BUILD)/logs/signoff.log,$(LP_STAGE),$(LP_VARS))
 
 # The two derivatives are built side by side, each on SIGNOFF_JOBS threads of layout, and signed
 # off side by side last.
 signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) pause-final grade-final a1-final
-	@$(MAKE) --no-print-directory -j2 --output-sync=target compact-final lp-final
+	@$(MAKE) --no-print-directory -j2 --output-sync=target compact-final lp-eco
 	@mkdir -p build && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -j2 --output-sync=target signoff-base signoff-eco
 	@$(MAKE) --no-print-directory -j2 --output-sync=target signoff-grade signoff-a1

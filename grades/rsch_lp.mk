@@ -44,12 +44,16 @@ LP_VARS := BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" FLOW_SETTINGS=$(LP_SETT
     FLOORPLAN_INPUTS=$(COMPACT_PIN_SOURCE) SIGNOFF_CONFIG=signoff/$(LP).toml \
     UTILIZATION_MAX=$(COMPACT_UTILIZATION_MAX) CLOCK_GATE_CELL=$(LP_CLOCK_GATE) CTS_SKEW_PS=$(LP_CTS_SKEW_PS)
 
+# The repair ECO on the routed database takes the last hold misses into the SRAMs at FF, so the
+# derivative's views are those of its 10_eco stage.
+LP_STAGE := 10_eco
+
 lp-%: $(LP_SRC)/patched $(BASE_FINAL_DEF)
 	@$(MAKE) --no-print-directory $* $(LP_VARS)
 
 # HAND-OFF
 # The derivative replaces the compact derivative, so its Liberty models are compared with that one's.
-LP_HANDOFF_VARS := $(LP_VARS) SIGNOFF_STAGE=final LIBERTY_BASE=$(COMPACT_BUILD)/handoff LEF_PIN_MODE=order
+LP_HANDOFF_VARS := $(LP_VARS) SIGNOFF_STAGE=$(LP_STAGE) LIBERTY_BASE=$(COMPACT_BUILD)/handoff LEF_PIN_MODE=order
 
 .PHONY: lp-src
 
