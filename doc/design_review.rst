@@ -98,84 +98,13 @@ their record in ``runs/`` (Spare cells and revision A1).
 =====  ===========================================================  ========  ================================================  ===========================================
 id     failing case                                                 severity  fix                                               covered by
 =====  ===========================================================  ========  ================================================  ===========================================
-M1     a changed reset value renames the flop                       high      A1 matches registers by their RTL name without    change finder of run V1: 13 bits, changed
-       (``$_SDFFE_PP1P_``), so 1.1's cone finder would add 13                 the suffix, keeps A0's flops and names, and       sinks exactly their D pins; ``frozen`` of
-       flops and sweep the old ones, and the change would no                  rebuilds only the changed bits' D inputs from     V1: 0 cells added, removed, moved or
-       longer be metal only                                                   spares; a register that changes in any other      resized; ``equiv`` passed
-                                                                              way stops the stage
-M2     bench and model read the defaults from the package that      high      A1's bench patch compares the readback after      ``make a1-faults`` in CI (run C9): every
-       the patch changes, so a wrong default and the unpatched                each reset with the seven values written out in   damaged copy and the grade's sources fail,
-       sources both pass                                                      the bench; seven damaged copies and the           the patched sources pass
-                                                                              unpatched sources must fail
-M3     the scan stitch takes every scan flop, a tied spare flop     high      the stitch leaves spare flops out by name, their  run A0-3: 1,456 spares held after every
-       would stop the flow, a ``dont_touch`` flop stops the tree,             clock pins stay on ``clk`` and they carry no      stage; floorplan and scan check of G5 names
-       and repair has moved ``dont_touch`` cells                              ``dont_touch``; every stage after the spare       91 spare flops and fails without the plan
-                                                                              step holds each spare to its list
-M4     the ECO stages refill, legalize and route the whole design,  high      A1 routes only the changed nets in a session of   ``frozen`` and ``goals`` of run V1: base
-       so kept masks, fill and a small rerouted-net count cannot              their own with every other net held as special    layers and V4 to M9 unchanged, 52 nets
-       hold                                                                   wiring, splices their wiring back, and leaves     rerouted of at most 60
-                                                                              placement and fill alone
-M5     32.0 GB/s rests on ``T_FAW`` of 16 cycles, which A1's own    medium    the specification gives 30.1 GB/s at A1's         specification, Timing defaults of
-       defaults call too fast                                                 defaults by its formula and the condition of      revision A1
-                                                                              32.0 GB/s
-=====  ===========================================================  ========  ================================================  ===========================================
-
-Compact derivative
-------------------
-
-The plan that lays release 1.1's function out again at 900 MHz in at most 85%
-of the block's die (``rsch_compact``), with spare cells, was read for faults
-in ordinary operation, at limits and against its budgets. Runs are named by
-their record in ``runs/`` (Compact derivative).
-
-=====  ===========================================================  ========  ================================================  ===========================================
-id     failing case                                                 severity  fix                                               covered by
-=====  ===========================================================  ========  ================================================  ===========================================
-C1     1.0's macro arrangement needs about 211 um of core width     high      the scoreboard pair stands one over the other on  first placement and global route of run
-       against about 198 um at the ceiling                                    the east edge, pins west; the request rows keep   K1; the specification's width and height
-                                                                              their pairs and 22 um channels                    budgets
-C2     at the ceiling the derivative starts near 57% and cannot     high      the derivative states its own 57.1% start and     specification, Compact derivative; global
-       keep the block's 48%                                                   62.0% routed bound with the routing evidence;     route of K1 against 1.0's; README row
-                                                                              the block and releases 1.0 to 1.3 keep 48%
-C3     the north row of VDD pads straddles the new north edge,      high      the derivative's own feed points at each of the   ``make ir-offsets`` at the floorplan (run
-       over the densest load, and a VSS strap falls off the die               25 bump offsets of its lattice, analysed before   I1) and on the final views (run I2); the
-                                                                              the first placement; the sign-off feeds the       sign-off's ``ir`` at the worst offset
-                                                                              worst offset, 40 um
-C4     the spares' cost cannot be seen at placement                 medium    one record run without spares (N1) goes to the    spares section of the run record: N1
-                                                                              final views, and the worst path of each class is  against K4 at sign-off
-                                                                              compared with the sign-off's parasitics
-C5     on the chip's 600 x 150 um lattice a cut in height frees     medium    the derivative's lattice is 600 x 6 um, every     integration notes, Compact derivative;
-       no chip area                                                           bump offset of it analysed; the saving is given   runs I1 and I2; README row
-                                                                              on it with the arrangement it assumes
-=====  ===========================================================  ========  ================================================  ===========================================
-
-Low-power derivative
---------------------
-
-The plan that lays release 1.1's function out again in the compact
-derivative's outline with its standard cells drawing at most 80% of the
-compact derivative's power on the workload (``rsch_lp``) was read for faults
-in ordinary operation, at limits and mode changes and against its budgets.
-Runs are named by their record in ``runs/`` (Low-power derivative).
-
-=====  ===========================================================  ========  ================================================  ===========================================
-id     failing case                                                 severity  fix                                               covered by
-=====  ===========================================================  ========  ================================================  ===========================================
-P1     with the power check's run, window, corner and SRAM figures  high      the locked limits set the workload, the mode,     ``signoff validate``: a configuration
-       in the project's configuration, a short window or another              the typical corner and the SRAM figures, and      that sets ``power.workload`` again fails
-       run reads the unchanged netlist near 5.9 mW, and the slow              hold ``workload_ns`` to the whole run; the        ("already set, to another value, by an
-       corner about 81% of the typical figure                                 project's configuration adds only the feed        included file"); ``workload_ns`` of each
-                                                                              points, and another run's power is measured       power check in the run record
-                                                                              apart (``rsch_lp_other``)
-P2     a total-power ceiling with an SRAM floor lets gated SRAM     high      the cells are judged alone by a formula on        the sign-off's power check on each
-       clocks stand in for cell savings, or fails a correct                   ``power_mw - macro_power_mw``; the floor on       layout; the SRAM clock pins stay on the
-       layout by microwatts                                                   ``macro_power_mw`` is set from the SRAM views     free-running tree (``macro_power_mw`` in
-                                                                              at 84.5 mW, only to show every SRAM clock runs    the run record)
-P3     a register-by-register proof against 1.1 refuses a gate      medium    each measure's proof is chosen before its         ``make lp-synth-equivalence`` in CI and
-       that leaves an unread register with an older value                     saving; every measure taken is exact in every     on each layout; ``make lp-proof-bad``
-                                                                              state and is proved against 1.1's RTL with        fails on a grant gate that is not exact
-                                                                              gates read as enables; no measure that holds
-                                                                              an unread value was taken
-P4     six builds in sequence take about 4 h 10 min, over the       medium    the two derivatives are built and signed off      the release run's time in the run record
-       stated time of ``make signoff``                                        side by side, and the bound is about 4 1/2 h
+M1     ages saturate at 255 and ties went by the slot's pointer,    high      two saturated ages keep the order in which they   ``test=fairness`` (latency run)
+       so a bank free every 24 slots always started from one                  reached 255
+       queue and 13 of 24 queues were never served
+M2     a bundle could wait behind the reads of three older bundles  high      two activates of one group at least               window rule in every bench run,
+       of its group, so a held bank's last read came after                    4 x ``T_CCD_L`` apart                             ``test=hold_window``, ``make window-test``
+       4 + ``T_RCD`` + 8 x ``T_CCD_L`` (35 cycles against 33)
+M3     the core reset, asserted asynchronously, reached the         medium    the access strobe is built from flops only        ``make reset-reach``
+       enable of the register port's acknowledge and read data,
+       which no reset clears
 =====  ===========================================================  ========  ================================================  ===========================================

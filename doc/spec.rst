@@ -404,14 +404,11 @@ final stage, which the sign-off and the hand-off then read.
 Queue pause ECO (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0 is frozen and handed over, so the queue pause registers (see the
-interface note, Pausing a queue) are added as an ECO on 1.0's routed
-database. The 1.0 RTL, testbench, model, constraints and layout scripts stay
-as they are and ``make`` still rebuilds 1.0 from them. The change lives in
-``eco/``: a patch each for the RTL, the reference model and the testbench,
-which ``make eco-src`` applies to a copy of the sources in the ECO's build
-folder and refuses on any reject, offset or fuzz. The copy is synthesized with
-1.0's script, libraries and constraints.
+Release 1.1 adds the queue pause registers (see the interface note, Pausing a
+queue). The change lives in ``eco/``: a patch each for the RTL, the reference
+model and the testbench, which ``make eco-src`` applies to a copy of the
+sources in the build folder of 1.1 (the ECO build, ``rsch_pause``) and refuses
+on any reject, offset or fuzz. Every build of 1.1's function takes that copy.
 
 The RTL change is small. ``rsch_config`` holds the two registers on the
 settings clock gate, ``rsch_weight`` copies them into 24 slot registers on the
@@ -419,60 +416,14 @@ slot clock gate and masks ``credit_ok`` with them towards the matcher, and the
 credit age increment also waits for the pause bit. The matcher itself is
 unchanged.
 
-The netlist change is found by function, not by name, because synthesis maps
-even unchanged units differently once any unit changes:
-
-- Both netlists are simulated on 8,192 random patterns, with the registers,
-  clock gates, macros and ports as common sources.
-- A unit input whose value the new netlist no longer offers, while a new
-  input equals it with the new registers at reset, keeps its old gates and
-  only moves its loads to the new net. This serves the matcher's credit inputs
-  (now the masked ``eligible``) and part of the register port's read data.
-- Every other register whose next state changed gets the fan-in cone of the
-  new netlist copied in, cut wherever a net of the routed design is proved
-  equal by exhaustive simulation over its sources (14 at most).
-- Gates left without a load are swept, back through their inputs.
-
-The layout stages then keep 1.0 in place. New cells start at the mean of
-their connected pins and are legalized with every 1.0 cell locked. The 48 new
-flops are scan twins, hang on leaf nets of their own clock gate's tree (two at
-most a leaf, so the arrival at 1.0's flops barely moves, and a buffer of their
-own for the rest), and go three into each clk chain, so the chains stay within
-one flop of each other. The repair may swap the threshold voltage of a 1.0
-cell, which keeps its footprint and its wires. It moves no cell, rebuilds no
-logic, removes no buffer and leaves the clock tree alone, and any 1.0 cell
-that it resized to another width or moved is put back before legalization. The
-router routes only the nets without wires. Where it stops on a pin without an
-access point (DRT-1231), only the nets that it names are taken up and routed
-again. A last round on extracted wires repairs what the route leaves, in the
-same way.
-
-The targets of the ECO, which the ECO's sign-off configuration holds as goals,
-follow from the change:
-
-===================  ======  ===================================================================
-figure               bound   reason
-===================  ======  ===================================================================
-``cells_added``      1,600   48 flops, about 1,060 copied gates and one clock buffer come from the
-                             change. Repair buffers for slew, setup and hold came to about 370 on
-                             the trial build, so the bound keeps some 8% in hand.
-``cells_moved``      0       every 1.0 cell keeps its place; removed cells are listed apart
-``nets_rerouted``    6,500   the change touches the nets of every new cell and of every moved
-                             load, about 2,700, and the repairs about 800 more. The router also
-                             lays again the neighbours whose wires it has to shift, and the trial
-                             build counted 5,754 in all, so the bound keeps 13% in hand.
-===================  ======  ===================================================================
-
-``cells_removed`` and ``cells_resized`` are recorded without a bound. The
-removed cells are the gates that the sweep took out, and each is listed by
-name under the frozen table's exceptions (``make eco-except`` writes the
-list).
-
-The floorplan check holds 1.0's routed utilization to 51% of the core. The
-ECO cannot grow the frozen outline, and the copied cones and the repair
-buffers add more area than the sweep frees (0.23 points on the trial build,
-51.21% in all). The ECO's build is therefore held to 52%, and its route
-finished with no router violation.
+Release 1.1 is laid out from the copy with 1.0's flow, constraints and
+settings, in 1.0's outline, pins, pin order and power layers
+(``make pause-final``), so that it drops into 1.0's slot. Its own settings file
+only copies 1.0's pins, and its sign-off configuration freezes the rest
+against 1.0's routed DEF. The outline cannot grow and 1.1's cells take more
+area than 1.0's, so the floorplan check holds 1.1's routed utilization to 52%,
+one point above 1.0's bound of 51%. Its stages were once an ECO on 1.0's
+routed database, whose method and targets the ECO's run record gives.
 
 1.0 has no spare cells, so any functional change of 1.0 or 1.1 is an
 all-layer ECO: new cells need base layers, and the sweep frees others. The
@@ -801,7 +752,7 @@ a 1,111 ps ``clk``, with 1.0's constraints, ports, pin order and power layers.
 It runs 1.0's flow scripts on its own build folder with a settings file that
 holds only what differs from 1.0's, and it carries spare cells from its first
 layout. Its die may take at most 85% of the block's 29,628 um2, which is
-25,184 um2. Releases 1.0 to 1.3 and the 1.0 GHz grade do not change.
+25,184 um2.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
