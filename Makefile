@@ -249,7 +249,7 @@ signoff-a1:
 	$(call signoff_build,signoff/$(A1).toml,$(A1_LOGS)/signoff.log,$(A1_STAGE),$(A1_VARS))
 
 signoff-compact:
-	$(call signoff_build,signoff/$(COMPACT).toml,$(COMPACT_BUILD)/logs/signoff.log,final,$(COMPACT_VARS))
+	$(call signoff_build,signoff/$(COMPACT).toml,$(COMPACT_BUILD)/logs/signoff.log,$(COMPACT_STAGE),$(COMPACT_VARS))
 
 signoff-lp:
 	$(call signoff_build,signoff/$(LP).toml,$(LP_BUILD)/logs/signoff.log,$(LP_STAGE),$(LP_VARS))
@@ -257,7 +257,7 @@ signoff-lp:
 # The two derivatives are built side by side, each on SIGNOFF_JOBS threads of layout, and signed
 # off side by side last.
 signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) pause-final grade-final a1-final
-	@$(MAKE) --no-print-directory -j2 --output-sync=target compact-final lp-eco
+	@$(MAKE) --no-print-directory -j2 --output-sync=target compact-eco lp-eco
 	@mkdir -p build && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -j2 --output-sync=target signoff-base signoff-eco
 	@$(MAKE) --no-print-directory -j2 --output-sync=target signoff-grade signoff-a1

@@ -30,7 +30,7 @@ handoff-views handoff-check handoff-check-bad: THREADS = 4
 # order and track, since its outline is smaller. The low-power derivative follows, its models
 # compared with the compact derivative's, whose place it takes. The grade's and the derivatives'
 # databases are always their final stage, so a SIGNOFF_STAGE given for 1.0 is not passed on to them.
-handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) pause-final grade-final a1-final compact-final lp-eco
+handoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) pause-final grade-final a1-final compact-eco lp-eco
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory handoff-check
 	@$(MAKE) --no-print-directory handoff-check-bad

@@ -18,6 +18,10 @@ COMPACT_VARS := BUILD=$(COMPACT_BUILD) RTL_FILES="$(ECO_RTL_FILES)" FLOW_SETTING
     FLOORPLAN_INPUTS=$(COMPACT_PIN_SOURCE) SIGNOFF_CONFIG=signoff/$(COMPACT).toml \
     UTILIZATION_MAX=$(COMPACT_UTILIZATION_MAX)
 
+# The repair ECO on the routed database takes the slew of a hold buffer that drives a scoreboard
+# SRAM's write mask, so the derivative's views are those of its 10_eco stage.
+COMPACT_STAGE := 10_eco
+
 compact-%: $(ECO_SRC)/patched $(BASE_FINAL_DEF)
 	@$(MAKE) --no-print-directory $* $(COMPACT_VARS)
 
@@ -36,4 +40,4 @@ compact-bare-%: $(ECO_SRC)/patched $(BASE_FINAL_DEF)
 # HAND-OFF
 # The derivative has 1.1's function, so its Liberty models are compared with the ECO's. Its pins are
 # scaled to the smaller outline, so the LEF comparison with 1.0 takes their edges and order.
-COMPACT_HANDOFF_VARS := $(COMPACT_VARS) SIGNOFF_STAGE=final LIBERTY_BASE=$(ECO_BUILD)/handoff LEF_PIN_MODE=order
+COMPACT_HANDOFF_VARS := $(COMPACT_VARS) SIGNOFF_STAGE=$(COMPACT_STAGE) LIBERTY_BASE=$(ECO_BUILD)/handoff LEF_PIN_MODE=order
