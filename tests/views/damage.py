@@ -137,7 +137,11 @@ elif args.view == "pins":
 # NETLIST
 # The last stage of chain 5 no longer reaches its port.
 elif args.view == "netlist":
-    text = replace_once(text, "assign scan_out[5] = scan_out_net_5;\n", "", "scan_out[5] assignment")
+    if "assign scan_out[5] = scan_out_net_5;\n" in text:
+        text = replace_once(text, "assign scan_out[5] = scan_out_net_5;\n", "", "scan_out[5] assignment")
+    else:
+        # A buffer of the last repair can drive the port instead of an assignment.
+        text = replace_once(text, "(scan_out[5]));", "());", "scan_out[5] driver")
 
 # SPARE LIST
 # The first spare is listed one site east of its place, and the first tied input of another spare
