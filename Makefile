@@ -275,7 +275,8 @@ signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) pause-final grade-fina
 # runs the same patches. Of the 1.0 GHz grade, its revision A1 and the two derivatives, CI checks
 # the configuration and the bench, A1's patches must apply and its core reset run fail on each
 # damaged copy, and the low-power derivative's patches must apply, its synthesized netlist be
-# proved against release 1.1's sources and its grant test pass, and fail on its damaged copy.
+# proved against release 1.1's sources and its grant and weight tests pass, and fail on their damaged
+# copies.
 # The steps run in four lanes side by side once the ECO's patches are applied: 1.0's sign-off
 # checks and the low-power derivative's; the ECO's and the compact derivative's, and the builder's
 # read window test; the ECO's damaged copies, the grade's checks and A1's; and
@@ -290,7 +291,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_GRADE_CHECKS := lock,design,bench
 CI_JOBS ?= 4
 CI_LOGS := build/ci
-CI_STEPS := 21
+CI_STEPS := 22
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); \
@@ -305,7 +306,8 @@ ci:
 	  step lp-patches $(MAKE) --no-print-directory lp-src || true; \
 	  step lp-signoff $(SIGNOFF) run signoff/$(LP).toml --only $(CI_GRADE_CHECKS) -j $(CI_JOBS) --out build/signoff/$(LP) || true; \
 	  step lp-proof $(MAKE) --no-print-directory lp-synth-equivalence || true; \
-	  step lp-grant-test $(MAKE) --no-print-directory lp-grant-test lp-grant-test-bad || true \
+	  step lp-grant-test $(MAKE) --no-print-directory lp-grant-test lp-grant-test-bad || true; \
+	  step lp-weight-test $(MAKE) --no-print-directory lp-weight-test lp-weight-test-bad || true \
 	    ) > $(CI_LOGS)/1_signoff.log 2>&1 & \
 	( step eco-signoff $(SIGNOFF) run signoff/$(ECO).toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_JOBS) --out build/signoff/$(ECO) || true; \
 	  step compact-signoff $(SIGNOFF) run signoff/$(COMPACT).toml --only $(CI_GRADE_CHECKS) -j $(CI_JOBS) --out build/signoff/$(COMPACT) || true; \

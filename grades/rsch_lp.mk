@@ -110,3 +110,37 @@ lp-grant-test-bad: $(LP_SRC)/patched
 	@echo "lp-grant-test-bad: the test fails on the preference held at 1, as it must"
 
 .PHONY: lp-grant-test lp-grant-test-bad
+
+# CREDIT HITS OF THE WEIGHT UNIT
+# The derivative's weight unit against release 1.1's, both from their patched sources, on random
+# inputs with any payload on cr_ while cr_valid is low, which the locked bench never drives. Its
+# mutants left the hit's valid term stuck at 1 alive there; the damaged copy here holds it at 1 and
+# must fail.
+LP_WEIGHT_DIR := $(LP_BUILD)/tests/weight
+LP_WEIGHT_FILES = $(LP_SRC)/rtl/rsch_pkg.sv $(LP_SRC)/rtl/rsch_clock_gate.sv $(1) $(LP_WEIGHT_DIR)/reference.sv \
+    tb/asap7_icg.v tests/weight/weight_tb.sv
+
+$(LP_WEIGHT_DIR)/reference.sv: $(ECO_SRC)/patched
+	@mkdir -p $(@D)
+	@sed 's/^module rsch_weight$$/module rsch_weight_reference/' $(ECO_SRC)/rtl/rsch_weight.sv > $@
+	@grep -q '^module rsch_weight_reference$$' $@ || { echo "lp-weight-test: no reference module"; exit 1; }
+
+lp-weight-test: $(LP_SRC)/patched $(LP_WEIGHT_DIR)/reference.sv
+	@printf '%s\n' $(call LP_WEIGHT_FILES,$(LP_SRC)/rtl/rsch_weight.sv) > $(LP_WEIGHT_DIR)/patched.f
+	@$(call sim_test,$(LP_WEIGHT_DIR)/patched.f,weight_tb,) > $(LP_WEIGHT_DIR)/patched.log 2>&1 \
+	    || { tail -5 $(LP_WEIGHT_DIR)/patched.log; echo "lp-weight-test: failed, log $(LP_WEIGHT_DIR)/patched.log"; exit 1; }
+	@grep -h '^weight:' $(LP_WEIGHT_DIR)/patched.log
+	@grep -h 'WEIGHT PASS' $(LP_WEIGHT_DIR)/patched.log
+
+lp-weight-test-bad: $(LP_SRC)/patched $(LP_WEIGHT_DIR)/reference.sv
+	@mkdir -p $(LP_WEIGHT_DIR)/damaged
+	@sed "s/cr_hit\[q\] <= cr_valid && core_ready && (int'(cr_queue) == q);/cr_hit[q] <= 1'b1 \&\& (int'(cr_queue) == q);/" \
+	    $(LP_SRC)/rtl/rsch_weight.sv > $(LP_WEIGHT_DIR)/damaged/rsch_weight.sv
+	@! cmp -s $(LP_SRC)/rtl/rsch_weight.sv $(LP_WEIGHT_DIR)/damaged/rsch_weight.sv || { echo "lp-weight-test-bad: the damage did not apply"; exit 1; }
+	@printf '%s\n' $(call LP_WEIGHT_FILES,$(LP_WEIGHT_DIR)/damaged/rsch_weight.sv) > $(LP_WEIGHT_DIR)/damaged.f
+	@if $(call sim_test,$(LP_WEIGHT_DIR)/damaged.f,weight_tb,) > $(LP_WEIGHT_DIR)/damaged.log 2>&1; then \
+	    tail -3 $(LP_WEIGHT_DIR)/damaged.log; echo "lp-weight-test-bad: the hit's valid term held at 1 passed"; exit 1; fi
+	@grep -h 'WEIGHT FAIL cycle' $(LP_WEIGHT_DIR)/damaged.log | head -1
+	@echo "lp-weight-test-bad: the test fails on the hit's valid term held at 1, as it must"
+
+.PHONY: lp-weight-test lp-weight-test-bad
