@@ -222,15 +222,17 @@ handoff-compare:
 # the north edge, cr_count[0] and cr_count[2], exchanged. Each comparison must fail on its copy with
 # exactly these faults named.
 LEF_SHAPE_FAULTS := FAIL pins missing scan_en (INPUT SIGNAL)\nFAIL pins extra scan_en_spare (INPUT SIGNAL)\nFAIL shapes rq_valid moved by +0.048 +0.000 um
-LEF_ORDER_FAULTS := FAIL order north edge, cr_count[0] and cr_count[2] exchanged
+# The order damage exchanges the two westmost north pins, whose names it prints.
+LEF_ORDER_FAULTS = "FAIL order north edge, $$(sed -n 's/^damage: exchanged //p' $(COMPARE_BAD_DIR)/lef_damage.log) exchanged"
 LEF_DAMAGE = $(if $(filter order,$(LEF_PIN_MODE)),lef_order,lef_pins)
-LEF_DAMAGE_FAULTS = $(if $(filter order,$(LEF_PIN_MODE)),$(LEF_ORDER_FAULTS),$(LEF_SHAPE_FAULTS))
+LEF_DAMAGE_FAULTS = $(if $(filter order,$(LEF_PIN_MODE)),$(LEF_ORDER_FAULTS),$$'$(LEF_SHAPE_FAULTS)')
 
 handoff-compare-bad:
 	$(call compare_inputs,$@)
 	@rm -rf $(COMPARE_BAD_DIR) && mkdir -p $(COMPARE_BAD_DIR)
 	$(PYTHON) tests/views/damage.py liberty_arcs $(HANDOFF_DIR)/$(DESIGN)_slow.lib -o $(COMPARE_BAD_DIR)/$(DESIGN)_slow.lib
-	$(PYTHON) tests/views/damage.py $(LEF_DAMAGE) $(HANDOFF_DIR)/$(DESIGN).lef -o $(COMPARE_BAD_DIR)/$(DESIGN).lef
+	$(PYTHON) tests/views/damage.py $(LEF_DAMAGE) $(HANDOFF_DIR)/$(DESIGN).lef -o $(COMPARE_BAD_DIR)/$(DESIGN).lef \
+	    | tee $(COMPARE_BAD_DIR)/lef_damage.log
 	@missed=""; \
 	verdict() { \
 	    local log=$(COMPARE_BAD_DIR)/$$1.log status=$$2 expected=$$3 faults; \
@@ -247,7 +249,7 @@ handoff-compare-bad:
 	status=0; \
 	$(PYTHON) tests/views/compare_lef_pins.py --base $(BASE_HANDOFF)/$(DESIGN).lef --model $(COMPARE_BAD_DIR)/$(DESIGN).lef \
 	    $(LEF_PIN_ARGS) > $(COMPARE_BAD_DIR)/lef_pins.log 2>&1 || status=$$?; \
-	verdict lef_pins $$status $$'$(LEF_DAMAGE_FAULTS)'; \
+	verdict lef_pins $$status $(LEF_DAMAGE_FAULTS); \
 	if [ -n "$$missed" ]; then \
 	    echo "handoff-compare-bad: these comparisons did not fail on their damaged copy with exactly its faults named:$$missed"; exit 1; fi; \
 	echo "handoff-compare-bad: the Liberty and the LEF pin comparison fail on their damaged copies, as they must"

@@ -67,6 +67,8 @@ elif args.view == "lef_order":
         sys.exit(f"damage: fewer than two signal pins on the north edge in {args.input}")
     first, second = sorted(north)[:2]
     offset = second[0] - first[0]
+    names = [re.match(r"  PIN (\S+)", text[pin[1]:pin[2]]).group(1) for pin in (first, second)]
+    print(f"damage: exchanged {names[0]} and {names[1]}")
 
     def shifted(pin, dx):
         return rect.sub(lambda shape: f"{shape.group(1)}{float(shape.group(2)) + dx:.3f} {shape.group(3)} "
