@@ -180,6 +180,46 @@ C12    CI on a clean clone of 083883f     n/a        n/a        n/a        19 pa
 C13    CI on a clean clone of 921bc36     n/a        n/a        n/a        20 passed, 0 failed, 17 min 56 s
 =====  =================================  =========  =========  =========  ==================================
 
+RTL mend
+--------
+
+Runs of the mend of ranking, read window and register port (record
+``mend.rst``). Each build was laid out anew and its whole sign-off run with
+``--record`` on its final views. Timing is at SS for setup and FF for hold,
+area is the sign-off's standard-cell area.
+
+=====  =================================  =========  =========  ========  =========  ==========  =====================================
+run    stage                              WNS ps     hold ps    overflow  DRC        area um2    result
+=====  =================================  =========  =========  ========  =========  ==========  =====================================
+M1     1.0 with the group bound           n/a        n/a        n/a       n/a        n/a         floorplan check: 51.04% of 51%
+M2     1.1 as an ECO on M1's layout       n/a        n/a        392%      n/a        n/a         stopped at the repair's global
+                                                                                                 route; 7,208 gates copied
+M3     low-power derivative, ``slack``    +56.4      -3.5 FF    n/a       n/a        n/a         FAIL: 5 SRAM write data pins;
+                                                                                                 repair ECO (``make lp-eco``)
+M4     1.0                                +46.0      +9.2 FF    0         0          7,970       SIGNOFF PASS, 28 checks
+M5     1.1, laid out in 1.0's slot        +30.0      +8.9 FF    0         0          8,036       SIGNOFF PASS, 29 checks
+M6     A0 at 1,000 ps                     +40.9      +8.5 FF    0         0          8,193       SIGNOFF PASS, 29 checks
+M7     A1, metal revision of M6           +40.9      +8.6 FF    0         0          8,193       SIGNOFF PASS, 29 checks
+M8     compact derivative, 10_eco         +39.4      +12.0 FF   0         0          8,249       SIGNOFF PASS, 29 checks
+M9     low-power derivative, 10_eco       +56.4      +12.1 FF   0         0          8,316       SIGNOFF PASS, 29 checks
+=====  =================================  =========  =========  ========  =========  ==========  =====================================
+
+M5's first whole sign-off stopped when the machine ran out of memory with
+three other layout jobs beside it, and was run again beside M4. The compact
+derivative's first whole sign-off failed ``electrical`` on one hold buffer's
+slew and was stopped; M8 ran on the views of its repair ECO stage.
+
+=====  ======================================================  ================================
+run    what ran                                                result
+=====  ======================================================  ================================
+M10    ``test=pause`` power of M9's and M8's views             cells 5.848 and 7.507 mW
+       (configuration ``rsch_lp_other``)
+H3     ``make handoff``'s steps on the views of M4 to M9       every view checked, every
+                                                               comparison and damaged copy as
+                                                               required
+C14    CI on a clean clone of 80b8129                          22 passed, 0 failed, 9 min 12 s
+=====  ======================================================  ================================
+
 Releases
 --------
 

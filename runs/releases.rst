@@ -1,9 +1,9 @@
 Releases
 ========
 
-Five builds come from this repository: 1.0, the 1.1 ECO, the 1.0 GHz grade
-with spare cells (A0), its metal revision A1 and the compact derivative.
-``make signoff`` rebuilds and signs off all five from a clean checkout. A
+Six builds come from this repository: 1.0, 1.1, the 1.0 GHz grade with spare
+cells (A0), its metal revision A1 and the compact and low-power derivatives.
+``make signoff`` rebuilds and signs off all six from a clean checkout. A
 release is named by its commit and by the run that signed it off from a clean
 checkout of that commit with an empty build folder. The repository holds no
 tags. Every run named below is listed in `Runs <index.rst>`__.
@@ -16,9 +16,8 @@ from a clean checkout of commit 3738755 with an empty build folder (run F3,
 `Sign-off on the head commit and release 1.0 <signoff_release.rst>`__):
 **SIGNOFF PASS** in both modes at every corner, with every own check passing.
 The release run R1 on a clean checkout of 6dae4d7 passed the release bars, and
-``make handoff`` built and checked every view. Its RTL, model, constraints and
-layout scripts are unchanged since, and the flow rebuilds the same layout. The
-testbench changed later, as told under release 1.1.
+``make handoff`` built and checked every view. Its RTL and model stayed as
+they were through release 1.4, and were mended after it (RTL mend below).
 
 RTL freeze
 ~~~~~~~~~~
@@ -35,9 +34,10 @@ and macros                             after placement repair
 =====================================  ====================================
 
 The outline stands in the locked limits as the goal on ``die_area_um2``. Later
-RTL changes need a reason from a report, a review or a failing test, and none
-has been made since. The queue pause change of release 1.1 is not an RTL
-change of 1.0. It is the patch in ``eco/``, carried into 1.0's routed database.
+RTL changes need a reason from a report, a review or a failing test. Up to
+release 1.4 none was made, and the queue pause change of release 1.1 was the
+patch in ``eco/``, carried into 1.0's routed database. The RTL mend after
+release 1.4 had three failing tests for its reason.
 
 Release 1.1
 -----------
@@ -216,3 +216,20 @@ five builds in 3 h 3 min and gave SIGNOFF PASS under the release bars for 1.0,
 (ae92d4ba...). Beside the lock the lock check passed for all five
 configurations. The later commits change documents and records only. Release
 1.3 stays rebuildable from d2683af.
+
+RTL mend
+--------
+
+After release 1.4 three faults were found in the RTL that every build
+carries: a queue passed over for ever at a bank whose free slots recur every
+``NUM_QUEUES`` slots, reads of a held bank after the window the controller
+allows for, and a core reset race into the register port's acknowledge
+(design review, RTL faults under legal traffic; record ``mend.rst``). Each has
+a test that fails on release 1.4's sources and passes on the mended ones. The
+mend is in release 1.0's sources, so every build takes it through its patches,
+and every build was laid out anew. Release 1.1 is now a run of its own in
+1.0's slot rather than an ECO on 1.0's routed database, and A1 is a metal
+revision of the new A0. The whole sign-off of each of the six builds was run
+again (runs M4 to M9), but not as a release run from a clean checkout, so no
+release holds the mend yet. The ECO's stages are kept in ``eco/eco_layout.mk``
+and run at commit bf53e76, whose layouts are those of release 1.4.
