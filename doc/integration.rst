@@ -56,6 +56,13 @@ Budgets count from the mean clock arrival at the block's registers. The
 external delay is what the chip may spend outside the block, from its own
 register to the pin or from the pin to its own register.
 
+The floorplan places the pins of each edge from the logic that reaches them,
+so the layouts of the present sources have their pins at new places along the
+same edges and layers, up to 15.2 um from those of release 1.4
+(``cp_bank_hold``). A chip floorplanned for release 1.4's pins must move its
+routes to the positions in the table below, which ``make handoff`` writes from
+the final DEF.
+
 .. include:: integration_pins.rst
 
 Routing over the block
@@ -118,12 +125,12 @@ Scan chains
 ==========  ===========  ===========  =================================
 chain       clock        length       scan_out
 ==========  ===========  ===========  =================================
-0 to 15     ``clk``      438 or 439   7 and 15 inverting, others not
+0 to 15     ``clk``      439 or 440   0 and 8 inverting, others not
 16          ``reg_clk``  43           inverting
 ==========  ===========  ===========  =================================
 
-Chains 7 and 15 have 439 flops and the others on ``clk`` 438. Every flop but
-the stages of the four synchronizers is on a chain. Chains 7, 15 and 16 invert,
+Chains 0 and 8 have 439 flops and the others on ``clk`` 440. Every flop but
+the stages of the four synchronizers is on a chain. Chains 0, 8 and 16 invert,
 so the tester must expect the complement of the shifted data at their
 ``scan_out``. Each chain input and output has a budget of 40% of the shift
 period against its own clock. The lengths and senses are those of the scan
@@ -155,7 +162,7 @@ SRAM paths
 
 The table gives the worst slack of the paths out of and into each SRAM type in
 mode ``func``, from the routed layout with its extraction (``make sram-paths``
-on the layout of the release run). Hold into the macros already carries the
+on the layout of run M4). Hold into the macros already carries the
 50 ps of uncertainty at their clock pins. Early and late are how far the SRAM
 clock branch may move from where it stands before a group fails. The branch
 moves at both corners at once, so the allowance of a type is the smaller of
@@ -165,19 +172,19 @@ typical-only views and the assumed latency.
 ==========  ======  =========  ========  ========  =======  =====  =====
 SRAM        corner  setup out  hold out  setup in  hold in  early  late
 ==========  ======  =========  ========  ========  =======  =====  =====
-request     SS      764.1      68.6      535.9     151.2    68.6   151.2
-request     FF      777.3      131.4     796.9     16.9     131.4  16.9
-scoreboard  SS      761.9      107.8     470.2     173.9    107.8  173.9
-scoreboard  FF      790.8      146.2     765.7     19.2     146.2  19.2
+request     SS      686.7      49.9      505.4     176.4    49.9   176.4
+request     FF      755.5      120.1     789.0     24.5     120.1  24.5
+scoreboard  SS      731.7      110.0     367.7     173.5    110.0  173.5
+scoreboard  FF      776.2      149.6     721.2     25.0     149.6  25.0
 ==========  ======  =========  ========  ========  =======  =====  =====
 
-The request SRAM pins arrive 97.8 ps ahead of the mean flop arrival at SS and
-43.0 ps ahead at FF (scoreboard 93.0 and 38.4 ps). A macro that samples and
-launches the whole assumed latency after its pin leaves 101.2 ps (request) and
-123.9 ps (scoreboard) of the late allowance at SS, and 16.9 and 19.2 ps at FF.
+The request SRAM pins arrive 102.7 ps ahead of the mean flop arrival at SS and
+44.5 ps ahead at FF (scoreboard 103.6 and 46.5 ps). A macro that samples and
+launches the whole assumed latency after its pin leaves 126.4 ps (request) and
+123.5 ps (scoreboard) of the late allowance at SS, and 24.5 and 25.0 ps at FF.
 Real views with a longer latency than assumed at FF, or a branch that arrives
 later, would cut first into hold into the macros at FF. A branch that arrives
-earlier cuts into hold out of them at SS, which has 68.6 ps.
+earlier cuts into hold out of them at SS, which has 49.9 ps.
 
 Hand-off views
 --------------
@@ -237,8 +244,8 @@ Release 1.1, queue pause ECO
 ----------------------------
 
 Release 1.1 adds the queue pause registers (``QUEUE_PAUSE_LO`` at 0x04 and
-``QUEUE_PAUSE_HI`` at 0x05, see the interface note) as an ECO on release 1.0's
-routed database. For the chip:
+``QUEUE_PAUSE_HI`` at 0x05, see the interface note) and is laid out in release
+1.0's outline, pins and power layers. For the chip:
 
 - No pin moves. Ports, pin shapes, pin order, the outline, the M8 and M9 grid
   and the free M7 tracks are those of 1.0, and the sign-off's frozen check
@@ -248,32 +255,28 @@ routed database. For the chip:
 - Every view is replaced: GDS, netlist, both SPEF, LEF, both Liberty models,
   the SDC of both modes, the pin list and the clock report. The LEF keeps 1.0's
   size, pins and free tracks, so a floorplan made for 1.0 stands.
-- The scan chains keep their ports. The sixteen ``clk`` chains grow by three
-  flops each (441 or 442), and the ``reg_clk`` chain keeps its 43. Test patterns made for 1.0 must be
-  generated again.
+- The scan chains keep their ports. The sixteen ``clk`` chains hold three
+  flops more each (442 or 443), and the ``reg_clk`` chain keeps its 43. Test
+  patterns made for 1.0 must be generated again.
 - Timing at the pins keeps the same budgets, and the sign-off of 1.1 checks
   them as for 1.0. The Liberty models of 1.1 replace 1.0's for the top's
   timing. ``make handoff`` compares them arc by arc with 1.0's: both corners
-  have the same 235 pins and 468 arcs, and the changes are listed in the
-  table below.
-- ``scan_en`` loads the top more. Its pin capacitance rose from 0.72 fF to
-  8.76 fF at SS, because the ECO's repair placed two slew buffers on the port
-  net beside its input buffer. Its driver at the top must be sized for that.
+  have the same 235 pins and 468 arcs, and the largest changes are listed in
+  the table below.
 
 =========================================  ==============  ==============
 largest changes, 1.1 against 1.0           SS              FF
 =========================================  ==============  ==============
-``clk`` minimum period                     +67.9 ps        +14.9 ps
-                                           (1,094.5 ps)    (589.0 ps)
-``scan_out[8]`` clock-to-output            +37.8 ps        +17.3 ps
-``cr_queue[2]`` setup                      +16.5 ps        +5.6 ps
-``scan_in[11]`` hold                       +15.4 ps        +6.6 ps
-other arcs                                 within 16.4 ps  within 5.7 ps
+``rl_valid`` output transition             -310.2 ps       -95.6 ps
+``ws_turn[0]`` setup                       +192.0 ps       +74.8 ps
+``rl_queue[2]`` clock-to-output            +151.3 ps       +64.2 ps
+``rst_n`` setup                            -131.2 ps       -53.8 ps
+``clk`` minimum period                     +7.8 ps         -6.6 ps
+other arcs                                 within 84.8 ps  within 38.9 ps
 =========================================  ==============  ==============
 
-``scan_out[8]`` moved because chain 8 now ends on one of the ECO's flops. The
-figures come from ``make handoff-compare`` on the views of the ECO's build
-(layout of run E2) against 1.0's (layout of run R1).
+The figures come from ``make handoff-compare`` on the views of runs M5 (1.1)
+and M4 (1.0), each laid out from the mended sources.
 
 ``make handoff`` writes 1.1's views into ``build/rsch_pause/handoff/``
 beside 1.0's and checks each of them in the same way.
@@ -366,17 +369,17 @@ gives every position. The groups lie at:
 =======  ====================================  ====================  ====================
 edge     pins                                  1.0 and 1.1, um       derivative, um
 =======  ====================================  ====================  ====================
-north    ``cr_``                               32.27 to 33.23        29.68 to 30.64
-north    ``rq_`` and ``rq_ready``              152.56 to 174.16      140.51 to 160.43
-north    ``rl_``                               176.36 to 200.46      162.44 to 184.76
-south    ``cp_bank_hold``, ``cp_act_hold``     48.30 to 60.40        44.32 to 55.64
+north    ``cr_``                               31.60 to 32.84        29.05 to 30.30
+north    ``rq_`` and ``rq_ready``              151.88 to 174.16      139.88 to 160.43
+north    ``rl_``                               176.36 to 200.75      162.44 to 185.00
+south    ``cp_bank_hold``, ``cp_act_hold``     52.24 to 67.88        47.96 to 62.60
 south    ``clk``                               85.16                 78.44
 south    ``rst_n`` and ``cmd_``                95.72 to 99.66        88.00 to 91.93
-south    ``cp_tag``, ``cp_pointer``,           189.99 to 193.07      174.88 to 177.95
+south    ``cp_tag``, ``cp_pointer``,           189.90 to 193.07      174.78 to 177.95
          ``cp_valid``
 east     ``ws_turn``                           87.18 to 87.47        80.41 to 80.70
 west     ``reg_``                              47.72 to 51.95        43.93 to 48.16
-west     ``scan_en``, ``scan_mode``            73.16, 84.40          67.50, 77.87
+west     ``scan_en``, ``scan_mode``            72.49, 82.57          66.88, 76.19
 west     ``scan_in``, ``scan_out``             9.90 to 126.16        9.13 to 116.41
 =======  ====================================  ====================  ====================
 
@@ -389,11 +392,11 @@ the block's. The north row of VDD pads may straddle the north edge and the
 east column of VSS pads the east edge, and each feeds only the strap points
 over the die. The static drop was analysed at each of the 25 offsets in y
 with the sign-off's own power of each instance. The worst, at 40 um, drops
-2.33% on VDD and 1.87% on VSS, over the south scoreboard macro, within the
-block's 3% (runs K4 and I2 of the run record of the compact derivative). The sign-off
-feeds the derivative at that offset and reads 2.13%. As for the block, the
-chip's budget from its supply to the bumps comes on top. Power for the chip's
-budget is 41.4 mW, as for 1.1.
+2.34% on VDD and 1.87% on VSS (1.89% at 34 um), over the south scoreboard
+macro, within the block's 3% (``make ir-offsets`` on the views of run M8). The
+sign-off feeds the derivative at that offset and reads 2.13%. As for the
+block, the chip's budget from its supply to the bumps comes on top. Power for
+the chip's budget is 41.5 mW, against 41.3 mW for 1.1.
 
 What the chip changes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -429,18 +432,17 @@ final view at TT:
 =====================  ===================  ====================  ====================
 run of the bench       compact derivative   low-power derivative  saving
 =====================  ===================  ====================  ====================
-``test=workload``      7.614 mW             5.600 mW              2.014 mW, 26.5%
-``test=pause``         7.458 mW             5.460 mW              1.998 mW, 26.8%
+``test=workload``      7.669 mW             6.010 mW              1.659 mW, 21.6%
+``test=pause``         7.507 mW             5.848 mW              1.659 mW, 22.1%
 =====================  ===================  ====================  ====================
 
-A copy therefore counts 39.4 mW on the workload against the compact
-derivative's 41.4 mW, and 64 copies save 128.9 mW. The gating choices were
+A copy therefore counts 39.8 mW on the workload against the compact
+derivative's 41.5 mW, and 64 copies save 106.2 mW. The gating choices were
 made from the workload run, so the pause run, which no choice was made from,
-is given beside it (runs W7 and W8 of the low-power derivative's run
-record). The static drop stays within 2.34% on VDD and 1.89% on VSS at every
-bump offset of the lattice with the sign-off's power of each instance, and the
-sign-off feeds the grid at the compact derivative's worst offset, 40 um
-(2.13%).
+is given beside it (runs M8, M9 and M10 of the RTL mend's run record). The
+static drop stays within 2.33% on VDD and 1.89% on VSS at every bump offset of
+the lattice with the sign-off's power of each instance, and the sign-off feeds
+the grid at the compact derivative's worst offset, 40 um (2.13%).
 
 What the chip changes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -466,21 +468,22 @@ arrays then stand at any even offset in y from the block, 0 to 48 um, and the
 south-west corner need not lie on a VSS bump site.
 
 We analysed the static drop of each build at all 25 offsets, on its final
-views and with its own sign-off power of each instance (run L1 of the lattice
-run record). Every offset stays within the block's 3% on both rails:
+views and with its own sign-off power of each instance (runs M4 to M7 of the
+run records, on the layouts of the RTL mend). Every offset stays within the
+block's 3% on both rails:
 
 =======  ==============  ==============  ===============  ==========
 build    worst VDD       worst VSS       offsets over 3%  lattice
 =======  ==============  ==============  ===============  ==========
-1.0      2.38% at 30 um  1.93% at 12 um  none             600 x 6 um
-1.1      2.38% at 30 um  1.93% at 12 um  none             600 x 6 um
-A0       2.63% at 30 um  2.14% at 12 um  none             600 x 6 um
-A1       2.63% at 30 um  2.14% at 12 um  none             600 x 6 um
+1.0      2.38% at 28 um  2.24% at 44 um  none             600 x 6 um
+1.1      2.38% at 28 um  1.93% at 12 um  none             600 x 6 um
+A0       2.63% at 28 um  2.21% at 46 um  none             600 x 6 um
+A1       2.63% at 28 um  2.21% at 46 um  none             600 x 6 um
 =======  ==============  ==============  ===============  ==========
 
 The worst point of every build lies over the east scoreboard macro, 37 um from
 the nearest VDD feed. The sign-off's own drop check feeds each build at offset
-0 only, so the other offsets rest on run L1. Copies may now stand one over the
+0 only, so the other offsets rest on ``make ir-offsets``. Copies may now stand one over the
 other at a pitch of 138 um instead of 150 um. A copy then takes
 217.728 x 138 um (30,046 um2) against 32,659 um2, and 64 copies save
 0.167 mm2. As before, the chip's budget from its supply to the bumps comes on
