@@ -67,6 +67,8 @@ bench ``hold_window``, A1's timing          46 cycles, window 43             28 
 spacing by 3 x ``T_CCD_L`` (damaged copy)   n/a                              7 misses in 1,000 episodes
 ``window-test`` focus, seeds 41 to 46       n/a                              none in 36,000 episodes
                                                                              (85 million reads)
+``window-test`` seeds 101 to 107, wide and  n/a                              none in 84,000 episodes
+focus (run M11)                                                              (159 million reads)
 ``reset-reach`` on the synthesized netlist  FAIL, ``u_core_reset.rst``       PASS
 ==========================================  ===============================  ==============================
 

@@ -136,7 +136,7 @@ The list of open items against the limits, `tb/pending`, is empty for all six
 builds. Still open or resting on assumptions:
 
 - No release holds the RTL mend. Runs M4 to M9 signed off each build of the present sources, but not in a release run from a clean checkout with an empty build folder, so the six-build `make signoff` and its time (about 4 1/2 hours by the plan) are not shown. The layouts of the present sources differ from release 1.4's in every build.
-- The read window of a held bank rests on the group spacing, the argument in the specification (Command builder and bank timers) and random tests, not on a proof: the window rule in every bench run, `test=hold_window`, and the builder's random test (2,000 episodes in CI, 36,000 focus episodes with 85 million reads in the mend's record). Spacing by 3 x `T_CCD_L` misses the window there, so the bound has no slack to give.
+- The read window of a held bank rests on the group spacing, the argument in the specification (Command builder and bank timers) and random tests, not on a proof: the window rule in every bench run, `test=hold_window`, and the builder's random test (2,000 episodes in CI; 120,000 episodes with 244 million reads in the mend's record, runs M11 and before). Spacing by 3 x `T_CCD_L` misses the window there, so the bound has no slack to give.
 - The layouts of the present sources place their pins anew along the same edges and layers, up to 15.2 um from release 1.4's (`cp_bank_hold`), because the floorplan places them from the logic that reaches them. A chip floorplanned for release 1.4's pins must move its routes to the new positions (integration notes, Pins). 1.1, A0 and A1 keep the new 1.0's pins exactly.
 - Fairness is tested at one bank shared by every queue (`test=fairness`). A queue whose requests spread over several banks rests on the ranking's argument in the specification.
 - Both derivatives take their views from the repair ECO stage: 800 (compact) and 1,047 (low-power) hold buffers at its 10 ps margin, after the flow left one slew fault on a scoreboard SRAM's write mask and 5 hold misses of up to 3.5 ps into the scoreboard SRAM's write data.
