@@ -220,6 +220,8 @@ H3     ``make handoff``'s steps on the views of M4 to M9       every view checke
 C14    CI on a clean clone of 80b8129                          22 passed, 0 failed, 9 min 12 s
 M11    the builder's random test, seeds 101 to 107, 6,000      no miss in 159 million reads
        wide and 6,000 focus episodes each
+C15    CI on a clean clone of b6c4b09, the machine otherwise   22 passed, 0 failed, 9 min 10 s
+       idle
 =====  ======================================================  ================================
 
 Releases

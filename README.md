@@ -150,7 +150,7 @@ builds. Still open or resting on assumptions:
 - One mutant (the head pointer's reset value) survives in every build and is argued equivalent in [tb/README.rst](tb/README.rst). The damaged copies of the ECO's RTL (`eco/faults`) run in CI (`make eco-faults`) in the simulator at 1.111 ns and 1.000 ns with one seed only.
 - The bench was run at `clk` periods from 0.9 to 1.5 ns, with `reg_clk` within 0.5% of 10 ns. Above about 1.5 ns the pause run's aimed writes may not find their phase in time.
 - The 1.0 GHz grade's 32.0 GB/s needs T_FAW of at most 16 cycles (16 ns), and a memory that keeps 17.8 ns gives 28.4 GB/s (specification, Speed grades), and at A1's defaults the formula gives 30.1 GB/s. Their power and IR drop rest on SRAM figures of 2.0 and 2.78 mW that are estimates.
-- CI runs its steps in four lanes side by side, within its 20-minute aim. With the builder's window test and the derivative's weight test, 22 steps took 9 min 12 s on a clean clone of 80b8129 beside the hand-off and power runs of the mend (run C14). On a machine with fewer cores the lanes share them, and no such run was timed.
+- CI runs its steps in four lanes side by side, within its 20-minute aim. With the builder's window test and the derivative's weight test, 22 steps took 9 min 12 s on a clean clone of 80b8129 beside the hand-off and power runs of the mend (run C14), and 9 min 10 s on a clean clone of b6c4b09 with the machine otherwise idle (run C15). On a machine with fewer cores the lanes share them, and no such run was timed.
 - The Murphi models of the release protocol run outside CI (`make model`, `make model-bad`); see [doc/models.rst](doc/models.rst).
 
 ## Using the repository
