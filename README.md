@@ -140,7 +140,7 @@ builds. Still open or resting on assumptions:
 - The layouts of the present sources place their pins anew along the same edges and layers, up to 15.2 um from release 1.4's (`cp_bank_hold`), because the floorplan places them from the logic that reaches them. A chip floorplanned for release 1.4's pins must move its routes to the new positions (integration notes, Pins). 1.1, A0 and A1 keep the new 1.0's pins exactly.
 - Fairness is tested at one bank shared by every queue (`test=fairness`). A queue whose requests spread over several banks rests on the ranking's argument in the specification.
 - Both derivatives take their views from the repair ECO stage: 800 (compact) and 1,047 (low-power) hold buffers at its 10 ps margin, after the flow left one slew fault on a scoreboard SRAM's write mask and 5 hold misses of up to 3.5 ps into the scoreboard SRAM's write data.
-- The low-power derivative's cells draw 6.010 mW, within 6.09 mW by 1.3%, where release 1.4's layout drew 5.600 mW. The mend and the ECO's hold buffers took most of that margin, and the tree builder moved the figure by 0.6 mW between two trees of one netlist before (runs W6 and W7).
+- The low-power derivative's cells draw 6.010 mW, within 6.09 mW by 1.3%, where release 1.4's layout drew 5.600 mW. How the 0.41 mW split between the mend, the new tree and the ECO's 1,047 hold buffers was not measured, and the tree builder moved the figure by 0.6 mW between two trees of one netlist before (runs W6 and W7).
 - The low-power derivative's mutants leave two survivors in changed modules on the bench: `grant_prefer` of bank 13 stuck at 1 in `rsch_grant`, and the valid term of the weight unit's credit hit stuck at 1, which only a payload on `cr_` with `cr_valid` low shows. Own random tests of each against release 1.1's behaviour (`make lp-grant-test`, `make lp-weight-test`, both in CI) fail on them, but the sign-off's count still shows them (28 of 30 and 19 of 20 caught). Ten hold branches under gates with the same enable cannot be reached, so its branch coverage is 97.2%.
 - The derivative's proofs against release 1.1 compare with free registers (mode replace), because the checker refuses to pair registers one to one beside the new gates.
 - Every figure that involves the SRAMs is an estimate. Their views are typical only and state no internal clock latency (100 ps at SS and 50 ps at FF are assumed). The sign-off adds their power to the assumed 1.8 and 2.5 mW (2.0 and 2.78 mW in the grade), so its power and the IR drop on it count the SRAMs twice. The figure for the chip's budget (cells and assumed SRAM power only, `make power-split`) is in the table above. The IR drop was not analyzed again at that lower power, so its rows stay on the larger total.
@@ -173,7 +173,7 @@ runs each step. `make model` also needs the Debian package rumur.
 | `make sim`, `make sim-verilator` | the twelve testbench runs in the simulator or in Verilator; `TB_PERIOD`, `TB_DESIGN` (`eco/rsch_pause.json` for the ECO), `TB_BUILD` and `TB_RUNS` set the clock period, the build, the folder and the runs |
 | `make eco-faults` | the pause run on each damaged copy of the ECO's RTL in `eco/faults` and on 1.0's RTL, each of which must fail, and on the patched sources, which must pass |
 | `make place`, `make final` | the flow to placement, or to the final DEF, netlist, SPEF and GDS in `build/rsch/final/` |
-| `make eco` | a repair ECO stage on 1.0's routed database, with its own extraction |
+| `make eco` | a repair ECO stage on a build's routed database, with its own extraction (`make compact-eco` and `make lp-eco` give the derivatives' views) |
 | `make eco-src` | the `eco/` patches applied to a copy of the sources in `build/rsch_pause/src`, which every build of 1.1's function takes |
 | `make pause-TARGET` | any target above on release 1.1's build `build/rsch_pause`, laid out from the patched sources with 1.0's flow in 1.0's outline, pins and power layers (`make pause-final`, `make pause-check`, ...) |
 | `make a1-src`, `make a1-faults` | the `grades/a1/` patches of revision A1 (the grade's timing defaults) applied on top of the grade's sources in `build/rsch_1g_a1/src`; the core reset run at 1.000 ns on each damaged copy in `grades/a1/faults` and on the grade's sources, each of which must fail, and on the patched sources, which must pass |
