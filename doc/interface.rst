@@ -299,9 +299,12 @@ completion and release on one scoreboard word      a completion for the head seq
                                                    releasable from the next scan on; the order of
                                                    release never changes
 equal weights                                      credit age decides; of two ages at 255, the one
-                                                   that reached 255 first; otherwise the rotating
-                                                   priority of the slot (queue ``s mod NUM_QUEUES``
-                                                   first in slot s, then upward)
+                                                   that reached 255 in the earlier slot, and of two
+                                                   that reached it in the same slot, the one first
+                                                   in the rotating order of the slot after that;
+                                                   otherwise the rotating priority of the slot
+                                                   (queue ``s mod NUM_QUEUES`` first in slot s, then
+                                                   upward)
 two granting banks of one queue                    a bank of a group not turning first when the
                                                    queue's age and the penalty are both non-zero,
                                                    then the rotating bank priority (bank ``s mod

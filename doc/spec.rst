@@ -103,10 +103,11 @@ equal ages go by the queue pointer, q ranking above r when it comes first from
 the pointer upward. Without the rule for saturated ages, a bank that goes free
 in the same slot of every pointer cycle would always start from the same queue
 and never serve those far from it. With it, a bank grants no other queue twice
-while a queue with credit and a request waits there. The weight of (q, b) is
-A(q) less the penalty where ``ws_turn`` is set for the group of b, floored at
-zero. Because the floor keeps the order by age and ties go by age first, the
-penalty never changes the ranking at a bank. It acts only at the accept.
+while a queue waits there with credit, unpaused and matched at no bank. The
+weight of (q, b) is A(q) less the penalty where ``ws_turn`` is set for the
+group of b, floored at zero. Because the floor keeps the order by age and
+ties go by age first, the penalty never changes the ranking at a bank. It acts
+only at the accept.
 
 Grant. The weight unit registers the precedence matrix of slot s at the end of
 phase 3 of slot s-1, from the ages of that cycle and the queue pointer of slot

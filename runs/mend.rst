@@ -17,9 +17,8 @@ Two saturated ages now keep the order in which they reached 255: a flop per
 queue holds whether its age was 255 when the order last loaded, and the stored
 order bit of two such queues is kept. Otherwise ``{settled, age, pointer}``
 is compared as before, which ranks a queue that saturated earlier above one
-that has just saturated. A granted queue then ranks below every queue that was
-waiting, so a bank grants no other queue twice while a queue with credit and a
-request waits there.
+that has just saturated. What the ranking then promises a waiting queue is
+stated in the specification (Slot pipeline, Ranking).
 
 Reads of a held bank after the window
 -------------------------------------
