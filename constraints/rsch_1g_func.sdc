@@ -31,10 +31,12 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # The macros are assumed to sample their inputs an internal latency after their clock pin, which
 # their views do not state, so hold into them carries the fast corner's 50 ps as more uncertainty.
 # One constraint serves both corners, so the slow corner's 100 ps is checked by the SRAM path report.
+# A pin's uncertainty takes the place of its clock's for setup as well as hold, so the pins get
+# both from one value, and setup into the macros carries 60 ps where the clock carries 35.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_256x34 || ref_name == fakeregfile_128x64" *] \
     -filter "is_clock == 1"]
 set sram_hold_latency 50
-set_clock_uncertainty -hold [expr {10 + $sram_hold_latency}] $sram_clock_pins
+set_clock_uncertainty -setup -hold [expr {10 + $sram_hold_latency}] $sram_clock_pins
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

@@ -146,8 +146,9 @@ assumptions about them:
   derate. They state no internal clock latency. We assume 100 ps at the slow
   corner and 50 ps at the fast one, and the tree places each SRAM clock pin
   about that much ahead of the flops. Hold into the macros carries 50 ps more
-  uncertainty in the constraints, and the SRAM path report checks the slow
-  corner's latency.
+  uncertainty in the constraints, and setup into them the same 60 ps, 25 ps
+  more than the clock's. The SRAM path report checks the slow corner's
+  latency.
 - Power: 1.8 mW for each request SRAM and 2.5 mW for each scoreboard SRAM at
   full rate, added by the sign-off to what the views state.
 - Drop: the drop analysis takes the same power.

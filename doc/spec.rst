@@ -387,7 +387,10 @@ hold at the clock pin, which the tree places ahead of the flops. A macro that
 really samples its inputs the assumed latency after its pin would see less
 hold than that. The constraints therefore add 50 ps of hold uncertainty at
 every SRAM clock pin, the fast corner's latency, and the flow repairs hold into
-the macros against it. At the slow corner the remaining 50 ps is checked by
+the macros against it. Uncertainty set at a pin takes the place of its clock's
+for setup too, so the constraints give these pins the same 60 ps for both
+checks, and setup into the macros carries 25 ps more than the clock's 35 ps.
+At the slow corner the remaining 50 ps is checked by
 the SRAM path report (``make sram-paths``), which fails when the late
 allowance of either SRAM type does not cover the assumed latency. ``reg_clk`` enters at the west edge and feeds its own small tree.
 
