@@ -277,9 +277,11 @@ signoff: $(if $(filter final,$(SIGNOFF_STAGE)),final,eco) pause-final grade-fina
 # damaged copy, and the low-power derivative's patches must apply, its synthesized netlist be
 # proved against release 1.1's sources and its grant and weight tests pass, and fail on their damaged
 # copies.
+# The core reset run must fail on each damaged copy of the read command's payload reset.
 # The steps run in four lanes side by side once the ECO's patches are applied: 1.0's sign-off
-# checks and the low-power derivative's; the ECO's and the compact derivative's, and the builder's
-# read window test; the ECO's damaged copies, the grade's checks and A1's; and
+# checks and the low-power derivative's; the ECO's and the compact derivative's, the builder's
+# read window test and the payload reset's damaged copies; the ECO's damaged copies, the grade's
+# checks and A1's; and
 # the flow with the checks on its placed stage. Each lane writes its own log, printed whole in lane order at the end,
 # and each step its result to a list that the summary counts. A sign-off lane uses CI_JOBS cores. The
 # early sign-off runs beside the other checks of the placed stage, so it calls the sign-off on the
@@ -291,7 +293,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_GRADE_CHECKS := lock,design,bench
 CI_JOBS ?= 4
 CI_LOGS := build/ci
-CI_STEPS := 22
+CI_STEPS := 23
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); \
@@ -311,7 +313,8 @@ ci:
 	    ) > $(CI_LOGS)/1_signoff.log 2>&1 & \
 	( step eco-signoff $(SIGNOFF) run signoff/$(ECO).toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_JOBS) --out build/signoff/$(ECO) || true; \
 	  step compact-signoff $(SIGNOFF) run signoff/$(COMPACT).toml --only $(CI_GRADE_CHECKS) -j $(CI_JOBS) --out build/signoff/$(COMPACT) || true; \
-	  step window-test $(MAKE) --no-print-directory window-test window-test-bad || true \
+	  step window-test $(MAKE) --no-print-directory window-test window-test-bad || true; \
+	  step reset-faults $(MAKE) --no-print-directory reset-faults || true \
 	    ) > $(CI_LOGS)/2_eco.log 2>&1 & \
 	( step eco-faults $(MAKE) --no-print-directory eco-faults || true; \
 	  step eco-faults-1g $(MAKE) --no-print-directory eco-faults TB_PERIOD=1.000 ECO_FAULT_DIR=$(ECO_BUILD)/faults_1g || true; \

@@ -29,7 +29,7 @@
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "rsch_tb",
-    "files": ["model/rsch_model.sv", "tb/rsch_tb.sv"],
+    "files": ["model/rsch_model.sv", "tb/rsch_tb.sv", "tb/rsch_payload_check.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -49,7 +49,8 @@
     "top": "rsch_tb",
     "files": [
       "build/rsch_pause/src/model/rsch_model.sv",
-      "build/rsch_pause/src/tb/rsch_tb.sv"
+      "build/rsch_pause/src/tb/rsch_tb.sv",
+      "build/rsch_pause/src/tb/rsch_payload_check.sv"
     ],
     "inc": [],
     "data": [],

@@ -145,12 +145,13 @@ module rsch_tb;
     .cmd_rd_valid(cmd_rd_valid), .cmd_rd_bank(cmd_rd_bank), .cmd_rd_column(cmd_rd_column),
     .cmd_rd_autopre(cmd_rd_autopre), .cmd_rd_tag(cmd_rd_tag),
     .cp_valid(cp_valid), .cp_tag(cp_tag), .cp_pointer(cp_pointer),
-    .cp_bank_hold(cp_bank_hold), .cp_act_hold(cp_act_hold),
-    .ws_turn(ws_turn),
+    .cp_bank_hold(cp_bank_hold), .cp_act_hold(cp_act_hold), .ws_turn(ws_turn),
     .reg_clk(reg_clk), .reg_rst_n(reg_rst_n), .reg_req(reg_req), .reg_write(reg_write),
     .reg_addr(reg_addr), .reg_wdata(reg_wdata), .reg_ack(reg_ack), .reg_rdata(reg_rdata),
     .scan_en(scan_en), .scan_mode(scan_mode), .scan_in(scan_in), .scan_out(scan_out)
   );
+
+  rsch_payload_check u_payload_check (.*);       // payload fields at 0 while their valid is low
 
   // RANDOM NUMBERS
   // A bench generator, so that both simulators draw the same stream.
@@ -179,8 +180,7 @@ module rsch_tb;
   function automatic void fail(string message);
     if (!finished) begin
       finished = 1;
-      $display("BENCH FAIL at %0.3f ns, clk edge %0d, test %s: %s", $realtime, cycle_count, test,
-               message);
+      $display("BENCH FAIL at %0.3f ns, clk edge %0d, test %s: %s", $realtime, cycle_count, test, message);
     end
     $finish;
   endfunction
@@ -1122,8 +1122,7 @@ module rsch_tb;
     reg_access(0, addr, 0, data, when);
   endtask
 
-  // Writes that the bench keeps track of. A write to a timing register is refused
-  // while enabled or busy.
+  // Writes that the bench keeps track of. A write to a timing register is refused while enabled or busy.
   task automatic reg_write_cfg(input bit [7:0] addr, input bit [15:0] data);
     bit [15:0] dummy;
     realtime when;
@@ -1173,8 +1172,9 @@ module rsch_tb;
     end
   endtask
 
-  task automatic core_reset(int low_cycles);
-    @(negedge clk);
+  // With at_read, the reset starts in a cycle with a read at the pins whose every payload field is nonzero.
+  task automatic core_reset(int low_cycles, bit at_read = 0);
+    do @(negedge clk); while (at_read && !(cmd_rd_valid && cmd_rd_autopre && cmd_rd_bank && cmd_rd_column && cmd_rd_tag[9:5] && cmd_rd_tag[4:0]));
     #(period_ns * 0.15);
     rst_n = 1'b0;
     #(low_cycles * period_ns);
@@ -1969,7 +1969,9 @@ module rsch_tb;
     enable();
     traffic = 1;
     cycles(600);
+    core_reset(9, 1);                            // again at a read, whose payload must clear with its valid
     traffic = 0;
+    wait_ready();
   endtask
 
   // REGISTER PORT RESET IN MID-TRAFFIC
@@ -2177,8 +2179,7 @@ module rsch_tb;
       cycles(urange(40, 80));
       act_hold_knob = 0;
 
-      // every bank held and let go together, so that queues see grants from
-      // turning and straight groups at once
+      // every bank held and let go together, so that queues see grants from turning and straight groups at once
       if (round % 2 == 0) begin
         random_turn = 0;
         turn_knob = round == 0 ? 4'b0011 : 4'b0110;
@@ -2209,8 +2210,7 @@ module rsch_tb;
     enable();
     shared_load(bank, 3200, 0, "free every NUM_QUEUES slots by T_RC");
 
-    // default timing, the bank let go from phase 3 of slot s - 1 to phase 3 of slot s for
-    // s mod NUM_QUEUES = 1
+    // default timing, the bank let go from phase 3 of slot s - 1 to phase 3 of slot s for s mod NUM_QUEUES = 1
     set_timing(43, 13, 17, 2, 4, 15, 2);
     enable();
     shared_load(bank, 5600, 1, "let go by its hold one slot in NUM_QUEUES");

@@ -118,4 +118,46 @@ reset-x-netlist-bad: $(TEST_NETLIST) $(CELL_MODELS) $(REQUEST_SRAM_MODEL)
 	@grep -q '^reset_x: FAIL' $(RESET_DIR)/release_hold.log
 	@echo "reset-x-netlist-bad: the held release flops of the $(TEST_STAGE) netlist are found unknown, as they must"
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad reset-x-netlist-bad
+# RESET OF THE COMMAND PAYLOADS
+# Each patch in tests/faults damages the reset of one payload register of the read command: the
+# bank keeps its value through a core reset, or autopre resets to 1. Neither changes a read that
+# is sent, so only the bench's check that a payload is 0 while its valid is low can see them. The
+# core reset run must pass on the release sources and end in that check's failure on each damaged
+# copy; a copy that does not build, fails another way or passes fails the target.
+PAYLOAD_FAULTS := $(sort $(wildcard tests/faults/*.patch))
+PAYLOAD_FAULT_DIR := $(TEST_DIR)/payload_faults
+PAYLOAD_FAULT_RUN := +test=core_reset
+PAYLOAD_FAILURE := carries .* with its valid low
+
+reset-faults: $(TB_BUILD)/fakeram7_256x34.v
+	@rm -rf $(PAYLOAD_FAULT_DIR) && mkdir -p $(PAYLOAD_FAULT_DIR)
+	@echo "reset-faults: $(PAYLOAD_FAULT_RUN) at clk $(TB_PERIOD) ns, logs in $(PAYLOAD_FAULT_DIR)"
+	@test -n "$(PAYLOAD_FAULTS)" || { echo "reset-faults: tests/faults holds no patch"; exit 1; }
+	@failed=""; \
+	for case in as_released $(basename $(notdir $(PAYLOAD_FAULTS))); do \
+	    dir=$(PAYLOAD_FAULT_DIR)/$$case; mkdir -p $$dir; \
+	    cp -r rtl $$dir/; \
+	    if [ -f tests/faults/$$case.patch ]; then \
+	        patch -p1 --batch --forward --no-backup-if-mismatch -d $$dir < tests/faults/$$case.patch > $$dir/patch.log 2>&1 \
+	            && ! grep -qi 'offset\|fuzz' $$dir/patch.log \
+	            || { echo "FAIL $$case: tests/faults/$$case.patch does not apply cleanly"; failed="$$failed $$case"; continue; }; \
+	    fi; \
+	    printf '%s\n' $(addprefix $$dir/,$(call design_list,files)) $(TB_MODELS) $(TB_BENCH) > $$dir/files.f; \
+	    status=0; \
+	    $(call sim_test,$$dir/files.f,$(TB_TOP),$(PAYLOAD_FAULT_RUN) +period_ns=$(TB_PERIOD)) > $$dir/run.log 2>&1 || status=$$?; \
+	    verdict=$$(grep -m 1 'BENCH FAIL' $$dir/run.log || true); \
+	    if [ $$case = as_released ]; then \
+	        if [ $$status -eq 0 ] && [ -z "$$verdict" ] && [ "$$(grep -v '^- ' $$dir/run.log | tail -n 1)" = "BENCH PASS" ]; then \
+	            echo "PASS $$case: the core reset run passes on the release sources"; \
+	        else echo "FAIL $$case: the core reset run fails on the release sources, $$dir/run.log"; failed="$$failed $$case"; fi; \
+	    elif echo "$$verdict" | grep -q '$(PAYLOAD_FAILURE)'; then \
+	        echo "PASS $$case: $$verdict"; \
+	    else \
+	        echo "FAIL $$case: the core reset run did not fail on a payload with its valid low, $$dir/run.log: $$(tail -n 1 $$dir/run.log)"; \
+	        failed="$$failed $$case"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reset-faults: failed:$$failed"; exit 1; fi; \
+	echo "reset-faults: the core reset run fails on every damaged copy and passes on the release sources"
+
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad reset-x-netlist-bad reset-faults
