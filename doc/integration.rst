@@ -163,8 +163,8 @@ SRAM paths
 
 The table gives the worst slack of the paths out of and into each SRAM type in
 mode ``func``, from the routed layout with its extraction (``make sram-paths``
-on the layout of run M4). Hold into the macros already carries the
-50 ps of uncertainty at their clock pins. Early and late are how far the SRAM
+on the layout of run U1). Setup and hold into the macros already carry the
+60 ps of uncertainty at their clock pins. Early and late are how far the SRAM
 clock branch may move from where it stands before a group fails. The branch
 moves at both corners at once, so the allowance of a type is the smaller of
 its two corners. All figures are estimates, because they rest on the
@@ -173,19 +173,19 @@ typical-only views and the assumed latency.
 ==========  ======  =========  ========  ========  =======  =====  =====
 SRAM        corner  setup out  hold out  setup in  hold in  early  late
 ==========  ======  =========  ========  ========  =======  =====  =====
-request     SS      686.7      49.9      505.4     176.4    49.9   176.4
-request     FF      755.5      120.1     789.0     24.5     120.1  24.5
-scoreboard  SS      731.7      110.0     367.7     173.5    110.0  173.5
-scoreboard  FF      776.2      149.6     721.2     25.0     149.6  25.0
+request     SS      610.2      53.7      502.2     155.7    53.7   155.7
+request     FF      720.7      120.9     772.5     19.2     120.9  19.2
+scoreboard  SS      758.1      94.0      341.9     169.6    94.0   169.6
+scoreboard  FF      789.8      141.8     698.6     21.4     141.8  21.4
 ==========  ======  =========  ========  ========  =======  =====  =====
 
-The request SRAM pins arrive 102.7 ps ahead of the mean flop arrival at SS and
-44.5 ps ahead at FF (scoreboard 103.6 and 46.5 ps). A macro that samples and
-launches the whole assumed latency after its pin leaves 126.4 ps (request) and
-123.5 ps (scoreboard) of the late allowance at SS, and 24.5 and 25.0 ps at FF.
+The request SRAM pins arrive 105.8 ps ahead of the mean flop arrival at SS and
+47.7 ps ahead at FF (scoreboard 104.9 and 45.1 ps). A macro that samples and
+launches the whole assumed latency after its pin leaves 105.7 ps (request) and
+119.6 ps (scoreboard) of the late allowance at SS, and 19.2 and 21.4 ps at FF.
 Real views with a longer latency than assumed at FF, or a branch that arrives
 later, would cut first into hold into the macros at FF. A branch that arrives
-earlier cuts into hold out of them at SS, which has 49.9 ps.
+earlier cuts into hold out of them at SS, which has 53.7 ps.
 
 Hand-off views
 --------------
@@ -265,19 +265,19 @@ Release 1.1 adds the queue pause registers (``QUEUE_PAUSE_LO`` at 0x04 and
   have the same 235 pins and 468 arcs, and the largest changes are listed in
   the table below.
 
-=========================================  ==============  ==============
-largest changes, 1.1 against 1.0           SS              FF
-=========================================  ==============  ==============
-``rl_valid`` output transition             -310.2 ps       -95.6 ps
-``ws_turn[0]`` setup                       +192.0 ps       +74.8 ps
-``rl_queue[2]`` clock-to-output            +151.3 ps       +64.2 ps
-``rst_n`` setup                            -131.2 ps       -53.8 ps
-``clk`` minimum period                     +7.8 ps         -6.6 ps
-other arcs                                 within 84.8 ps  within 38.9 ps
-=========================================  ==============  ==============
+=========================================  ================  ================
+largest changes, 1.1 against 1.0           SS                FF
+=========================================  ================  ================
+``rl_valid`` output transition             +222.9 ps         +72.4 ps
+``rl_valid`` clock-to-output               +203.0 ps         +75.4 ps
+``rl_pointer[5]`` output transition        -156.9 ps         -60.4 ps
+``rst_n`` setup                            +83.0 ps          +51.5 ps
+``clk`` minimum period                     -23.4 ps          +4.0 ps
+other arcs                                 within 155.2 ps   within 67.8 ps
+=========================================  ================  ================
 
-The figures come from ``make handoff-compare`` on the views of runs M5 (1.1)
-and M4 (1.0), each laid out from the mended sources.
+The figures come from ``make handoff-compare`` on the views of runs U2 (1.1)
+and U1 (1.0), each laid out from the present sources (run H4).
 
 ``make handoff`` writes 1.1's views into ``build/rsch_pause/handoff/``
 beside 1.0's and checks each of them in the same way.
@@ -393,11 +393,11 @@ the block's. The north row of VDD pads may straddle the north edge and the
 east column of VSS pads the east edge, and each feeds only the strap points
 over the die. The static drop was analysed at each of the 25 offsets in y
 with the sign-off's own power of each instance. The worst, at 40 um, drops
-2.34% on VDD and 1.87% on VSS (1.89% at 34 um), over the south scoreboard
-macro, within the block's 3% (``make ir-offsets`` on the views of run M8). The
+2.34% on VDD and 1.87% on VSS (1.89% at 38 um), over the south scoreboard
+macro, within the block's 3% (``make ir-offsets`` on the views of run U5). The
 sign-off feeds the derivative at that offset and reads 2.13%. As for the
 block, the chip's budget from its supply to the bumps comes on top. Power for
-the chip's budget is 41.5 mW, against 41.3 mW for 1.1.
+the chip's budget is 41.4 mW, against 40.9 mW for 1.1 (runs U5 and U2).
 
 What the chip changes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -433,14 +433,14 @@ final view at TT:
 =====================  ===================  ====================  ====================
 run of the bench       compact derivative   low-power derivative  saving
 =====================  ===================  ====================  ====================
-``test=workload``      7.669 mW             6.010 mW              1.659 mW, 21.6%
-``test=pause``         7.507 mW             5.848 mW              1.659 mW, 22.1%
+``test=workload``      7.602 mW             5.890 mW              1.712 mW, 22.5%
+``test=pause``         7.441 mW             5.726 mW              1.714 mW, 23.0%
 =====================  ===================  ====================  ====================
 
-A copy therefore counts 39.8 mW on the workload against the compact
-derivative's 41.5 mW, and 64 copies save 106.2 mW. The gating choices were
+A copy therefore counts 39.7 mW on the workload against the compact
+derivative's 41.4 mW, and 64 copies save 109.6 mW. The gating choices were
 made from the workload run, so the pause run, which no choice was made from,
-is given beside it (runs M8, M9 and M10 of the RTL mend's run record). The
+is given beside it (runs U5, U6 and U7 of the run records). The
 static drop stays within 2.33% on VDD and 1.89% on VSS at every bump offset of
 the lattice with the sign-off's power of each instance, and the sign-off feeds
 the grid at the compact derivative's worst offset, 40 um (2.13%).
@@ -468,18 +468,17 @@ pins stay on their grid, and X keeps the other grids as before. The bump
 arrays then stand at any even offset in y from the block, 0 to 48 um, and the
 south-west corner need not lie on a VSS bump site.
 
-We analysed the static drop of each build at all 25 offsets, on its final
-views and with its own sign-off power of each instance (runs M4 to M7 of the
-run records, on the layouts of the RTL mend). Every offset stays within the
-block's 3% on both rails:
+The static drop of each build was analysed at all 25 offsets, on its final
+views and with its own sign-off power of each instance (run U8 on the views of
+runs U1 to U4). Every offset stays within the block's 3% on both rails:
 
 =======  ==============  ==============  ===============  ==========
 build    worst VDD       worst VSS       offsets over 3%  lattice
 =======  ==============  ==============  ===============  ==========
-1.0      2.38% at 28 um  2.24% at 44 um  none             600 x 6 um
-1.1      2.38% at 28 um  1.93% at 12 um  none             600 x 6 um
-A0       2.63% at 28 um  2.21% at 46 um  none             600 x 6 um
-A1       2.63% at 28 um  2.21% at 46 um  none             600 x 6 um
+1.0      2.38% at 30 um  1.93% at 12 um  none             600 x 6 um
+1.1      2.37% at 30 um  1.93% at 12 um  none             600 x 6 um
+A0       2.64% at 30 um  2.14% at 12 um  none             600 x 6 um
+A1       2.64% at 30 um  2.14% at 12 um  none             600 x 6 um
 =======  ==============  ==============  ===============  ==========
 
 The worst point of every build lies over the east scoreboard macro, 37 um from

@@ -1037,9 +1037,9 @@ compared only at placement, where timing differs from sign-off's by up to
 views, and the worst path of each class is compared point by point with the
 sign-off's parasitics of both, so that the cost of the spares is measured.
 
-On the layout of the present sources the flow places 62 groups, 58 by area
-and 4 for the reach. The farthest logic cell lies 24.1 um from a group, and the
-routed derivative fills 61.06% of its core (run M8). On release 1.4's layout
+On the layout of the present sources the flow places 61 groups, 58 by area
+and 3 for the reach. The farthest logic cell lies 25.7 um from a group, and the
+routed derivative fills 60.84% of its core (run U5). On release 1.4's layout
 the spares cost 30.1 ps of setup against the run without them, through a
 clock tree rebuilt around the spare flops and other choices of the repair,
 while the cells on the worst paths moved 2.2 um at most on average (run record

@@ -224,6 +224,42 @@ C15    CI on a clean clone of b6c4b09, the machine otherwise   22 passed, 0 fail
        idle
 =====  ======================================================  ================================
 
+SRAM clock pin uncertainty and read payload reset
+-------------------------------------------------
+
+Runs after the constraints gave the SRAM clock pins setup uncertainty as well
+as hold, and the bench its payload check (record ``uncertainty.rst``). Each
+build was laid out anew by one ``make signoff SIGNOFF_ARGS=--record``, and its
+whole sign-off run on its final views. Timing is at SS for setup and FF for
+hold, area is the sign-off's standard-cell area.
+
+=====  =================================  =========  =========  ========  =========  ==========  =====================================
+run    stage                              WNS ps     hold ps    overflow  DRC        area um2    result
+=====  =================================  =========  =========  ========  =========  ==========  =====================================
+U1     1.0                                +51.3      +9.4 FF    0 (1)     0          7,919       SIGNOFF PASS, 28 checks
+U2     1.1, laid out in 1.0's slot        +34.2      +9.1 FF    0 (1)     0          7,937       SIGNOFF PASS, 29 checks
+U3     A0 at 1,000 ps                     +31.6      +10.0 FF   0 (1)     0          8,208       SIGNOFF PASS, 29 checks
+U4     A1, metal revision of U3           +31.6      +10.0 FF   0         0          8,208       SIGNOFF PASS, 29 checks
+U5     compact derivative, 10_eco         +30.7      +12.4 FF   0 (1)     0          8,195       SIGNOFF PASS, 29 checks
+U6     low-power derivative, 10_eco       +51.7      +12.9 FF   0 (1)     0          8,294       SIGNOFF PASS, 29 checks
+=====  =================================  =========  =========  ========  =========  ==========  =====================================
+
+(1) Global route ends with some gcell edges over the derated capacity, all
+with free tracks: 32 in 1.0, 22 in 1.1, 12 in A0, 11 in the compact and 1 in
+the low-power derivative. A1 routes 52 nets again on A0's routes.
+
+=====  ======================================================  ================================
+run    what ran                                                result
+=====  ======================================================  ================================
+U7     ``test=pause`` power of U6's and U5's views             cells 5.726 and 7.441 mW
+U8     ``make ir-offsets`` at 25 bump offsets on U1 to U6      every offset within 3%
+U9     ``make power-split`` on U1 to U5                        figures for the chip's budget
+H4     ``make handoff`` on the views of U1 to U6               every view checked, every
+                                                               comparison and damaged copy as
+                                                               required, 28 min
+C17    CI on a clean clone of e4a3698                          23 passed, 0 failed, 8 min 9 s
+=====  ======================================================  ================================
+
 Releases
 --------
 

@@ -230,6 +230,8 @@ mend is in release 1.0's sources, so every build takes it through its patches,
 and every build was laid out anew. Release 1.1 is now a run of its own in
 1.0's slot rather than an ECO on 1.0's routed database, and A1 is a metal
 revision of the new A0. The whole sign-off of each of the six builds was run
-again (runs M4 to M9), but not as a release run from a clean checkout, so no
-release holds the mend yet. The ECO's stages are kept in ``eco/eco_layout.mk``
+again (runs M4 to M9), and once more after the constraints gave the SRAM
+clock pins setup uncertainty (runs U1 to U6, record ``uncertainty.rst``), but
+not as a release run from a clean checkout, so no release holds the mend or
+the constraints yet. The ECO's stages are kept in ``eco/eco_layout.mk``
 and run at commit bf53e76, whose layouts are those of release 1.4.
