@@ -258,6 +258,7 @@ H4     ``make handoff`` on the views of U1 to U6               every view checke
                                                                comparison and damaged copy as
                                                                required, 28 min
 C17    CI on a clean clone of e4a3698                          23 passed, 0 failed, 8 min 9 s
+C18    CI on a clean clone of 3b68860                          23 passed, 0 failed, 9 min 12 s
 =====  ======================================================  ================================
 
 Releases

@@ -155,7 +155,7 @@ builds. Still open or resting on assumptions:
 - One mutant (the head pointer's reset value) survives in every build and is argued equivalent in [tb/README.rst](tb/README.rst). The damaged copies of the ECO's RTL (`eco/faults`) run in CI (`make eco-faults`) in the simulator at 1.111 ns and 1.000 ns with one seed only, and those of the read payload's reset (`tests/faults`, `make reset-faults`) in the simulator at 1.111 ns with one seed; in Verilator they were run by hand, and there the bank fault was caught by the first mid-traffic reset, not by the reset taken at a read (testbench notes, Payloads while a valid is low).
 - The bench was run at `clk` periods from 0.9 to 1.5 ns, with `reg_clk` within 0.5% of 10 ns. Above about 1.5 ns the pause run's aimed writes may not find their phase in time.
 - The 1.0 GHz grade's 32.0 GB/s needs T_FAW of at most 16 cycles (16 ns), and a memory that keeps 17.8 ns gives 28.4 GB/s (specification, Speed grades), and at A1's defaults the formula gives 30.1 GB/s. Their power and IR drop rest on SRAM figures of 2.0 and 2.78 mW that are estimates.
-- CI runs its steps in four lanes side by side, within its 20-minute aim. With the payload reset's damaged copies, 23 steps took 8 min 9 s on a clean clone of e4a3698 with the machine otherwise idle (run C17). On a machine with fewer cores the lanes share them, and no such run was timed.
+- CI runs its steps in four lanes side by side, within its 20-minute aim. With the payload reset's damaged copies, 23 steps took 8 min 9 s on a clean clone of e4a3698 and 9 min 12 s on one of 3b68860, each with the machine otherwise idle (runs C17 and C18). On a machine with fewer cores the lanes share them, and no such run was timed.
 - The Murphi models of the release protocol run outside CI (`make model`, `make model-bad`); see [doc/models.rst](doc/models.rst).
 
 ## Using the repository
